@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[power]
+macro_mw.fakeregfile_32x46 = 1.5
+
+[[goal]]
+figure = "macro_area_um2"
+min = 306.4
