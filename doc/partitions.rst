@@ -39,11 +39,11 @@ Top level to slice
    * - ``preferred_target``
      - the accelerator that this slice prefers in this cycle, (S + T) mod 4
    * - ``issue_stop``
-     - this slice may not issue in this cycle (throttled, slot of another
-       slice)
+     - the unit is throttled and the slot belongs to another slice, so this
+       slice issues nothing in this cycle
    * - ``issue_oldest``
-     - throttled and this slice holds the slot: issue the oldest ready entry,
-       whatever its target
+     - the unit is throttled and this slice holds the slot, so it issues the
+       oldest ready entry with room, whatever its target
    * - ``chK_wb_valid``, ``_data``, ``_reg``, ``_thread``
      - slice to top, registered by the top onto the core's write-back port
 
@@ -71,13 +71,13 @@ flop in the cycle after its launch edge, and ``issue_stop`` and
 ``issue_oldest`` are formed from that flop with gates only, so that the slices'
 pin flops hold them two edges after the launch edge.
 
-Core timing assumption
-----------------------
+Core timing rule
+----------------
 
 A command presented on a core port in cycle *t* carries register values that
 include every write-back driven on that core's write-back port in cycle *t-1*
-or earlier. The write-back window of the slice covers the write-backs of later
-cycles.
+or earlier, as the chapter Interface states in section Handshakes. The
+write-back window of the slice covers the write-backs of later cycles.
 
 Slice to queue partition
 ------------------------
@@ -88,8 +88,8 @@ Slice to queue partition
    * - signal
      - meaning
    * - ``iss_valid``, ``iss_data``
-     - one issued command: return tag [127:112] with the slice bits zero, the
-       112-bit payload below it
+     - one issued command, with the return tag in [127:112] (slice bits zero)
+       and the 112-bit payload below it
    * - ``iss_credit``
      - queue to slice, one pulse for each entry freed in this slice's input
        FIFO
@@ -99,7 +99,8 @@ Slice to queue partition
    * - ``queue_space[4]``
      - the configuration path has room likewise
    * - ``resK_valid``, ``resK_data``, ``resK_tag``
-     - one result for channel K, tag = thread [8:6] and ``rd`` [5:0]
+     - one result for channel K, with thread [8:6] and ``rd`` [5:0] in the
+       tag
 
 Each slice holds ``ISSUE_FIFO_DEPTH`` (8) issue credits after reset and spends
 one for every command that it selects. The queue partition fills the slice
@@ -147,8 +148,8 @@ The queue partition holds ``ACC_PORT_FIFO_DEPTH`` (4) credits for each port
 FIFO after reset. The accelerator holds ``RESULT_CREDITS`` (8) result credits
 after its own reset, and the unit sends no start-up pulses.
 
-The configuration block takes every request in the cycle after the queue
-drives it and drives the reply from a flop within two cycles.
+The configuration block in the top takes every request in the cycle after
+the queue drives it and drives the reply from a flop within two cycles.
 
 Latency budgets
 ---------------
@@ -185,4 +186,5 @@ Reset
 two-stage synchronizer and one flop of fan-out for each partition, all of
 equal depth, so the five partitions leave reset in the same cycle. Each
 partition captures ``rst_n`` in a pin flop before use. While in reset a
-partition drives every valid, ready and credit output low.
+partition drives every valid, ready and credit output low. What a reset does
+at the ports is given in the chapter Interface, section Reset.

@@ -1,0 +1,138 @@
+Design review
+=============
+
+Before design work began, the plan and the requirements alone were given to
+reviewers who had no part in the plan. They worked concrete cases through it
+cycle by cycle, recomputed its area, pin, timing, power and routing budgets,
+and reported only faults that they could show with a failing case. Findings
+R1 to R9 came from that review, and cases 1 to 4 from a second review of the
+fixed plan. Every fix below is part of the specification. Any later change to
+the architecture is reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A command held before accept, behind a thread at its limit, outlives
+       the fixed write-back window and issues with the old value of its
+       source.
+     - high
+     - An input buffer for each core port inside the slice, whose commands
+       follow every broadcast. The window covers only the fixed path into the
+       buffer.
+     - pipeline model, hazards run (a command waits at a full thread while
+       its source's write-back passes)
+   * - R2
+     - Thread 0 sends A and B, both writing r5, then C reading r5. C takes A's
+       result from the window while B's write is pending.
+     - high
+     - The scoreboard is checked first, with this cycle's broadcasts already
+       cleared, and a captured or window value is used only when ``rs`` is not
+       pending.
+     - pipeline model, hazards run (A, B and C at every spacing from 0 to 6
+       cycles)
+   * - R3
+     - With exclusive issue slots a lone command misses its slot and reaches
+       its port after 12 cycles, a woken command waits for its slot, and
+       slices that each use one accelerator issue one command per cycle in
+       all.
+     - high
+     - The slot is only a preference. Each slice has an input FIFO in the
+       queue partition, and each queue writes one FIFO head per cycle, the
+       slot's owner first.
+     - latency run at every slot phase, hazards run (a dependent command
+       issues after its source's broadcast), one_acc_per_slice run
+   * - R4
+     - A configuration reply went straight to the write-back queue and was
+       never broadcast, so its ``rd`` stayed pending and the next write of
+       that register blocked the core.
+     - high
+     - Configuration and reserved-target commands pass through the queue
+       partition to the configuration block, and every reply returns through
+       the core channel arbiters like a result.
+     - config run (a reply read into a register, then read and overwritten,
+       for each target 4 to 7)
+   * - R5
+     - With one active core per slice, 4 write-back credits over a 5-cycle
+       loop allow 3.2 results per cycle, and in-order result buffers block
+       behind a busy channel.
+     - medium
+     - The write-back queue needs no credits, and a buffered result leaves as
+       soon as its channel is free.
+     - four_cores and workload runs with varied accelerator latencies
+       (``writeback_per_kcycle``)
+   * - R6
+     - A one-cycle drop of ``accM_cmd_ready`` reaches the queue three
+       registers later, with two commands already sent to a one-entry stage.
+       ``coreN_cmd_ready`` has the same loop.
+     - high
+     - A 4-entry port FIFO beside each accelerator command port, popped by
+       ready and filled against credits, and a slice input buffer sized to
+       the core port's ready loop.
+     - ready_drop run (single-cycle drops and random bursts)
+   * - R7
+     - The queue partition's memories draw 2.5 W/mm2, which gives about 2%
+       static drop at the top with bumps 50 um apart, over its 1.5% share.
+     - high
+     - Bumps 40 um apart for each net, modelled as feed points under each
+       pad, a dense M8 and M9 mesh over the queue partition, and the
+       ``VDDQ`` bump on a site of its own.
+     - signoff ir check at the top (1.5%) and at each partition (0.5%)
+   * - R8
+     - About 1,070 wires crossed slice 3 on M6, against 1,289 usable tracks
+       before the power via stacks.
+     - medium
+     - Configuration replies and write-back credits no longer cross the
+       slices, which leaves about 850. The floorplan is changed if M6 over
+       slice 3 exceeds about 70%.
+     - the top's first global route, with its congestion map, before the
+       floorplan is fixed
+   * - R9
+     - The alarm reaches the slices' issue registers in exactly 4 cycles, so
+       one added register would break the requirement.
+     - low
+     - None needed. The path is kept free of added registers.
+     - alarm run at every slot phase (``alarm_throttle_cycles`` at most 4)
+   * - 1
+     - A command stalled at the core port with ready low keeps its operand A.
+       If the write-back of its source passes and the window closes before
+       the transfer, it is accepted with a stale operand.
+     - high
+     - The port watch compares the stalled command with the window when it
+       is first seen and with every broadcast while it waits, and the
+       transfer carries the captured value.
+     - pipeline model and its variant without the watch, which must fail,
+       hazards run with a stall at the core port
+   * - 2
+     - Slot preference can pass over a ready command for ever while other
+       targets have work. Under forced throttle this can hold back the very
+       configuration write that ends the throttle.
+     - high
+     - A pass counter forces the oldest ready entry with room after four
+       passes, and a throttled slice in its slot issues its oldest ready
+       entry.
+     - full run, config run (forced throttle cleared under load), alarm run
+   * - 3
+     - The unit granted the initial result credits by pulses after its own
+       reset, so an accelerator that left reset later lost them and could
+       never return a result.
+     - high
+     - Each accelerator holds its 8 result credits after its own reset, and
+       the unit pulses only for results that leave its result buffer, never
+       during reset.
+     - messages model and its variant with start-up pulses, which must fail,
+       reset run with an accelerator released after the unit
+   * - 4
+     - A 4-entry input FIFO per slice in the queue partition, stopped by an
+       almost-full flag, cannot cover its 5-cycle stop loop, so a slice
+       cannot issue one command in every cycle.
+     - medium
+     - 8-entry input FIFOs with credits (``iss_credit``), 8 credits for each
+       slice after reset.
+     - workload run (``issue_per_kcycle``), one_acc_per_slice and full runs

@@ -1,0 +1,688 @@
+Specification
+=============
+
+The accelerator dispatch unit (ADU) connects the eight cores of a packet
+processor cluster to the cluster's four accelerators (hash lookup, checksum,
+pattern match and crypto). A core sends a coprocessor command on its command
+port. The unit parks the command until its source register is no longer
+pending, queues it to its accelerator and writes the accelerator's 64-bit
+result into the core's register file through the core's write-back port. A
+thread that waits on a result thus wakes when the result returns. The unit is
+built in ASAP7 with one clock ``clk`` of 850 MHz (1.176 ns).
+
+The unit is one top level with two kinds of hardened partition and an analog
+black box. The cell counts are estimates that the first synthesis sets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instances
+     - contents
+     - cells
+   * - ``adu_top``
+     - the top level
+     - port registers, port FIFOs, configuration block, sensor interface,
+       issue slot counter, clock, reset and scan
+     - about 10,000
+   * - ``adu_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - input buffers, scoreboard, 32 parked entries, select and issue,
+       write-back queues, three 32x46 memories
+     - about 22,000 each
+   * - ``adu_queue``
+     - ``u_queue``
+     - input FIFOs, four command queues in eight 128x64 memories, result
+       buffers, channel arbiters
+     - about 20,000
+   * - ``droop_thermal_sensor``
+     - ``u_sensor``
+     - droop alarm and temperature word
+     - black box
+
+The signals between the partitions and the cycle in which each one moves are
+fixed in the chapter Partition boundaries. Everything seen at the ports and
+registers is given in the chapter Interface.
+
+Normal operation
+----------------
+
+Slice S serves cores 2S and 2S+1. A command is registered at the core port by
+the top and passed to its slice. The slice holds it in the input buffer of
+that core, accepts it into its pool of parked entries, marks its destination
+register ``rd`` pending and checks its source register ``rs``. When the source
+is available the entry is ready. The slice then selects it, reads its payload
+from the memories and issues it to the queue partition with a return tag. The
+queue partition writes the command into the queue of its accelerator, and the
+top's port FIFO presents it on the accelerator's command port.
+
+The accelerator returns its result with the tag. The queue partition routes
+the result to the slice and core channel named in the tag. The slice
+broadcasts it, which clears the pending bit and wakes every entry that waits
+on that register, and writes it back on the core's write-back port.
+
+Every command gets exactly one result, including configuration commands and
+commands to reserved targets, whose replies come from the configuration block
+in the top.
+
+Pipeline
+--------
+
+Cycle *n* is the clock period that follows rising edge *n*, as in the chapter
+Partition boundaries. Without contention, through empty queues and with
+``rs`` not pending, a command moves as follows. Cycle 0 is the transfer at the
+core port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - partition
+     - stage
+   * - 0
+     - core port
+     - transfer (``coreN_cmd_valid`` and ``coreN_cmd_ready`` high)
+   * - 1
+     - top
+     - port register, on the slice's pins with ``chK_cmd_fire`` high
+   * - 2
+     - slice
+     - pin flop, compared with the write-back window, written into the input
+       buffer
+   * - 3
+     - slice
+     - input buffer head, accept, source check, payload written into the
+       memories
+   * - 4
+     - slice
+     - entry ready, select, read address to the memories
+   * - 5
+     - slice
+     - payload read, operand A replaced, issue register loaded
+   * - 6
+     - slice
+     - on ``iss_data``
+   * - 7
+     - queue
+     - pin flop and input FIFO, queue write arbitration, bypass of the empty
+       queue into the output stage
+   * - 8
+     - queue
+     - output stage on ``accM_cmd_data``, written into the port FIFO
+   * - 9
+     - top
+     - port FIFO head on ``accM_cmd_data`` with ``accM_cmd_valid`` high
+
+A result moves as follows. Cycle 0 is the cycle in which ``accM_res_valid`` is
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - partition
+     - stage
+   * - 0
+     - accelerator port
+     - result
+   * - 1
+     - top
+     - port register, on the queue partition's pins
+   * - 2
+     - queue
+     - pin flop and result buffer, channel arbiter
+   * - 3
+     - queue
+     - on ``sliceS_resK_data``
+   * - 4
+     - slice
+     - result input register, broadcast, scoreboard clear, wakeup, window
+   * - 5
+     - slice
+     - write-back queue output on ``chK_wb_data``
+   * - 6
+     - top
+     - write-back register on ``coreN_wb_data`` with ``coreN_wb_valid`` high
+
+The command path thus takes 9 cycles and the result path 6. Their split
+between the partitions is the latency budget of the chapter Partition
+boundaries.
+
+An entry that waits on a result becomes ready in the cycle of the broadcast
+(cycle 4 of the result path) and can be selected in that cycle. It is read in
+cycle 5, leaves the slice in cycle 6 and reaches its accelerator port in cycle
+9 of the result path. This wakeup, select and read loop is the slice's
+critical path and sets the clock. Before synthesis it is estimated at about
+0.8 of the period.
+
+Thread slice
+------------
+
+Input buffer
+~~~~~~~~~~~~
+
+Each channel has an input buffer of five commands. The slice sets
+``chK_cmd_ready`` for a cycle only when a buffer entry is free for it, and it
+reserves one entry for each cycle in which ready is high until that cycle's
+``chK_cmd_fire`` arrives. The ready loop runs from the slice's ready flop
+through the top's ready register, the transfer, the top's port register and
+the slice's pin flop to the accept, five cycles in all. Five entries therefore
+let a single core transfer one command in every cycle. A command is never held
+where the slice cannot see it.
+
+While a command waits in the buffer, it compares its thread and ``rs`` with
+every broadcast of its channel. On a match it overwrites its own operand A in
+place and is marked captured.
+
+Port watch
+~~~~~~~~~~
+
+A command that a core presents while ready is low stays in the top's port
+register and is seen by the slice in every cycle that it waits, with
+``chK_cmd_fire`` low. The slice watches it. When a presentation is first seen
+(valid in a cycle whose predecessor had valid low or fire high), its thread and
+``rs`` are compared with the channel's write-back window and with the
+broadcast of that cycle, and the youngest match is held as the watched
+command's captured value. In every later cycle of the wait, a matching
+broadcast replaces the captured value. The transfer carries the captured value
+into the input buffer as operand A. A stall of any length at the port cannot
+therefore leave a stale operand A.
+
+The comparisons of the port watch and the input buffer are made only for
+commands with the source-valid bit [115] set.
+
+Accept
+~~~~~~
+
+The slice accepts at most one command per cycle from its two buffer heads,
+alternating between the channels when both heads can be accepted. A head is
+accepted when the pool has a free entry, its thread holds fewer than
+``PARK_PER_THREAD`` parked entries and its ``rd`` is not pending. A bit cleared
+by a broadcast in the same cycle counts as not pending. A head that cannot be
+accepted stays, and the commands behind it in the same buffer wait.
+
+At accept the payload (target, opcode, operand B and operand A as held in the
+buffer) is written into the three 32x46 memories at the entry's address.
+Thread, ``rd``, source-valid bit, ``rs`` and target go into the entry's flops,
+and ``rd`` is marked pending.
+
+Source check
+~~~~~~~~~~~~
+
+For a command with the source-valid bit set, the source check at accept runs
+in this order.
+
+1. The scoreboard bit of (thread, ``rs``) is read, with the bits cleared by
+   this cycle's broadcasts already clear. If it is set, the entry waits on
+   the tag (thread, ``rs``), and any value that the command captured is left
+   to be replaced at wakeup.
+2. Otherwise the entry is ready, with operand A as held in the buffer. That is
+   the captured value if the command matched the window when first seen or
+   matched a broadcast later, the youngest such value winning, and the value
+   sent otherwise. A broadcast in the accept cycle itself is taken as well.
+
+A command with the source-valid bit clear is ready at accept with operand A
+as sent. The ``rs`` bit is read before the command's own ``rd`` is marked, so
+one register may be both source and destination of a command.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard holds one pending bit for each of the slice's 16 threads and
+64 registers. A bit is set when a command with that ``rd`` is accepted and
+cleared when the result for that thread and register is broadcast. Where a set
+and a clear of one bit meet in one cycle, the bit stays set. Because a command
+is accepted only when its ``rd`` is not pending, each pending bit stands for
+exactly one command.
+
+Entries
+~~~~~~~
+
+The pool holds 32 entries. Each entry keeps in flops its valid and ready bits,
+thread, ``rd``, ``rs``, target, a 64-bit operand register and the bit that says
+whether the operand register holds a woken value. An age matrix orders every
+entry against every other. The 112-bit payload sits in the three memories at
+the entry's address (138 bits, of which 26 are unused). An entry is freed in
+the cycle in which it is selected and can be accepted again from the next
+cycle, after its payload has been read.
+
+Wakeup and select
+~~~~~~~~~~~~~~~~~
+
+The two result input registers broadcast one result each per cycle, one for
+each channel. A waiting entry whose tag matches copies the value into its
+operand register and becomes ready in the same cycle.
+
+One select for each of the targets 0 to 3, and one for the targets 4 to 7 that
+share the configuration path, finds the oldest ready entry of its target. A
+target has room when its ``queue_space`` bit is high (``queue_space[4]`` for
+targets 4 to 7). The slice issues at most one command per cycle, and only
+while it holds an issue credit. It holds ``ISSUE_FIFO_DEPTH`` (8) credits after
+reset, spends one for every command that it selects and regains one for every
+``iss_credit`` pulse.
+
+The issue policy depends on the slot signals from the top.
+
+- In normal mode the slice issues the oldest ready entry of its preferred
+  target (``preferred_target``, which is (S + T) mod 4) if that target has
+  room, and otherwise the oldest ready entry of any target with room.
+- A pass counter counts every issue that passed over an older ready entry
+  whose target had room. When it reaches 4, the next issue takes the oldest
+  ready entry with room, whatever its target, and the counter clears.
+- With ``issue_oldest`` high the slice issues the oldest ready entry with
+  room.
+- With ``issue_stop`` high the slice issues nothing in that cycle.
+
+A lone command, or one that has just woken, never waits for its slot, and the
+oldest ready entry with room is passed over at most four times.
+
+Read and issue
+~~~~~~~~~~~~~~
+
+The selected entry's address goes to the memories' read port in the cycle of
+the select. In the next cycle the payload is read, operand A is replaced from
+the operand register if the entry woke on a broadcast, and the command is
+loaded into the issue register. The return tag above the payload holds zeros
+for the slice bits, the channel, the thread, ``rd`` and four zero bits. The
+issued command is on ``iss_data`` in the cycle after.
+
+Write-back queue and window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each broadcast result is written back to its core through the write-back queue
+of its channel, one cycle after its broadcast. The queue partition sends each
+channel at most one result per cycle and the core port takes one per cycle, so
+the write-back queue needs no credits and never holds a result back.
+
+The write-back window covers results that a core may not yet hold in the
+register values of a command that it presents. By the core timing rule (see
+the chapter Interface, section Handshakes), a command presented in cycle *c*
+includes every write-back that was on the core's write-back port in cycle
+*c-1* or earlier. A result that the slice drives in cycle *w* is on the core
+port in cycle *w+1*, so a command presented up to cycle *w+1* may lack it.
+Such a command is first seen in the slice's pin flop two cycles after it is
+presented, in cycle *w+3* at the latest. The window therefore holds each
+result from its broadcast until D = 3 cycles after the slice drives it, one
+cycle for each of the top's write-back register, the top's command port
+register and the slice's pin flop.
+
+A result broadcast in cycle *b* is driven in cycle *b+1* and leaves the window
+after cycle *b+4*. Each channel's window thus holds at most five results, the
+one in the result input register and four in the write-back queue. A command
+is compared only with the window of its own channel, and the youngest match
+wins. From the cycle in which a command is first seen, the port watch and the
+input buffer follow every broadcast, however long the command waits.
+
+Accelerator queue partition
+---------------------------
+
+Input FIFOs
+~~~~~~~~~~~
+
+Each slice's commands enter an input FIFO of ``ISSUE_FIFO_DEPTH`` (8) commands
+behind the partition's pin flop. The queue partition fills the slice bits of
+the return tag from the FIFO that the command arrived in, and it sends one
+``iss_credit`` pulse for each entry that leaves the FIFO. The chapter Partition
+boundaries counts the credit loop that this depth covers.
+
+Queue write arbitration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each FIFO offers its head to the queue of the head's target. Each queue
+writes one head per cycle. It takes first the slice whose slot points at it,
+slice (M - T) mod 4 for queue M with the slot T from ``issue_slot``, and the
+other slices round-robin. A head that loses waits in its FIFO, and the
+commands behind it wait too. Each FIFO gives up at most one head per cycle.
+
+Queues
+~~~~~~
+
+Each accelerator has a queue of 128 commands of 128 bits, held in two 128x64
+memories (bits [127:64] and [63:0]). A command that finds its queue and output
+stage empty bypasses the memories and goes straight to the output stage, which
+gives the 2-cycle path through the partition.
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage of each queue holds the next command in flops and reads the
+one after it from the memories ahead of need. It drives a command towards the
+top's port FIFO in every cycle in which it holds a command and a port FIFO
+credit. It holds ``ACC_PORT_FIFO_DEPTH`` (4) credits after reset and regains one
+for every ``accM_cmd_credit`` pulse, in the loop that the chapter Partition
+boundaries counts.
+
+Space flags
+~~~~~~~~~~~
+
+``queue_space[M]`` tells every slice that queue M has room for any command that
+the slices may still select for it. The flag is computed from the queue's
+contents after the writes of cycle *q-1*, is on the slices' pins in cycle *q*
+and governs their selects in cycle *q+1*. A slice regains an issue credit only
+when one of its commands leaves its input FIFO, and a credit for a write in
+cycle *q-1* is usable no earlier than cycle *q+1*. Every command that has been
+selected but is not yet counted in the queue therefore still holds a credit,
+so the four slices can have at most 4 x 8 = 32 such commands. The flag is high
+when at least K = 32 entries of the queue are free.
+
+Result buffers and channel arbiters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each accelerator's results enter a result buffer of ``RESULT_CREDITS`` (8)
+entries. Any buffered result may leave as soon as its core channel is free, so
+one busy channel does not hold up results for the others. Each buffer releases
+at most one result per cycle, which matches the one result per cycle that its
+accelerator can send, and every release sends one credit pulse towards
+``accM_res_credit``.
+
+One arbiter for each of the eight core channels takes at most one result per
+cycle, round-robin, from the four result buffers and from the configuration
+reply path, and drives it to the slice as ``sliceS_resK`` with the thread and
+``rd`` of its tag.
+
+Configuration path
+~~~~~~~~~~~~~~~~~~
+
+Commands for targets 4 to 7 leave their FIFO heads for the configuration
+block, at most one per cycle, round-robin over the slices, and the
+configuration block takes every one. Their replies wait in a reply FIFO of 32
+entries, whose oldest reply competes for its channel. A command holds a reply
+entry from the cycle it is sent until its reply leaves. By the argument of the
+space flags, up to 32 configuration commands can be selected before the slices
+see the flag fall, so ``queue_space[4]`` is high only while no configuration
+command is outstanding, and every command sent finds its reply entry.
+
+Top level
+---------
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every core and accelerator port has its register in the top, placed along the
+south edge. A core command is captured in every cycle in which its valid is
+high, together with a fire bit that records the transfer. The top registers
+each slice's ready onto ``coreN_cmd_ready`` and each slice's write-back onto
+the core's write-back port. Results are captured from the accelerator's result
+port, and the queue partition's credit pulses are registered onto
+``accM_res_credit``.
+
+Port FIFOs
+~~~~~~~~~~
+
+Each accelerator command port is driven from a FIFO of
+``ACC_PORT_FIFO_DEPTH`` (4) commands whose head is a register. The port's ready
+input pops the FIFO directly. Each pop sends one ``accM_cmd_credit`` pulse to
+the queue partition from a flop.
+
+Configuration block
+~~~~~~~~~~~~~~~~~~~
+
+The configuration block answers every request with a reply that carries the
+request's return tag, at the times given in the chapter Partition boundaries.
+Opcode 1 writes the register at operand B [71:64]
+with operand A, and every other opcode reads it. A command to a reserved
+target (4 to 6) sets the sticky target error and gets a reply of zero. The
+registers and their access rules are given in the chapter Interface, section
+Registers.
+
+Sensor interface
+~~~~~~~~~~~~~~~~
+
+``droop_alarm`` is captured by one top register beside the sensor. Each bit of
+the asynchronous 10-bit ``temp_word`` passes a two-stage synchronizer
+(``adu_sync``). A stability filter loads the readable temperature only when
+the synchronized word has held one value for 4 cycles, so a word sampled while
+its bits change is never read.
+
+Issue slot
+~~~~~~~~~~
+
+The slot T is a 2-bit counter, 0 in the first cycle after reset and one higher
+in every cycle. From it the top derives ``preferred_target`` for every slice
+and ``issue_slot`` for the queue partition in one flop stage, so that all four
+slices and the queue partition see the same slot in the same cycle. At full
+load the four slices then prefer four different accelerators.
+
+The throttle is active when the registered alarm is high and the alarm
+response is enabled (``CONTROL[0]``), or when forced throttle
+(``CONTROL[1]``) is set. While it is active, slice S gets ``issue_stop`` when
+T differs from S and ``issue_oldest`` when T equals S. Only the slot's owner
+issues, one command in each cycle at most, and it takes the oldest ready entry
+with room. A configuration write that clears the forced throttle is therefore
+issued like any other command in its slice's slot.
+
+Alarm path
+~~~~~~~~~~
+
+``issue_stop`` and ``issue_oldest`` are formed from the alarm register with
+gates only, to keep the path within 4 cycles. Edge E is the clock edge after
+which the alarm rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - E
+     - the sensor raises ``droop_alarm`` 200 ps after edge E
+   * - E+1
+     - the alarm register holds it, and ``issue_stop`` and ``issue_oldest``
+       are formed and driven to the slices
+   * - E+2
+     - the slices' pin flops hold them, and the selects obey them
+   * - E+3
+     - the selected payload is read in at most one slice
+   * - E+4
+     - at most one slice drives ``iss_valid``
+
+From cycle E+4 on, total issue is at most one command per cycle, and the
+commands reach the accelerator ports three cycles later. The path has no spare
+cycle, so no register may be added to it.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously at ``adu_top`` and released through the
+two-stage synchronizer ``adu_reset_sync``. One fan-out flop for each partition
+carries the synchronized reset to the partition, where a pin flop captures it
+before use. The top's own logic has a fan-out flop and a local flop of the
+same depth. It enters reset with its fan-out flop, one cycle ahead of the
+partitions, so that no port offers a transfer in the first cycle that a
+partition spends in reset, and it leaves reset with its local flop, in the
+same cycle as the partitions. The reset is synchronous everywhere behind the
+synchronizer, since the kit's scan flops have no asynchronous reset.
+
+A reset empties every input buffer, pool, FIFO, queue, result buffer and
+write-back queue, clears every scoreboard bit, the pass counters and the slot
+counter, restores the slices' issue credits and the queue partition's port
+FIFO credits, and sets the configuration registers to their reset values. The
+memories are not cleared, because no entry is read before it is written.
+Commands and results in flight are lost, which is why the cores and
+accelerators are reset with the unit. There is one clock domain, so a reset
+always covers the whole unit.
+
+After ``rst_n`` falls, the fan-out flops go low at the first rising edge. The
+top's output registers and the partitions' pin flops go low at the second, and
+every state register of the partitions at the third. The release takes the
+synchronizer's two edges, the fan-out flop and the pin flop, so the top and
+all partitions leave reset in the same cycle. That is cycle 4 when edge 1 is
+the first edge at which the synchronizer samples ``rst_n`` high. In that first cycle the slot T is 0 and everything listed
+above holds its reset value. The shortest reset, the outputs during reset and
+the first transfer that each port can make are given in the chapter Interface,
+section Reset.
+
+PARK_PER_THREAD
+---------------
+
+``PARK_PER_THREAD`` is a parameter of ``adu_slice`` from 1 to 4, set to 2. The
+top instantiates the slices without an override, so the parameter's default
+sets all four. A thread that holds this many parked entries stops its channel's
+buffer head until one of them issues. With 2, the 16 threads of a slice can
+fill its 32 entries exactly. With 1, a thread waiting on a result stalls its
+core's later commands sooner. With 3 or 4, the pool rather than the thread
+limit stops acceptance when many threads are busy. Only the width of the
+per-thread counters depends on it.
+
+Model checking
+--------------
+
+The register dependence rules are checked in Murphi by two models that
+``make model`` runs. The messages model covers the commands, results,
+write-backs and credits between a core, the unit and an accelerator, and
+flags any message that a state does not expect. The pipeline model follows the
+slice cycle by cycle, with the port watch, input buffer, scoreboard, entries,
+write-back window and the commands and results in flight, at one thread, two
+registers and two entries. Both check that every issued command carries the
+value of the latest earlier write to its source, that no entry waits for ever
+and that no result or credit is lost. Each model has variants that leave out
+one fix and must fail.
+
+Floorplan
+---------
+
+The sizes below are first estimates from the cell counts, at about 0.14 um2 a
+cell, and from the memories' LEF. They are set again from the first synthesis.
+
+::
+
+     north                                         [sensor]
+     +---------+---------+---------+---------+---------------+
+     | slice 0 | slice 1 | slice 2 | slice 3 | configuration |
+     |         |         |         |         +---------------+
+     |         |         |         |         |   adu_queue   |
+     |         |         |         |         |               |
+     +---------+---------+---------+---------+---------------+
+     | core 0-1  core 2-3  core 4-5  core 6-7  accelerator 0-3 port registers
+     south pins
+
+Each slice stands over the pins of its two cores, and the queue partition over
+the accelerator pins, so port paths are short and alike. A slice contains
+about 22,000 cells (3,080 um2) and three 32x46 memories of 6.08 x 16.8 um
+(306 um2). At 54% utilization it needs 6,270 um2, a core of about 57 x 110 um.
+The queue partition contains about 20,000 cells (2,800 um2) and eight 128x64
+memories of 8.36 x 33.6 um (2,247 um2). At 52% it needs 9,710 um2, about
+112 x 87 um. Utilization counts standard cells and memories over the core
+area.
+
+The five partitions take 4 x 57 + 112 = 340 um of width. Four channels of at
+most 12 um between them, which hold repeaters, the clock and the reset, and
+the margins at the west and east edges bring the die to about 390 um. The
+slices' 110 um and a strip of about 14 um along the south edge for the port
+registers and port FIFOs give about 124 um, a ratio of 3.1 to 1. North of the
+queue partition about 23 um remain for the configuration block, the sensor
+interface and the sensor.
+
+The south edge carries 2,480 pins. Each core has 204 (command 130, write-back
+74) and each accelerator 212 (command 130, result 81, credit 1). They run from
+west to east in the order core 0 to 7 and then accelerator 0 to 3. Within one
+core or accelerator the ports follow the order of the port list in the chapter
+Interface, each bus in ascending bit order. Consecutive pins alternate between
+M5 and M7, starting with M5 at the west end. That is
+one pin every 0.16 um, or 0.31 um between pins of one layer, about 6 tracks of
+M5 or 5 of M7. The west edge carries the 52 clock, reset, mode and scan pins.
+
+The sensor (24 x 16 um) sits against the north edge over the queue
+partition's memories, off the die's center, where the current peaks. A halo
+of 5 um around it is kept free of cells, and no signal is routed over it below
+M7. Its clock and signal pins are on M5 at its south edge, facing the queue
+partition, so they are reached without crossing it. With the halo it takes
+21 um of the 23 um strip.
+
+In each slice the three 32x46 memories stand in the slice's north half. The
+queue partition's eight 128x64 memories stand in two rows of four along its
+north edge. Every memory has its pins, which are on M4 along one long side,
+turned towards the logic.
+
+The buses between the slices and the queue partition run east over the slices
+on M6, the only horizontal layer that the top has there, and are registered at
+both ends with repeaters in the channels. Each slice has about 283 such wires
+(issue 130, two result channels of 74, five space flags), so about 850 cross
+slice 3. Slice 3's 110 um give 1,718 M6 tracks at 64 nm, or about 1,290 after
+the global router's adjustment, so the buses fill about 66% before the power
+via stacks. The top's first global route must show this before the floorplan
+is fixed, and the floorplan is changed if M6 over slice 3 is above about 70%.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply pins
+   * - ``adu_slice``
+     - M1 to M5
+     - M5
+   * - ``adu_queue``
+     - M1 to M6
+     - M6
+   * - ``adu_top``
+     - M1 to M7
+     - M8 and M9 mesh, bumps on M9
+
+The top's M8 and M9 mesh reaches the partitions' supply pins through via
+stacks. VDD and VSS are fed from bumps on a staggered array with 40 um between
+bumps of one net, about 30 for each net over the die. Each bump is modelled as
+feed points on the M9 straps under its 16 um pad. The queue partition's
+memories draw 8 x 3 mW = 24 mW in about 112 x 87 um, 2.5 W/mm2, so the mesh is
+densest over them.
+
+The sensor has its own supply ``VDDQ`` at core voltage, fed from a bump on a
+site of its own by a dedicated strap. Its sense pin ``VSENSE`` is joined to
+the VDD grid at the macro.
+
+The static drop on VDD, VSS and ``VDDQ`` is limited to 2%. Since the drops of
+the levels add, the limit is shared as 1.5% at the top and 0.5% in each
+partition. Besides the cells' power from the workload's activity, each 128x64
+memory adds 3 mW, each 32x46 memory 1.5 mW (4.5 mW a slice) and the sensor
+0.4 mW.
+
+Clocking
+--------
+
+The unit has one clock ``clk``, 850 MHz (1.176 ns) in the functional mode
+``func``. In the scan shift mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1)
+it runs at 100 MHz (10 ns). ``clk`` enters on the west edge.
+
+Each partition builds its own clock tree, with its buffers and clock flops in
+LVT. The top's tree reaches each partition's clock pin earlier by that
+partition's insertion delay, so that the top's port registers and the
+partitions' boundary registers agree within 30 ps. The insertion delays are
+taken from each partition's built tree.
+
+Every register with an enable is clock-gated through ``adu_clock_gate``, whose
+test enable is ``scan_en``, so that every gate is open during shift.
+
+Scan
+----
+
+Every flop is a scan flop, except the two flops of the reset synchronizer.
+Each partition has 4 chains and the top's own logic 4, which gives 24 chains
+at the top's pins. The chains are stitched by placement at each level. Their
+ports are given in the chapter Integration notes, section Scan.
+
+Timing targets
+--------------
+
+Setup is signed off at the SS corner (0.63 V, 100 C) and hold at FF, with 5%
+OCV, 35 ps setup uncertainty and 10 ps hold uncertainty, in both modes.
+
+Core ports have 470 ps of input and output delay and accelerator ports 590 ps,
+with a ``BUFx2_ASAP7_75t_R`` driver on inputs and loads of 4 fF on core ports
+and 8 fF on accelerator ports. Inside the top this leaves 671 ps from a core
+pin to its port register or back, and 551 ps on the accelerator ports,
+including the path by which ``accM_cmd_ready`` pops the port FIFO.
+
+Every partition port is registered inside the partition, next to its pin. The
+longest bus, from slice 0 to the queue partition, takes about 250 ps on the
+top's wires. Of the 1,141 ps left after the setup uncertainty, less 30 ps of
+boundary skew, about 430 ps remain at each end for clock to output or setup
+and the route to the pin. Each partition port is therefore budgeted at about
+710 ps of external delay, a first estimate that the top's first global route
+sets again. The budgets stand in each partition's own configuration.
+
+LVT cells may be used freely, and SLVT cells are at most 28% of each level's
+cells. The cell counts, utilization and slack reached are set from the first
+synthesis and recorded with the runs. The memories' Liberty models are for one
+typical corner only, so timing through the memories is an estimate.
