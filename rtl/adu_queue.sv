@@ -84,4 +84,388 @@ module adu_queue (
   input  logic [15:0]  cfg_rep_tag
 );
 
+  logic             reset_n;
+  logic [1:0]       slot;
+
+  logic [3:0]       head_valid;
+  logic [2:0]       head_target [4];
+  logic [127:0]     head_data [4];
+  logic [3:0]       pop;
+  logic [3:0]       slot_owner [4];
+  logic [3:0]       queue_request [4];
+  logic [3:0]       queue_grant [4];
+  logic [3:0]       write_valid;
+  logic [127:0]     write_data [4];
+  logic [3:0]       config_request;
+  logic [3:0]       config_grant;
+  logic             config_valid;
+  logic [127:0]     config_data;
+
+  logic [7:0]       source_request [5];
+  logic [7:0]       source_grant [5];
+  logic [7:0][72:0] result_word [4];
+  logic [72:0]      reply_word;
+  logic [4:0]       channel_request [8];
+  logic [4:0]       channel_grant [8];
+  logic [4:0][72:0] channel_word [8];
+
+  // the slice bits of the issued tag are refilled here, the tag padding is not used, and scan
+  // is connected at insertion
+  logic             unused_pins;
+
+  assign unused_pins = &{1'b0, test_mode, scan_in, slice0_iss_data[127:126], slice1_iss_data[127:126],
+                         slice2_iss_data[127:126], slice3_iss_data[127:126], acc0_res_data[67:64],
+                         acc1_res_data[67:64], acc2_res_data[67:64], acc3_res_data[67:64], cfg_rep_tag[3:0]};
+  assign scan_out = 4'd0;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    slot <= issue_slot;
+  end
+
+  // input fifos
+  adu_queue_input_fifo #(
+    .SLICE(2'd0)
+  ) u_input_fifo0 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .iss_valid(slice0_iss_valid),
+    .iss_data(slice0_iss_data[125:0]),
+    .iss_credit(slice0_iss_credit),
+    .head_valid(head_valid[0]),
+    .head_target(head_target[0]),
+    .head_data(head_data[0]),
+    .pop(pop[0])
+  );
+
+  adu_queue_input_fifo #(
+    .SLICE(2'd1)
+  ) u_input_fifo1 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .iss_valid(slice1_iss_valid),
+    .iss_data(slice1_iss_data[125:0]),
+    .iss_credit(slice1_iss_credit),
+    .head_valid(head_valid[1]),
+    .head_target(head_target[1]),
+    .head_data(head_data[1]),
+    .pop(pop[1])
+  );
+
+  adu_queue_input_fifo #(
+    .SLICE(2'd2)
+  ) u_input_fifo2 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .iss_valid(slice2_iss_valid),
+    .iss_data(slice2_iss_data[125:0]),
+    .iss_credit(slice2_iss_credit),
+    .head_valid(head_valid[2]),
+    .head_target(head_target[2]),
+    .head_data(head_data[2]),
+    .pop(pop[2])
+  );
+
+  adu_queue_input_fifo #(
+    .SLICE(2'd3)
+  ) u_input_fifo3 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .iss_valid(slice3_iss_valid),
+    .iss_data(slice3_iss_data[125:0]),
+    .iss_credit(slice3_iss_credit),
+    .head_valid(head_valid[3]),
+    .head_target(head_target[3]),
+    .head_data(head_data[3]),
+    .pop(pop[3])
+  );
+
+  // routing by target
+  always_comb begin
+    for (int queue = 0; queue < 4; queue++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        queue_request[queue][slice] = head_valid[slice] && head_target[slice] == 3'(queue);
+        slot_owner[queue][slice] = 2'(slice) + slot == 2'(queue);
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      config_request[slice] = head_valid[slice] && head_target[slice][2];
+    end
+  end
+
+  // one write per queue, slot owner first
+  for (genvar queue = 0; queue < 4; queue++) begin : g_queue_arbiter
+    adu_queue_slice_arbiter u_arbiter (
+      .clk(clk),
+      .reset_n(reset_n),
+      .request(queue_request[queue]),
+      .slot_owner(slot_owner[queue]),
+      .grant(queue_grant[queue])
+    );
+  end
+
+  adu_queue_slice_arbiter u_config_arbiter (
+    .clk(clk),
+    .reset_n(reset_n),
+    .request(config_request),
+    .slot_owner(4'd0),
+    .grant(config_grant)
+  );
+
+  // winning fifo heads
+  always_comb begin
+    for (int queue = 0; queue < 4; queue++) begin
+      write_valid[queue] = queue_grant[queue] != 4'd0;
+      write_data[queue] = '0;
+      for (int slice = 0; slice < 4; slice++) begin
+        write_data[queue] = write_data[queue] | ({128{queue_grant[queue][slice]}} & head_data[slice]);
+      end
+    end
+    config_valid = config_grant != 4'd0;
+    config_data = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      config_data = config_data | ({128{config_grant[slice]}} & head_data[slice]);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      pop[slice] = config_grant[slice];
+      for (int queue = 0; queue < 4; queue++) begin
+        pop[slice] = pop[slice] | queue_grant[queue][slice];
+      end
+    end
+  end
+
+  // accelerator command queues
+  adu_queue_command_queue u_command_queue0 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .write_valid(write_valid[0]),
+    .write_data(write_data[0]),
+    .space(queue_space[0]),
+    .cmd_valid(acc0_cmd_valid),
+    .cmd_data(acc0_cmd_data),
+    .cmd_credit(acc0_cmd_credit)
+  );
+
+  adu_queue_command_queue u_command_queue1 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .write_valid(write_valid[1]),
+    .write_data(write_data[1]),
+    .space(queue_space[1]),
+    .cmd_valid(acc1_cmd_valid),
+    .cmd_data(acc1_cmd_data),
+    .cmd_credit(acc1_cmd_credit)
+  );
+
+  adu_queue_command_queue u_command_queue2 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .write_valid(write_valid[2]),
+    .write_data(write_data[2]),
+    .space(queue_space[2]),
+    .cmd_valid(acc2_cmd_valid),
+    .cmd_data(acc2_cmd_data),
+    .cmd_credit(acc2_cmd_credit)
+  );
+
+  adu_queue_command_queue u_command_queue3 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .write_valid(write_valid[3]),
+    .write_data(write_data[3]),
+    .space(queue_space[3]),
+    .cmd_valid(acc3_cmd_valid),
+    .cmd_data(acc3_cmd_data),
+    .cmd_credit(acc3_cmd_credit)
+  );
+
+  // configuration requests and replies
+  adu_queue_config_path u_config_path (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request_valid(config_valid),
+    .request_data(config_data),
+    .space(queue_space[4]),
+    .cfg_req_valid(cfg_req_valid),
+    .cfg_req_data(cfg_req_data),
+    .cfg_rep_valid(cfg_rep_valid),
+    .cfg_rep_data(cfg_rep_data),
+    .cfg_rep_tag(cfg_rep_tag[15:4]),
+    .channel_request(source_request[4]),
+    .channel_grant(source_grant[4]),
+    .reply_word(reply_word)
+  );
+
+  // accelerator result buffers
+  adu_queue_result_buffer u_result_buffer0 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .res_valid(acc0_res_valid),
+    .res_data({acc0_res_data[79:68], acc0_res_data[63:0]}),
+    .res_credit(acc0_res_credit),
+    .channel_request(source_request[0]),
+    .channel_grant(source_grant[0]),
+    .channel_word(result_word[0])
+  );
+
+  adu_queue_result_buffer u_result_buffer1 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .res_valid(acc1_res_valid),
+    .res_data({acc1_res_data[79:68], acc1_res_data[63:0]}),
+    .res_credit(acc1_res_credit),
+    .channel_request(source_request[1]),
+    .channel_grant(source_grant[1]),
+    .channel_word(result_word[1])
+  );
+
+  adu_queue_result_buffer u_result_buffer2 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .res_valid(acc2_res_valid),
+    .res_data({acc2_res_data[79:68], acc2_res_data[63:0]}),
+    .res_credit(acc2_res_credit),
+    .channel_request(source_request[2]),
+    .channel_grant(source_grant[2]),
+    .channel_word(result_word[2])
+  );
+
+  adu_queue_result_buffer u_result_buffer3 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .res_valid(acc3_res_valid),
+    .res_data({acc3_res_data[79:68], acc3_res_data[63:0]}),
+    .res_credit(acc3_res_credit),
+    .channel_request(source_request[3]),
+    .channel_grant(source_grant[3]),
+    .channel_word(result_word[3])
+  );
+
+  // core channel arbiters, channel 2S+K drives slice S result port K
+  always_comb begin
+    for (int channel = 0; channel < 8; channel++) begin
+      for (int source = 0; source < 5; source++) begin
+        channel_request[channel][source] = source_request[source][channel];
+        source_grant[source][channel] = channel_grant[channel][source];
+      end
+      for (int source = 0; source < 4; source++) begin
+        channel_word[channel][source] = result_word[source][channel];
+      end
+      channel_word[channel][4] = reply_word;
+    end
+  end
+
+  adu_queue_channel_arbiter u_channel_arbiter0 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[0]),
+    .grant(channel_grant[0]),
+    .source_word(channel_word[0]),
+    .res_valid(slice0_res0_valid),
+    .res_data(slice0_res0_data),
+    .res_tag(slice0_res0_tag)
+  );
+
+  adu_queue_channel_arbiter u_channel_arbiter1 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[1]),
+    .grant(channel_grant[1]),
+    .source_word(channel_word[1]),
+    .res_valid(slice0_res1_valid),
+    .res_data(slice0_res1_data),
+    .res_tag(slice0_res1_tag)
+  );
+
+  adu_queue_channel_arbiter u_channel_arbiter2 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[2]),
+    .grant(channel_grant[2]),
+    .source_word(channel_word[2]),
+    .res_valid(slice1_res0_valid),
+    .res_data(slice1_res0_data),
+    .res_tag(slice1_res0_tag)
+  );
+
+  adu_queue_channel_arbiter u_channel_arbiter3 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[3]),
+    .grant(channel_grant[3]),
+    .source_word(channel_word[3]),
+    .res_valid(slice1_res1_valid),
+    .res_data(slice1_res1_data),
+    .res_tag(slice1_res1_tag)
+  );
+
+  adu_queue_channel_arbiter u_channel_arbiter4 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[4]),
+    .grant(channel_grant[4]),
+    .source_word(channel_word[4]),
+    .res_valid(slice2_res0_valid),
+    .res_data(slice2_res0_data),
+    .res_tag(slice2_res0_tag)
+  );
+
+  adu_queue_channel_arbiter u_channel_arbiter5 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[5]),
+    .grant(channel_grant[5]),
+    .source_word(channel_word[5]),
+    .res_valid(slice2_res1_valid),
+    .res_data(slice2_res1_data),
+    .res_tag(slice2_res1_tag)
+  );
+
+  adu_queue_channel_arbiter u_channel_arbiter6 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[6]),
+    .grant(channel_grant[6]),
+    .source_word(channel_word[6]),
+    .res_valid(slice3_res0_valid),
+    .res_data(slice3_res0_data),
+    .res_tag(slice3_res0_tag)
+  );
+
+  adu_queue_channel_arbiter u_channel_arbiter7 (
+    .clk(clk),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .request(channel_request[7]),
+    .grant(channel_grant[7]),
+    .source_word(channel_word[7]),
+    .res_valid(slice3_res1_valid),
+    .res_data(slice3_res1_data),
+    .res_tag(slice3_res1_tag)
+  );
+
 endmodule

@@ -1,0 +1,95 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+LEVEL ?= adu_slice
+PARTITIONS := adu_slice adu_queue
+STAGES := synth floorplan scan pdn place
+
+YOSYS := yosys -c
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+SIGNATURE := python3 flow/scripts/signature.py
+SHARED := flow/platform.tcl flow/common.tcl
+
+# a stage runs with its level and folder in the environment, and its log ends up beside its output
+define run
+	@echo "$*: $(3)"
+	@LEVEL=$* BUILD_DIR=build/$* $(1) $(2) > build/$*/$(3).log 2>&1 || { tail -n 30 build/$*/$(3).log; exit 1; }
+endef
+
+.PHONY: all synth floorplan scan pdn place model check-floorplan check-floorplan-bad early
+.PHONY: $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES) early check-floorplan))
+.DELETE_ON_ERROR:
+
+all: $(addsuffix -place,$(PARTITIONS))
+
+# targets by level and stage
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+scan: build/$(LEVEL)/2_scan.odb
+pdn: build/$(LEVEL)/3_pdn.odb
+place: build/$(LEVEL)/4_place.odb
+
+$(addsuffix -synth,$(PARTITIONS)): %-synth: build/%/1_synth.v
+$(addsuffix -floorplan,$(PARTITIONS)): %-floorplan: build/%/2_floorplan.odb
+$(addsuffix -scan,$(PARTITIONS)): %-scan: build/%/2_scan.odb
+$(addsuffix -pdn,$(PARTITIONS)): %-pdn: build/%/3_pdn.odb
+$(addsuffix -place,$(PARTITIONS)): %-place: build/%/4_place.odb
+
+# content signatures: each stamp is rewritten only when the content of a stage's inputs changes
+$(PARTITIONS:%=build/%/1_synth.sig): build/%/1_synth.sig: FORCE
+	@$(SIGNATURE) $@ --files-of designs/$*.json flow/synth.tcl flow/platform.tcl flow/scripts/adu_clock_gate.sv
+
+$(PARTITIONS:%=build/%/2_floorplan.sig): build/%/2_floorplan.sig: build/%/1_synth.v FORCE
+	@$(SIGNATURE) $@ $< flow/floorplan.tcl $(SHARED) flow/$*/settings.tcl flow/$*/macros.tcl flow/$*/pins.tcl constraints/$*.func.sdc
+
+$(PARTITIONS:%=build/%/2_scan.sig): build/%/2_scan.sig: build/%/2_floorplan.odb FORCE
+	@$(SIGNATURE) $@ $< flow/scan.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.shift.sdc
+
+$(PARTITIONS:%=build/%/3_pdn.sig): build/%/3_pdn.sig: build/%/2_scan.odb FORCE
+	@$(SIGNATURE) $@ $< flow/pdn.tcl $(SHARED) flow/$*/settings.tcl flow/$*/pdn.tcl
+
+$(PARTITIONS:%=build/%/4_place.sig): build/%/4_place.sig: build/%/3_pdn.odb FORCE
+	@$(SIGNATURE) $@ $< flow/place.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
+
+# stages
+$(PARTITIONS:%=build/%/1_synth.v): build/%/1_synth.v: build/%/1_synth.sig
+	$(call run,$(YOSYS),flow/synth.tcl,1_synth)
+
+$(PARTITIONS:%=build/%/2_floorplan.odb): build/%/2_floorplan.odb: build/%/2_floorplan.sig
+	$(call run,$(OPENROAD),flow/floorplan.tcl,2_floorplan)
+
+$(PARTITIONS:%=build/%/2_scan.odb): build/%/2_scan.odb: build/%/2_scan.sig
+	$(call run,$(OPENROAD),flow/scan.tcl,2_scan)
+
+$(PARTITIONS:%=build/%/3_pdn.odb): build/%/3_pdn.odb: build/%/3_pdn.sig
+	$(call run,$(OPENROAD),flow/pdn.tcl,3_pdn)
+
+$(PARTITIONS:%=build/%/4_place.odb): build/%/4_place.odb: build/%/4_place.sig
+	$(call run,$(OPENROAD),flow/place.tcl,4_place)
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(LEVEL)-check-floorplan
+
+$(addsuffix -check-floorplan,$(PARTITIONS)): %-check-floorplan: build/%/4_place.odb
+	LEVEL=$* SETTINGS=flow/$*/settings.tcl $(OPENROAD) tests/check_floorplan.tcl
+
+# the same check on a settings file with a wrong top layer and a moved pin edge must fail
+check-floorplan-bad: build/adu_slice/4_place.odb
+	@if LEVEL=adu_slice SETTINGS=tests/cases/adu_slice_wrong_settings.tcl $(OPENROAD) tests/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a bad settings file"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the bad settings file, as it must"; \
+	fi
+
+# signoff's early checks on the placed design
+early: $(LEVEL)-early
+
+$(addsuffix -early,$(PARTITIONS)): %-early: build/%/4_place.odb
+	signoff run signoff/$*.toml --early $< --out build/signoff_early/$*
+
+model:
+	$(MAKE) -C model
+
+FORCE:
+
+-include flow/adu_top/top.mk

@@ -1,0 +1,90 @@
+{
+  "top": "adu_slice",
+  "files": [
+    "rtl/adu_pkg.sv",
+    "rtl/adu_clock_gate.sv",
+    "rtl/adu_ram_32x46.sv",
+    "rtl/adu_slice_input.sv",
+    "rtl/adu_slice_accept.sv",
+    "rtl/adu_slice_scoreboard.sv",
+    "rtl/adu_slice_pool.sv",
+    "rtl/adu_slice_oldest.sv",
+    "rtl/adu_slice_writeback.sv",
+    "rtl/adu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "adu_tb",
+    "files": [
+      "rtl/adu_queue.sv",
+      "rtl/adu_queue_channel_arbiter.sv",
+      "rtl/adu_queue_command_queue.sv",
+      "rtl/adu_queue_config_path.sv",
+      "rtl/adu_queue_input_fifo.sv",
+      "rtl/adu_queue_result_buffer.sv",
+      "rtl/adu_queue_slice_arbiter.sv",
+      "rtl/adu_ram_128x64.sv",
+      "rtl/adu_reset_sync.sv",
+      "rtl/adu_sync.sv",
+      "rtl/adu_top_acc_port.sv",
+      "rtl/adu_top_config.sv",
+      "rtl/adu_top_core_port.sv",
+      "rtl/adu_top_issue_slot.sv",
+      "rtl/adu_top_port_fifo.sv",
+      "rtl/adu_top_reset.sv",
+      "rtl/adu_top_sensor.sv",
+      "rtl/adu_top.sv",
+      "macros/fakeregfile_128x64.v",
+      "tb/adu_sensor_drive_pkg.sv",
+      "macros/droop_thermal_sensor_model.sv",
+      "tb/adu_model_pkg.sv",
+      "tb/adu_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=alarm",
+      "+test=hazards",
+      "+test=config",
+      "+test=four_cores",
+      "+test=one_acc_per_slice",
+      "+test=ready_drop",
+      "+test=full",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/partitions.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/adu_slice/settings.tcl",
+    "sdc": [
+      "constraints/adu_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,11 @@
+# rails on M1 and M2, straps on M5, which are the partition's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# the memories' M4 rails join the M5 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid memories -layers {M4 M5}
