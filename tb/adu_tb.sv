@@ -1,0 +1,1905 @@
+`timescale 1ns/1ps
+
+module adu_tb;
+
+  import adu_model_pkg::*;
+
+  localparam int HISTORY = 65536;
+  localparam int RESET_SETTLE = 2;
+  localparam int PROGRESS_LIMIT = 2500;
+  localparam int ERROR_LIMIT = 20;
+  localparam int COMMAND_LATENCY_LIMIT = 11;
+  localparam int RESULT_LATENCY_LIMIT = 7;
+  localparam int ALARM_THROTTLE_LIMIT = 4;
+  localparam int WAKEUP_PORT_CYCLES = 9;
+  localparam int THROUGHPUT_GOAL = 3990;
+
+  typedef struct {
+    command_t command;
+    longint not_before;
+    int label;
+    bit only_when_ready;
+  } program_entry_t;
+
+  typedef struct {
+    logic [79:0] data;
+    longint due;
+    int id;
+  } pending_result_t;
+
+  logic clk;
+  logic rst_n;
+  real period_ns;
+
+  logic [23:0] scan_out;
+
+  logic core_cmd_valid [CORES];
+  logic core_cmd_ready [CORES];
+  logic [127:0] core_cmd_data [CORES];
+  logic core_wb_valid [CORES];
+  logic [63:0] core_wb_data [CORES];
+  logic [5:0] core_wb_reg [CORES];
+  logic [2:0] core_wb_thread [CORES];
+
+  logic acc_cmd_valid [ACCELERATORS];
+  logic acc_cmd_ready [ACCELERATORS];
+  logic [127:0] acc_cmd_data [ACCELERATORS];
+  logic acc_res_valid [ACCELERATORS];
+  logic [79:0] acc_res_data [ACCELERATORS];
+  logic acc_res_credit [ACCELERATORS];
+
+  adu_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (24'd0),
+    .scan_out        (scan_out),
+
+    .core0_cmd_valid (core_cmd_valid[0]),
+    .core0_cmd_ready (core_cmd_ready[0]),
+    .core0_cmd_data  (core_cmd_data[0]),
+    .core0_wb_valid  (core_wb_valid[0]),
+    .core0_wb_data   (core_wb_data[0]),
+    .core0_wb_reg    (core_wb_reg[0]),
+    .core0_wb_thread (core_wb_thread[0]),
+
+    .core1_cmd_valid (core_cmd_valid[1]),
+    .core1_cmd_ready (core_cmd_ready[1]),
+    .core1_cmd_data  (core_cmd_data[1]),
+    .core1_wb_valid  (core_wb_valid[1]),
+    .core1_wb_data   (core_wb_data[1]),
+    .core1_wb_reg    (core_wb_reg[1]),
+    .core1_wb_thread (core_wb_thread[1]),
+
+    .core2_cmd_valid (core_cmd_valid[2]),
+    .core2_cmd_ready (core_cmd_ready[2]),
+    .core2_cmd_data  (core_cmd_data[2]),
+    .core2_wb_valid  (core_wb_valid[2]),
+    .core2_wb_data   (core_wb_data[2]),
+    .core2_wb_reg    (core_wb_reg[2]),
+    .core2_wb_thread (core_wb_thread[2]),
+
+    .core3_cmd_valid (core_cmd_valid[3]),
+    .core3_cmd_ready (core_cmd_ready[3]),
+    .core3_cmd_data  (core_cmd_data[3]),
+    .core3_wb_valid  (core_wb_valid[3]),
+    .core3_wb_data   (core_wb_data[3]),
+    .core3_wb_reg    (core_wb_reg[3]),
+    .core3_wb_thread (core_wb_thread[3]),
+
+    .core4_cmd_valid (core_cmd_valid[4]),
+    .core4_cmd_ready (core_cmd_ready[4]),
+    .core4_cmd_data  (core_cmd_data[4]),
+    .core4_wb_valid  (core_wb_valid[4]),
+    .core4_wb_data   (core_wb_data[4]),
+    .core4_wb_reg    (core_wb_reg[4]),
+    .core4_wb_thread (core_wb_thread[4]),
+
+    .core5_cmd_valid (core_cmd_valid[5]),
+    .core5_cmd_ready (core_cmd_ready[5]),
+    .core5_cmd_data  (core_cmd_data[5]),
+    .core5_wb_valid  (core_wb_valid[5]),
+    .core5_wb_data   (core_wb_data[5]),
+    .core5_wb_reg    (core_wb_reg[5]),
+    .core5_wb_thread (core_wb_thread[5]),
+
+    .core6_cmd_valid (core_cmd_valid[6]),
+    .core6_cmd_ready (core_cmd_ready[6]),
+    .core6_cmd_data  (core_cmd_data[6]),
+    .core6_wb_valid  (core_wb_valid[6]),
+    .core6_wb_data   (core_wb_data[6]),
+    .core6_wb_reg    (core_wb_reg[6]),
+    .core6_wb_thread (core_wb_thread[6]),
+
+    .core7_cmd_valid (core_cmd_valid[7]),
+    .core7_cmd_ready (core_cmd_ready[7]),
+    .core7_cmd_data  (core_cmd_data[7]),
+    .core7_wb_valid  (core_wb_valid[7]),
+    .core7_wb_data   (core_wb_data[7]),
+    .core7_wb_reg    (core_wb_reg[7]),
+    .core7_wb_thread (core_wb_thread[7]),
+
+    .acc0_cmd_valid  (acc_cmd_valid[0]),
+    .acc0_cmd_ready  (acc_cmd_ready[0]),
+    .acc0_cmd_data   (acc_cmd_data[0]),
+    .acc0_res_valid  (acc_res_valid[0]),
+    .acc0_res_data   (acc_res_data[0]),
+    .acc0_res_credit (acc_res_credit[0]),
+
+    .acc1_cmd_valid  (acc_cmd_valid[1]),
+    .acc1_cmd_ready  (acc_cmd_ready[1]),
+    .acc1_cmd_data   (acc_cmd_data[1]),
+    .acc1_res_valid  (acc_res_valid[1]),
+    .acc1_res_data   (acc_res_data[1]),
+    .acc1_res_credit (acc_res_credit[1]),
+
+    .acc2_cmd_valid  (acc_cmd_valid[2]),
+    .acc2_cmd_ready  (acc_cmd_ready[2]),
+    .acc2_cmd_data   (acc_cmd_data[2]),
+    .acc2_res_valid  (acc_res_valid[2]),
+    .acc2_res_data   (acc_res_data[2]),
+    .acc2_res_credit (acc_res_credit[2]),
+
+    .acc3_cmd_valid  (acc_cmd_valid[3]),
+    .acc3_cmd_ready  (acc_cmd_ready[3]),
+    .acc3_cmd_data   (acc_cmd_data[3]),
+    .acc3_res_valid  (acc_res_valid[3]),
+    .acc3_res_data   (acc_res_data[3]),
+    .acc3_res_credit (acc_res_credit[3])
+  );
+
+  // run state
+  string test_name;
+  int seed;
+  longint cycle;
+  longint cycle_limit;
+  longint last_progress;
+  int errors;
+  bit running;
+  bit finished;
+  reference_model model;
+  random_source random;
+  int next_label;
+  int id_of_label [int];
+
+  // requests applied at the falling edge
+  bit reset_request;
+  bit in_reset;
+  longint reset_start;
+  bit alarm_request;
+  bit alarm_level;
+  longint alarm_change_cycle;
+
+  // core models
+  program_entry_t program_queue [CORES][THREADS][$];
+  logic [63:0] core_register [CORES][THREADS][REGISTERS];
+  bit core_presenting [CORES];
+  int core_present_id [CORES];
+  logic [127:0] core_present_data [CORES];
+  int core_last_thread [CORES];
+  int core_transfers [CORES];
+  int core_writebacks [CORES];
+  int ready_low_run [CORES];
+  longint first_ready [CORES];
+  longint first_show;
+  longint trace_from;
+  longint trace_to;
+
+  // traffic generators
+  bit generate_on [CORES];
+  int generate_targets [CORES];
+  int generate_last_thread [CORES];
+  int dependent_percent [CORES];
+  int register_span [CORES];
+  int target_stream [CORES][$];
+  int rotation [CORES][THREADS];
+  int recent [CORES][THREADS][$];
+
+  // accelerator models
+  pending_result_t result_pipe [ACCELERATORS][$];
+  longint results_sent [ACCELERATORS][$];
+  int credits [ACCELERATORS];
+  int latency_low [ACCELERATORS];
+  int latency_high [ACCELERATORS];
+  longint last_due [ACCELERATORS];
+  bit stopped [ACCELERATORS];
+  longint own_reset_until [ACCELERATORS];
+  int drop_percent [ACCELERATORS];
+  int drop_period [ACCELERATORS];
+  int burst_percent [ACCELERATORS];
+  int burst_longest [ACCELERATORS];
+  int burst_left [ACCELERATORS];
+  bit port_waiting [ACCELERATORS];
+  logic [127:0] port_held [ACCELERATORS];
+  int port_show_id [ACCELERATORS];
+  int last_independent [CORES][ACCELERATORS];
+  int target_backlog [ACCELERATORS];
+
+  // measurements
+  byte unsigned port_shows [HISTORY];
+  int cycle_shows;
+  int cycle_transfers;
+  int cycle_writebacks;
+  longint window_start;
+  longint window_end;
+  int window_issue;
+  int window_writeback;
+  int backlog_ready [ACCELERATORS];
+  int backlog_transfers [ACCELERATORS];
+
+  function void fail(string text);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("ERROR test %s seed %0d cycle %0d: %s", test_name, seed, cycle, text);
+    end
+    if (errors == ERROR_LIMIT) begin
+      finish_run();
+    end
+  endfunction
+
+  function void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    running = 1'b0;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function void expect_value(string what, logic [63:0] seen, logic [63:0] expected);
+    if (seen !== expected) begin
+      fail($sformatf("%s: expected %h, seen %h", what, expected, seen));
+    end
+  endfunction
+
+  function string describe(command_record record);
+    return $sformatf("core %0d thread %0d rd %0d target %0d id %0d (presented %0d, transferred %0d, port %0d, result %0d)",
+                     record.core, record.command.thread, record.command.rd, record.command.target, record.id,
+                     record.present_cycle, record.transfer_cycle, record.port_cycle, record.result_cycle);
+  endfunction
+
+  // clock
+  initial begin
+    period_ns = 1.176;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("clock period %0.3f ns", period_ns);
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      // counted before the edge, so that code woken by the edge sees the new cycle
+      if (!clk) begin
+        cycle++;
+      end
+      clk = ~clk;
+    end
+  end
+
+  // gate runs start every variable at random, so each one is set here
+  function void initialize();
+    errors = 0;
+    finished = 1'b0;
+    running = 1'b1;
+    cycle = 0;
+    cycle_limit = 20000;
+    last_progress = 0;
+    next_label = 0;
+    model = new();
+    random = new(64'(seed) * 64'd1000003 + 64'd17);
+
+    rst_n = 1'b0;
+    reset_request = 1'b1;
+    in_reset = 1'b1;
+    reset_start = 0;
+    alarm_request = 1'b0;
+    alarm_level = 1'b0;
+    alarm_change_cycle = 0;
+    adu_sensor_drive_pkg::alarm_level = 1'b0;
+    adu_sensor_drive_pkg::temperature = 10'h2a5;
+
+    for (int core = 0; core < CORES; core++) begin
+      core_cmd_valid[core] = 1'b0;
+      core_cmd_data[core] = '0;
+      core_presenting[core] = 1'b0;
+      core_present_id[core] = -1;
+      core_present_data[core] = '0;
+      core_last_thread[core] = THREADS - 1;
+      core_transfers[core] = 0;
+      core_writebacks[core] = 0;
+      ready_low_run[core] = 0;
+      first_ready[core] = -1;
+      generate_on[core] = 1'b0;
+      generate_targets[core] = 4'hf;
+      generate_last_thread[core] = THREADS - 1;
+      dependent_percent[core] = 0;
+      register_span[core] = REGISTERS;
+      target_stream[core].delete();
+      for (int thread = 0; thread < THREADS; thread++) begin
+        program_queue[core][thread].delete();
+        rotation[core][thread] = 0;
+        recent[core][thread].delete();
+        for (int register = 0; register < REGISTERS; register++) begin
+          core_register[core][thread][register] = initial_value(core, thread, register);
+        end
+      end
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        last_independent[core][accelerator] = -1;
+      end
+    end
+
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      acc_cmd_ready[accelerator] = 1'b0;
+      acc_res_valid[accelerator] = 1'b0;
+      acc_res_data[accelerator] = '0;
+      result_pipe[accelerator].delete();
+      results_sent[accelerator].delete();
+      credits[accelerator] = RESULT_CREDITS;
+      latency_low[accelerator] = 4;
+      latency_high[accelerator] = 4;
+      last_due[accelerator] = 0;
+      stopped[accelerator] = 1'b0;
+      own_reset_until[accelerator] = 0;
+      drop_percent[accelerator] = 0;
+      drop_period[accelerator] = 0;
+      burst_percent[accelerator] = 0;
+      burst_longest[accelerator] = 1;
+      burst_left[accelerator] = 0;
+      port_waiting[accelerator] = 1'b0;
+      port_held[accelerator] = '0;
+      port_show_id[accelerator] = -1;
+      target_backlog[accelerator] = 0;
+      backlog_ready[accelerator] = 0;
+      backlog_transfers[accelerator] = 0;
+    end
+
+    for (int index = 0; index < HISTORY; index++) begin
+      port_shows[index] = 0;
+    end
+    first_show = -1;
+    trace_from = 0;
+    trace_to = 0;
+    if ($value$plusargs("trace_from=%d", trace_from)) begin
+      trace_to = trace_from + 200;
+    end
+    cycle_shows = 0;
+    cycle_transfers = 0;
+    cycle_writebacks = 0;
+    window_start = -1;
+    window_end = -1;
+    window_issue = 0;
+    window_writeback = 0;
+  endfunction
+
+  // unit, core and accelerator reset
+  function void reset_models();
+    model.reset(core_register);
+    for (int core = 0; core < CORES; core++) begin
+      core_presenting[core] = 1'b0;
+      core_present_id[core] = -1;
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        last_independent[core][accelerator] = -1;
+      end
+    end
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      result_pipe[accelerator].delete();
+      results_sent[accelerator].delete();
+      credits[accelerator] = RESULT_CREDITS;
+      last_due[accelerator] = 0;
+      burst_left[accelerator] = 0;
+      port_waiting[accelerator] = 1'b0;
+      port_show_id[accelerator] = -1;
+      target_backlog[accelerator] = 0;
+    end
+  endfunction
+
+  function void update_reset();
+    if (reset_request && !in_reset) begin
+      rst_n = 1'b0;
+      in_reset = 1'b1;
+      reset_start = cycle;
+      reset_models();
+    end else if (!reset_request && in_reset) begin
+      rst_n = 1'b1;
+      in_reset = 1'b0;
+      last_progress = cycle;
+      first_show = -1;
+      for (int core = 0; core < CORES; core++) begin
+        first_ready[core] = -1;
+      end
+    end
+  endfunction
+
+  // the sensor model launches the level 200 ps after the next rising edge
+  function void update_alarm();
+    if (alarm_request != alarm_level) begin
+      alarm_level = alarm_request;
+      adu_sensor_drive_pkg::alarm_level = alarm_level;
+      model.alarm_change(alarm_level);
+      alarm_change_cycle = cycle;
+    end else if (!model.alarm_settled && cycle >= alarm_change_cycle + 12) begin
+      model.alarm_settle();
+    end
+  endfunction
+
+  function void refill_targets(int core);
+    int choices[$];
+    for (int target = 0; target < ACCELERATORS; target++) begin
+      if (generate_targets[core][target]) begin
+        choices.push_back(target);
+      end
+    end
+    for (int index = choices.size() - 1; index > 0; index--) begin
+      int other;
+      int swap;
+      other = random.below(index + 1);
+      swap = choices[index];
+      choices[index] = choices[other];
+      choices[other] = swap;
+    end
+    foreach (choices[index]) begin
+      target_stream[core].push_back(choices[index]);
+    end
+  endfunction
+
+  function command_t generate_command(int core, int thread);
+    command_t command;
+    int target;
+    if (target_stream[core].size() == 0) begin
+      refill_targets(core);
+    end
+    target = target_stream[core].pop_front();
+    command.target = 3'(target);
+    command.thread = 3'(thread);
+    command.rd = 6'(rotation[core][thread] % register_span[core]);
+    rotation[core][thread]++;
+    command.source_valid = recent[core][thread].size() > 0 && random.chance(dependent_percent[core]);
+    if (command.source_valid) begin
+      command.rs = 6'(recent[core][thread][random.below(recent[core][thread].size())]);
+    end else begin
+      command.rs = 6'(random.below(REGISTERS));
+    end
+    command.opcode = 5'(random.below(32));
+    command.operand_b = 40'(random.next64());
+    command.operand_a = random.next64();
+    recent[core][thread].push_back(int'(command.rd));
+    if (recent[core][thread].size() > 3) begin
+      void'(recent[core][thread].pop_front());
+    end
+    return command;
+  endfunction
+
+  // scripted entries before generated ones
+  function bit choose_command(int core, output command_t command, output int label);
+    command = '0;
+    label = -1;
+    for (int step = 1; step <= THREADS; step++) begin
+      int thread;
+      thread = (core_last_thread[core] + step) % THREADS;
+      while (program_queue[core][thread].size() > 0) begin
+        program_entry_t entry;
+        entry = program_queue[core][thread][0];
+        if (entry.not_before > cycle) begin
+          break;
+        end
+        if (entry.only_when_ready && !core_cmd_ready[core]) begin
+          if (ready_low_run[core] < 3) begin
+            break;
+          end
+          void'(program_queue[core][thread].pop_front());
+          continue;
+        end
+        void'(program_queue[core][thread].pop_front());
+        command = entry.command;
+        label = entry.label;
+        core_last_thread[core] = thread;
+        return 1'b1;
+      end
+    end
+    if (generate_on[core]) begin
+      generate_last_thread[core] = (generate_last_thread[core] + 1) % THREADS;
+      command = generate_command(core, generate_last_thread[core]);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // a new presentation reads the register file as it stood after the previous cycle
+  function void step_core(int core);
+    command_t command;
+    int label;
+    int id;
+    // inputs are ignored from the second edge of reset, so they carry noise there
+    if (in_reset) begin
+      core_presenting[core] = 1'b0;
+      core_cmd_valid[core] = cycle >= reset_start + RESET_SETTLE && random.chance(50);
+      core_cmd_data[core] = {random.next64(), random.next64()};
+      return;
+    end
+
+    if (core_cmd_ready[core]) begin
+      ready_low_run[core] = 0;
+      if (first_ready[core] < 0) begin
+        first_ready[core] = cycle;
+      end
+    end else begin
+      ready_low_run[core]++;
+    end
+
+    if (!core_presenting[core] && choose_command(core, command, label)) begin
+      if (command.source_valid) begin
+        command.operand_a = core_register[core][command.thread][command.rs];
+      end
+      id = model.present(core, command, cycle, label);
+      if (label >= 0) begin
+        id_of_label[label] = id;
+      end
+      core_presenting[core] = 1'b1;
+      core_present_id[core] = id;
+      core_present_data[core] = command;
+    end
+
+    core_cmd_valid[core] = core_presenting[core];
+    if (core_presenting[core]) begin
+      core_cmd_data[core] = core_present_data[core];
+    end else begin
+      core_cmd_data[core] = {random.next64(), random.next64()};
+    end
+
+    if (core_presenting[core] && core_cmd_ready[core]) begin
+      command_record record;
+      record = model.records[core_present_id[core]];
+      record.transferred = 1'b1;
+      record.transfer_cycle = cycle;
+      core_presenting[core] = 1'b0;
+      core_transfers[core]++;
+      if (record.is_accelerator()) begin
+        target_backlog[record.command.target]++;
+      end
+      last_progress = cycle;
+    end
+  endfunction
+
+  function void step_writeback(int core);
+    command_record record;
+    int id;
+    int thread;
+    int register;
+    logic [63:0] data;
+    if (in_reset || !core_wb_valid[core]) begin
+      return;
+    end
+    thread = int'(core_wb_thread[core]);
+    register = int'(core_wb_reg[core]);
+    data = core_wb_data[core];
+    cycle_writebacks++;
+    core_writebacks[core]++;
+    last_progress = cycle;
+
+    id = model.match_writeback(core, thread, register);
+    if (id < 0) begin
+      fail($sformatf("core %0d write-back thread %0d r%0d data %h matches no command", core, thread, register, data));
+    end else begin
+      record = model.records[id];
+      model.resolve(id);
+      if (!record.transferred) begin
+        fail($sformatf("write-back before its command was transferred: %s", describe(record)));
+      end else if (record.is_accelerator() && !record.returned) begin
+        fail($sformatf("write-back before the accelerator returned the result: %s", describe(record)));
+      end else if (((data ^ record.result) & record.result_mask) != 0) begin
+        fail($sformatf("write-back data %h, expected %h (mask %h): %s", data, record.result, record.result_mask,
+                       describe(record)));
+      end
+      if (!record.result_known()) begin
+        model.learn(id, data);
+      end
+      record.writeback_data = data;
+      record.writeback_cycle = cycle;
+      model.retire(id);
+    end
+    core_register[core][thread][register] = data;
+  endfunction
+
+  function bit decide_ready(int accelerator);
+    if (stopped[accelerator]) begin
+      return 1'b0;
+    end
+    if (burst_left[accelerator] > 0) begin
+      burst_left[accelerator]--;
+      return 1'b0;
+    end
+    if (burst_percent[accelerator] > 0 && random.chance(burst_percent[accelerator])) begin
+      burst_left[accelerator] = random.range(1, burst_longest[accelerator]) - 1;
+      return 1'b0;
+    end
+    if (drop_percent[accelerator] > 0 && random.chance(drop_percent[accelerator])) begin
+      return 1'b0;
+    end
+    if (drop_period[accelerator] > 0 && cycle % drop_period[accelerator] == 0) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // first show at an accelerator port
+  function int check_issue(int accelerator, issued_t issued);
+    command_record record;
+    int core;
+    int id;
+    core = int'(issued.slice) * 2 + int'(issued.channel);
+    id = model.match_issue(core, int'(issued.thread), int'(issued.rd));
+    if (id < 0) begin
+      fail($sformatf("accelerator %0d command %h matches no outstanding command", accelerator, issued));
+      return -1;
+    end
+    record = model.records[id];
+    model.resolve(id);
+    if (!record.transferred) begin
+      fail($sformatf("accelerator %0d shows a command before its transfer: %s", accelerator, describe(record)));
+    end
+    if (issued.zero != 0 || int'(issued.target) != accelerator || int'(record.command.target) != accelerator) begin
+      fail($sformatf("accelerator %0d tag or target wrong, seen %h: %s", accelerator, issued, describe(record)));
+    end
+    if (issued.opcode != record.command.opcode || issued.operand_b != record.command.operand_b) begin
+      fail($sformatf("accelerator %0d payload wrong, opcode %h operand B %h, expected %h %h: %s", accelerator,
+                     issued.opcode, issued.operand_b, record.command.opcode, record.command.operand_b,
+                     describe(record)));
+    end
+    if (!record.operand_a_known) begin
+      fail($sformatf("operand A cannot be predicted: %s", describe(record)));
+    end else if (issued.operand_a != record.operand_a) begin
+      fail($sformatf("accelerator %0d operand A %h, expected %h, sent %h: %s", accelerator, issued.operand_a,
+                     record.operand_a, record.command.operand_a, describe(record)));
+    end
+    if (!record.command.source_valid) begin
+      if (last_independent[core][accelerator] > id) begin
+        fail($sformatf("accelerator %0d order: id %0d after id %0d of core %0d", accelerator, id,
+                       last_independent[core][accelerator], core));
+      end
+      last_independent[core][accelerator] = id;
+    end
+    record.issued = 1'b1;
+    record.port_cycle = cycle;
+    target_backlog[accelerator]--;
+    return id;
+  endfunction
+
+  function void step_accelerator(int accelerator);
+    bit ready;
+    // an accelerator may stay in its own reset after the unit, and then starts with its credits
+    if (in_reset || cycle < own_reset_until[accelerator]) begin
+      acc_cmd_ready[accelerator] = in_reset && cycle >= reset_start + RESET_SETTLE && random.chance(50);
+      acc_res_valid[accelerator] = in_reset && cycle >= reset_start + RESET_SETTLE && random.chance(50);
+      acc_res_data[accelerator] = {random.next64()[15:0], random.next64()};
+      if (acc_res_credit[accelerator] && !in_reset) begin
+        fail($sformatf("accelerator %0d credit pulse while it is in its own reset", accelerator));
+      end
+      return;
+    end
+
+    // command port
+    ready = decide_ready(accelerator);
+    acc_cmd_ready[accelerator] = ready;
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end
+        && target_backlog[accelerator] >= 16 && ready) begin
+      backlog_ready[accelerator]++;
+    end
+    if (acc_cmd_valid[accelerator]) begin
+      if (port_waiting[accelerator]) begin
+        if (acc_cmd_data[accelerator] != port_held[accelerator]) begin
+          fail($sformatf("accelerator %0d command changed before its transfer: %h, was %h", accelerator,
+                         acc_cmd_data[accelerator], port_held[accelerator]));
+        end
+      end else begin
+        port_show_id[accelerator] = check_issue(accelerator, issued_t'(acc_cmd_data[accelerator]));
+        cycle_shows++;
+        if (first_show < 0) begin
+          first_show = cycle;
+        end
+      end
+      if (ready) begin
+        issued_t issued;
+        pending_result_t pending;
+        longint due;
+        issued = issued_t'(acc_cmd_data[accelerator]);
+        due = cycle + longint'(random.range(latency_low[accelerator], latency_high[accelerator]));
+        if (due < last_due[accelerator]) begin
+          due = last_due[accelerator];
+        end
+        last_due[accelerator] = due;
+        pending.data = {issued[127:112], accelerator_result(accelerator, issued.opcode, issued.operand_a,
+                                                            issued.operand_b)};
+        pending.due = due;
+        pending.id = port_show_id[accelerator];
+        result_pipe[accelerator].push_back(pending);
+        port_waiting[accelerator] = 1'b0;
+        cycle_transfers++;
+        last_progress = cycle;
+        if (window_start >= 0 && cycle >= window_start && cycle < window_end
+            && target_backlog[accelerator] >= 15) begin
+          backlog_transfers[accelerator]++;
+        end
+      end else begin
+        port_waiting[accelerator] = 1'b1;
+        port_held[accelerator] = acc_cmd_data[accelerator];
+      end
+    end else if (port_waiting[accelerator]) begin
+      fail($sformatf("accelerator %0d valid dropped before the transfer", accelerator));
+      port_waiting[accelerator] = 1'b0;
+    end
+
+    // result port
+    if (credits[accelerator] > 0 && result_pipe[accelerator].size() > 0
+        && result_pipe[accelerator][0].due <= cycle) begin
+      pending_result_t pending;
+      pending = result_pipe[accelerator].pop_front();
+      acc_res_valid[accelerator] = 1'b1;
+      acc_res_data[accelerator] = pending.data;
+      credits[accelerator]--;
+      results_sent[accelerator].push_back(cycle);
+      if (pending.id >= 0) begin
+        model.records[pending.id].returned = 1'b1;
+        model.records[pending.id].result_cycle = cycle;
+      end
+    end else begin
+      acc_res_valid[accelerator] = 1'b0;
+      acc_res_data[accelerator] = 80'(random.next64());
+    end
+
+    // the credit of a result sent in cycle r comes back in r+4 at the earliest
+    if (acc_res_credit[accelerator]) begin
+      if (results_sent[accelerator].size() == 0) begin
+        fail($sformatf("accelerator %0d credit pulse with no result outstanding", accelerator));
+      end else if (cycle - results_sent[accelerator].pop_front() < 4) begin
+        fail($sformatf("accelerator %0d credit pulse less than 4 cycles after its result", accelerator));
+      end
+      credits[accelerator]++;
+      if (credits[accelerator] > RESULT_CREDITS) begin
+        fail($sformatf("accelerator %0d would hold %0d result credits", accelerator, credits[accelerator]));
+        credits[accelerator] = RESULT_CREDITS;
+      end
+    end
+  endfunction
+
+  // from the second edge after rst_n falls every ready, valid and credit output is low
+  function void check_quiet();
+    if (cycle < reset_start + RESET_SETTLE) begin
+      return;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (core_cmd_ready[core] !== 1'b0 || core_wb_valid[core] !== 1'b0) begin
+        fail($sformatf("core %0d port not quiet in reset (ready %b, write-back valid %b)", core,
+                       core_cmd_ready[core], core_wb_valid[core]));
+      end
+    end
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      if (acc_cmd_valid[accelerator] !== 1'b0 || acc_res_credit[accelerator] !== 1'b0) begin
+        fail($sformatf("accelerator %0d port not quiet in reset (valid %b, credit %b)", accelerator,
+                       acc_cmd_valid[accelerator], acc_res_credit[accelerator]));
+      end
+    end
+  endfunction
+
+  function void step();
+    cycle_shows = 0;
+    cycle_transfers = 0;
+    cycle_writebacks = 0;
+    update_reset();
+    update_alarm();
+    for (int core = 0; core < CORES; core++) begin
+      step_core(core);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      step_writeback(core);
+    end
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      step_accelerator(accelerator);
+    end
+    if (in_reset) begin
+      check_quiet();
+    end
+    if (cycle >= trace_from && cycle < trace_to) begin
+      trace();
+    end
+    if (cycle < HISTORY) begin
+      port_shows[cycle] = 8'(cycle_shows);
+    end
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
+      window_issue += cycle_transfers;
+      window_writeback += cycle_writebacks;
+    end
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (!in_reset && model.outstanding > 0 && cycle - last_progress > PROGRESS_LIMIT) begin
+      fail($sformatf("no transfer or write-back for %0d cycles with %0d commands outstanding", PROGRESS_LIMIT,
+                     model.outstanding));
+      report_outstanding();
+      finish_run();
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (running) begin
+      step();
+    end
+  end
+
+  // per core valid, ready and write-back, per accelerator valid, ready, result, credit and commands held
+  function void trace();
+    string line;
+    line = $sformatf("trace %0d cores", cycle);
+    for (int core = 0; core < CORES; core++) begin
+      line = {line, $sformatf(" %b%b%b", core_cmd_valid[core], core_cmd_ready[core], core_wb_valid[core])};
+    end
+    line = {line, " accelerators"};
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      line = {line, $sformatf(" %b%b%b%b/%0d", acc_cmd_valid[accelerator], acc_cmd_ready[accelerator],
+                              acc_res_valid[accelerator], acc_res_credit[accelerator], target_backlog[accelerator])};
+    end
+    $display("%s", line);
+  endfunction
+
+  function void report_outstanding();
+    int shown;
+    shown = 0;
+    foreach (model.records[index]) begin
+      command_record record;
+      record = model.records[index];
+      if (!record.written_back && !record.dropped && shown < 8) begin
+        $display("  outstanding: %s", describe(record));
+        shown++;
+      end
+    end
+  endfunction
+
+  // scenario helpers, called after a rising edge
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function command_t make_command(int target, int thread, int rd, bit source_valid, int rs);
+    command_t command;
+    command.target = 3'(target);
+    command.thread = 3'(thread);
+    command.rd = 6'(rd);
+    command.source_valid = source_valid;
+    command.rs = 6'(rs);
+    command.opcode = 5'(random.below(32));
+    command.operand_b = 40'(random.next64());
+    command.operand_a = random.next64();
+    return command;
+  endfunction
+
+  function command_t config_command(int thread, int rd, bit write, logic [7:0] address, logic [63:0] data);
+    command_t command;
+    command = make_command(7, thread, rd, 1'b0, 0);
+    if (write) begin
+      command.opcode = OPCODE_WRITE;
+    end else begin
+      command.opcode = 5'(random.range(2, 32) % 32);
+    end
+    command.operand_b[7:0] = address;
+    command.operand_a = data;
+    return command;
+  endfunction
+
+  function int push_entry(int core, command_t command, longint not_before, bit only_when_ready);
+    program_entry_t entry;
+    entry.command = command;
+    entry.not_before = not_before;
+    entry.label = next_label;
+    entry.only_when_ready = only_when_ready;
+    next_label++;
+    program_queue[core][command.thread].push_back(entry);
+    return entry.label;
+  endfunction
+
+  function int push(int core, command_t command, longint not_before);
+    return push_entry(core, command, not_before, 1'b0);
+  endfunction
+
+  // presented only into a ready port, and dropped once ready has stayed low for three cycles
+  function int push_when_ready(int core, command_t command);
+    return push_entry(core, command, 0, 1'b1);
+  endfunction
+
+  function command_record record_of(int label);
+    if (!id_of_label.exists(label)) begin
+      return null;
+    end
+    return model.records[id_of_label[label]];
+  endfunction
+
+  function bit done(int label);
+    command_record record;
+    record = record_of(label);
+    return record != null && record.written_back;
+  endfunction
+
+  task automatic wait_done(int label, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!done(label)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s not written back within %0d cycles", what, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic config_access(int core, int thread, int rd, bit write, logic [7:0] address, logic [63:0] data,
+                               output logic [63:0] reply);
+    int label;
+    command_record record;
+    label = push(core, config_command(thread, rd, write, address, data), 0);
+    wait_done(label, 600, $sformatf("configuration access to %h", address));
+    record = record_of(label);
+    reply = (record != null) ? record.writeback_data : 64'hdead_dead_dead_dead;
+  endtask
+
+  task automatic config_read(string what, logic [7:0] address, logic [63:0] expected);
+    logic [63:0] reply;
+    config_access(0, 0, 1 + random.below(60), 1'b0, address, '0, reply);
+    expect_value(what, reply, expected);
+  endtask
+
+  task automatic config_write(logic [7:0] address, logic [63:0] data);
+    logic [63:0] reply;
+    config_access(0, 0, 1 + random.below(60), 1'b1, address, data, reply);
+    expect_value($sformatf("reply to a write of register %h", address), reply, '0);
+  endtask
+
+  function bit idle();
+    if (model.outstanding > 0) begin
+      return 1'b0;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (core_presenting[core]) begin
+        return 1'b0;
+      end
+      for (int thread = 0; thread < THREADS; thread++) begin
+        if (program_queue[core][thread].size() > 0) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // drain, then stay idle
+  task automatic drain(int limit);
+    longint start;
+    for (int core = 0; core < CORES; core++) begin
+      generate_on[core] = 1'b0;
+    end
+    start = cycle;
+    while (!idle()) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("drain: %0d commands outstanding after %0d cycles", model.outstanding, limit));
+        report_outstanding();
+        return;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(24);
+  endtask
+
+  task automatic start_run();
+    wait_cycles(12);
+    reset_request = 1'b0;
+    wait_cycles(12);
+    model.temperature_settle(adu_sensor_drive_pkg::temperature);
+  endtask
+
+  task automatic measure_window(int warmup, int length, output int issue, output int writeback);
+    wait_cycles(warmup);
+    window_issue = 0;
+    window_writeback = 0;
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      backlog_ready[accelerator] = 0;
+      backlog_transfers[accelerator] = 0;
+    end
+    window_start = cycle + 1;
+    window_end = window_start + length;
+    wait_cycles(length + 2);
+    issue = window_issue * 1000 / length;
+    writeback = window_writeback * 1000 / length;
+    window_start = -1;
+  endtask
+
+  function void set_latency(int accelerator, int low, int high);
+    latency_low[accelerator] = low;
+    latency_high[accelerator] = high;
+  endfunction
+
+  function void generate_traffic(int core, int targets, int dependent, int span);
+    generate_on[core] = 1'b1;
+    generate_targets[core] = targets;
+    dependent_percent[core] = dependent;
+    register_span[core] = span;
+    target_stream[core].delete();
+  endfunction
+
+  function int shows_between(longint first, longint last);
+    int total;
+    total = 0;
+    for (longint index = first; index <= last; index++) begin
+      if (index >= 0 && index < HISTORY) begin
+        total += int'(port_shows[index]);
+      end
+    end
+    return total;
+  endfunction
+
+  // full independent traffic on every core
+  task automatic test_workload();
+    int issue;
+    int writeback;
+    cycle_limit = 6000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 3 + accelerator, 3 + accelerator);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 0, REGISTERS);
+    end
+    measure_window(300, 2000, issue, writeback);
+    $display("FIGURE issue_per_kcycle %0d", issue);
+    $display("FIGURE writeback_per_kcycle %0d", writeback);
+    drain(2000);
+  endtask
+
+  // lone commands at every slot phase
+  task automatic test_latency();
+    int worst_command;
+    int worst_result;
+    cycle_limit = 6000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2 + accelerator, 2 + accelerator);
+    end
+    worst_command = 0;
+    worst_result = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int target = 0; target < ACCELERATORS; target++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          int core;
+          int label;
+          longint start;
+          command_record record;
+          core = 2 * slice + (target + phase) % 2;
+          start = cycle + 2;
+          while (start % 4 != phase) begin
+            start++;
+          end
+          label = push(core, make_command(target, random.below(THREADS), random.below(REGISTERS), 1'b0, 0), start);
+          wait_done(label, 200, "lone command");
+          record = record_of(label);
+          if (record != null && record.written_back) begin
+            int command_latency;
+            int result_latency;
+            command_latency = int'(record.port_cycle - record.transfer_cycle);
+            result_latency = int'(record.writeback_cycle - record.result_cycle);
+            if (record.transfer_cycle != start) begin
+              fail($sformatf("lone command on core %0d not taken at once (presented %0d, transferred %0d)", core,
+                             start, record.transfer_cycle));
+            end
+            if (command_latency > worst_command) begin
+              worst_command = command_latency;
+            end
+            if (result_latency > worst_result) begin
+              worst_result = result_latency;
+            end
+            if (command_latency > COMMAND_LATENCY_LIMIT || result_latency > RESULT_LATENCY_LIMIT) begin
+              fail($sformatf("latency over the limit: command %0d, result %0d: %s", command_latency, result_latency,
+                             describe(record)));
+            end
+          end
+          wait_cycles(5);
+        end
+      end
+    end
+    $display("FIGURE cmd_latency_cycles %0d", worst_command);
+    $display("FIGURE result_latency_cycles %0d", worst_result);
+    drain(200);
+  endtask
+
+  // alarm throttle at every slot phase
+  task automatic alarm_episode(int length, output longint launch, output longint fall);
+    alarm_request = 1'b1;
+    launch = cycle + 1;
+    wait_cycles(length);
+    alarm_request = 1'b0;
+    fall = cycle + 1;
+  endtask
+
+  task automatic test_alarm();
+    int worst;
+    int average;
+    longint launch;
+    longint fall;
+    logic [63:0] reply;
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 4, 4);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 0, REGISTERS);
+    end
+    wait_cycles(200);
+
+    worst = 0;
+    for (int episode = 0; episode < 8; episode++) begin
+      longint first;
+      longint last;
+      int throttle;
+      int idle_cycles;
+      while ((cycle + 1) % 4 != episode % 4) begin
+        wait_cycles(1);
+      end
+      alarm_episode(32, launch, fall);
+      wait_cycles(40);
+
+      // first cycle of the last run of single issues before the fall
+      last = fall + 3;
+      first = last;
+      while (first - 1 >= launch && port_shows[first - 1] <= 1) begin
+        first--;
+      end
+      throttle = int'(first - 3 - launch);
+      idle_cycles = 0;
+      for (longint index = first; index <= last; index++) begin
+        if (port_shows[index] == 0) begin
+          idle_cycles++;
+        end
+      end
+      $display("alarm episode %0d: launch edge %0d, throttle cycles %0d, commands at the ports from edge +4 to +12: %0d, throttled cycles without a command %0d",
+               episode, launch, throttle, shows_between(launch + 7, launch + 15), idle_cycles);
+      if (idle_cycles > 0) begin
+        fail($sformatf("alarm episode %0d: no command in %0d cycles while throttled", episode, idle_cycles));
+      end
+      if (throttle > worst) begin
+        worst = throttle;
+      end
+    end
+    $display("FIGURE alarm_throttle_cycles %0d", worst);
+    if (worst > ALARM_THROTTLE_LIMIT) begin
+      fail($sformatf("alarm throttle took %0d cycles", worst));
+    end
+
+    config_read("alarm count after eight alarms", ADDRESS_ALARM_COUNT, 64'd8);
+    config_read("status after eight alarms", ADDRESS_STATUS, 64'd2);
+
+    // alarm response disabled
+    config_write(ADDRESS_CONTROL, 64'd0);
+    alarm_episode(32, launch, fall);
+    wait_cycles(8);
+    average = shows_between(launch + 8, fall + 3) * 1000 / int'(fall + 3 - launch - 7);
+    $display("alarm with the response disabled: %0d commands per kcycle", average);
+    if (average < 2000) begin
+      fail($sformatf("alarm throttled issue with CONTROL[0] clear (%0d per kcycle)", average));
+    end
+    wait_cycles(20);
+
+    // forced throttle
+    // commands queued before the write drain first, so the window opens later
+    config_write(ADDRESS_CONTROL, 64'd3);
+    wait_cycles(100);
+    begin
+      int idle_cycles;
+      int over_cycles;
+      idle_cycles = 0;
+      over_cycles = 0;
+      for (longint index = cycle - 40; index < cycle; index++) begin
+        if (port_shows[index] == 0) begin
+          idle_cycles++;
+        end else if (port_shows[index] > 1) begin
+          over_cycles++;
+        end
+      end
+      $display("forced throttle: of 40 cycles %0d without a command and %0d with more than one", idle_cycles,
+               over_cycles);
+      if (idle_cycles > 0 || over_cycles > 0) begin
+        fail($sformatf("forced throttle: %0d cycles without a command, %0d with more than one", idle_cycles,
+                       over_cycles));
+      end
+    end
+    config_access(5, 3, 17, 1'b1, ADDRESS_CONTROL, 64'd1, reply);
+    wait_cycles(50);
+    average = shows_between(cycle - 40, cycle - 1) * 1000 / 40;
+    $display("after forced throttle cleared: %0d commands per kcycle", average);
+    if (average < 2000) begin
+      fail($sformatf("issue did not recover after forced throttle was cleared (%0d per kcycle)", average));
+    end
+    config_read("control", ADDRESS_CONTROL, 64'd1);
+    config_read("alarm count with the response disabled", ADDRESS_ALARM_COUNT, 64'd9);
+    drain(2000);
+
+    // registers while the alarm is held
+    config_write(ADDRESS_ALARM_COUNT, 64'd0);
+    config_read("alarm count cleared", ADDRESS_ALARM_COUNT, 64'd0);
+    config_write(ADDRESS_STATUS, 64'd2);
+    config_read("status cleared", ADDRESS_STATUS, 64'd0);
+    alarm_request = 1'b1;
+    wait_cycles(16);
+    config_read("status with the alarm high", ADDRESS_STATUS, 64'd3);
+    config_read("alarm count with the alarm high", ADDRESS_ALARM_COUNT, 64'd1);
+    config_write(ADDRESS_ALARM_COUNT, 64'd0);
+    config_read("alarm count cleared while the alarm is high", ADDRESS_ALARM_COUNT, 64'd0);
+    alarm_request = 1'b0;
+    wait_cycles(16);
+    config_read("status after the alarm fell", ADDRESS_STATUS, 64'd2);
+    drain(200);
+  endtask
+
+  // window hazards, port watch and wakeup
+  int sequences_done;
+
+  task automatic r2_sequence(int core, int first, int count);
+    for (int combination = first; combination < first + count; combination++) begin
+      int family;
+      int gap_b;
+      int gap_c;
+      int thread;
+      int label_a;
+      int label_b;
+      int label_c;
+      command_record record;
+      family = combination / 49;
+      gap_b = (combination % 49) / 7;
+      gap_c = combination % 7;
+      thread = combination % THREADS;
+      label_a = push(core, make_command(random.below(4), thread, 5, 1'b0, 0), 0);
+      if (family == 0) begin
+        while (record_of(label_a) == null) begin
+          @(posedge clk);
+        end
+        record = record_of(label_a);
+        label_b = push(core, make_command(random.below(4), thread, 5, 1'b0, 0), record.present_cycle + gap_b);
+        label_c = push(core, make_command(random.below(4), thread, 9, 1'b1, 5),
+                       record.present_cycle + gap_b + gap_c);
+      end else begin
+        while (record_of(label_a) == null || record_of(label_a).result_cycle < 0) begin
+          @(posedge clk);
+        end
+        record = record_of(label_a);
+        label_b = push(core, make_command(random.below(4), thread, 5, 1'b0, 0), record.result_cycle + 1 + gap_b);
+        label_c = push(core, make_command(random.below(4), thread, 9, 1'b1, 5),
+                       record.result_cycle + 1 + gap_b + gap_c);
+      end
+      wait_done(label_c, 400, "R2 reader");
+    end
+    sequences_done++;
+  endtask
+
+  task automatic test_hazards();
+    int labels_p [6];
+    int labels_x [6];
+    int labels_q [6];
+    int worst;
+    cycle_limit = 9000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 3, 3);
+    end
+
+    // R1 with the reader at its thread's cap or stalled at the port
+    stopped[1] = 1'b1;
+    for (int core = 0; core < 6; core++) begin
+      int blockers;
+      labels_q[core] = push(core, make_command(1, 2, 40, 1'b0, 0), 0);
+      labels_p[core] = push(core, make_command(0, 2, 5, 1'b0, 0), 0);
+      blockers = (core < 4) ? core + 1 : 12;
+      for (int index = 0; index < blockers; index++) begin
+        if (core < 4) begin
+          void'(push(core, make_command(2 + index % 2, 2, 20 + index, 1'b1, 40), 0));
+        end else begin
+          void'(push_when_ready(core, make_command(2 + index % 2, 2, 20 + index, 1'b1, 40)));
+        end
+      end
+      labels_x[core] = push(core, make_command((core == 5) ? 2 : 0, 2, 50, 1'b1, 5), 0);
+    end
+    wait_cycles(160);
+    stopped[1] = 1'b0;
+    for (int core = 0; core < 6; core++) begin
+      wait_done(labels_x[core], 600, "R1 reader");
+    end
+    for (int core = 0; core < 6; core++) begin
+      command_record p;
+      command_record x;
+      p = record_of(labels_p[core]);
+      x = record_of(labels_x[core]);
+      if (p == null || x == null || !x.written_back) begin
+        fail($sformatf("R1 case on core %0d did not complete", core));
+        continue;
+      end
+      $display("R1 core %0d: x presented %0d, stale %0b, held at the port %0d cycles, source write-back %0d, x at accelerator %0d",
+               core, x.present_cycle, x.command.operand_a != x.operand_a, x.transfer_cycle - x.present_cycle,
+               p.writeback_cycle, x.port_cycle);
+      if (x.command.operand_a == x.operand_a || x.present_cycle >= p.writeback_cycle) begin
+        fail($sformatf("R1 precondition: core %0d reader not presented stale before its source's write-back", core));
+      end
+      if (core >= 4 && x.transfer_cycle <= p.writeback_cycle + 8) begin
+        fail($sformatf("port watch precondition: core %0d reader left the port before the window closed", core));
+      end
+    end
+    drain(400);
+
+    // R2 at every spacing from 0 to 6 cycles
+    sequences_done = 0;
+    for (int core = 0; core < CORES; core++) begin
+      automatic int index = core;
+      fork
+        r2_sequence(index, index * 13, (index == CORES - 1) ? 98 - 13 * (CORES - 1) : 13);
+      join_none
+    end
+    while (sequences_done < CORES) begin
+      @(posedge clk);
+    end
+    drain(400);
+
+    // one-cycle wakeup
+    worst = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      int label_source;
+      int label_dependent;
+      int cycles;
+      longint start;
+      command_record source;
+      command_record dependent;
+      start = cycle + 2;
+      while (start % 4 != phase % 4) begin
+        start++;
+      end
+      label_source = push(phase, make_command(phase % 4, 1, 9, 1'b0, 0), start);
+      label_dependent = push(phase, make_command((phase + 1) % 4, 1, 10, 1'b1, 9), start);
+      wait_done(label_dependent, 200, "dependent command");
+      source = record_of(label_source);
+      dependent = record_of(label_dependent);
+      if (source != null && dependent != null && dependent.written_back) begin
+        cycles = int'(dependent.port_cycle - source.result_cycle);
+        $display("wakeup core %0d: source result %0d, dependent at its accelerator %0d, %0d cycles", phase,
+                 source.result_cycle, dependent.port_cycle, cycles);
+        if (cycles > worst) begin
+          worst = cycles;
+        end
+      end
+      wait_cycles(4);
+    end
+    $display("FIGURE wakeup_to_port_cycles %0d", worst);
+    if (worst > WAKEUP_PORT_CYCLES) begin
+      fail($sformatf("dependent command reached its port %0d cycles after its source's result", worst));
+    end
+
+    // dense dependences with random latencies and ready drops
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 1, 12);
+      drop_percent[accelerator] = 5;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 70, 6);
+    end
+    wait_cycles(800);
+    drain(2000);
+  endtask
+
+  // configuration registers and replies
+  task automatic test_config();
+    logic [63:0] reply;
+    logic [63:0] data;
+    logic [7:0] unmapped [6];
+    int labels [CORES];
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 3, 3);
+    end
+
+    // identification from every core at once
+    for (int core = 0; core < CORES; core++) begin
+      labels[core] = push(core, config_command(core, 1, 1'b0, ADDRESS_ID, random.next64()), 0);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      wait_done(labels[core], 200, "identification read");
+      if (done(labels[core])) begin
+        expect_value($sformatf("identification on core %0d", core), record_of(labels[core]).writeback_data, ID_VALUE);
+      end
+    end
+
+    // control and scratch
+    config_read("control after reset", ADDRESS_CONTROL, 64'd1);
+    config_write(ADDRESS_CONTROL, '1);
+    config_read("control written with ones", ADDRESS_CONTROL, 64'd3);
+    config_write(ADDRESS_CONTROL, 64'hffff_ffff_ffff_fffc);
+    config_read("control written with zeros in the used bits", ADDRESS_CONTROL, 64'd0);
+    config_write(ADDRESS_CONTROL, 64'd1);
+    config_read("control", ADDRESS_CONTROL, 64'd1);
+    config_read("scratch after reset", ADDRESS_SCRATCH, 64'd0);
+    data = random.next64();
+    config_write(ADDRESS_SCRATCH, data);
+    config_read("scratch", ADDRESS_SCRATCH, data);
+
+    // a write whose data comes from a result still in flight
+    begin
+      int label_source;
+      int label_write;
+      command_t command;
+      command = make_command(7, 4, 13, 1'b1, 12);
+      command.opcode = OPCODE_WRITE;
+      command.operand_b[7:0] = ADDRESS_SCRATCH;
+      label_source = push(2, make_command(2, 4, 12, 1'b0, 0), 0);
+      label_write = push(2, command, 0);
+      wait_done(label_write, 300, "scratch write from a result");
+      if (done(label_source)) begin
+        config_read("scratch written from a result", ADDRESS_SCRATCH, record_of(label_source).result);
+      end
+    end
+
+    // unmapped addresses read zero and ignore writes
+    unmapped = '{8'h06, 8'h07, 8'h10, 8'h3f, 8'h80, 8'hff};
+    foreach (unmapped[index]) begin
+      config_write(unmapped[index], random.next64());
+      config_read($sformatf("unmapped register %h", unmapped[index]), unmapped[index], 64'd0);
+    end
+    config_write(ADDRESS_ID, random.next64());
+    config_read("identification after a write", ADDRESS_ID, ID_VALUE);
+    config_write(ADDRESS_TEMPERATURE, random.next64());
+    config_read("temperature after a write", ADDRESS_TEMPERATURE, 64'h2a5);
+    config_write(ADDRESS_STATUS, 64'd1);
+    config_read("control after unmapped writes", ADDRESS_CONTROL, 64'd1);
+    config_read("status after unmapped writes", ADDRESS_STATUS, 64'd0);
+
+    // R4 for every reserved target and the configuration target
+    for (int target = 4; target < 8; target++) begin
+      int core;
+      int label_reply;
+      int label_read;
+      int label_write;
+      command_t command;
+      core = 2 * (target - 4) + target % 2;
+      command = config_command(5, 10, 1'b0, ADDRESS_SCRATCH, random.next64());
+      command.target = 3'(target);
+      label_reply = push(core, command, 0);
+      label_read = push(core, make_command(target % 4, 5, 11, 1'b1, 10), 0);
+      label_write = push(core, make_command((target + 1) % 4, 5, 10, 1'b0, 0), 0);
+      wait_done(label_write, 300, $sformatf("R4 sequence for target %0d", target));
+      wait_done(label_read, 300, $sformatf("R4 reader for target %0d", target));
+      if (target < 7) begin
+        if (done(label_reply)) begin
+          expect_value($sformatf("reply of reserved target %0d", target), record_of(label_reply).writeback_data, '0);
+        end
+        config_read($sformatf("status after reserved target %0d", target), ADDRESS_STATUS, 64'd4);
+        config_write(ADDRESS_STATUS, 64'd2);
+        config_read("status after clearing only the sticky alarm", ADDRESS_STATUS, 64'd4);
+        config_write(ADDRESS_STATUS, 64'd4);
+        config_read("status after clearing the target error", ADDRESS_STATUS, 64'd0);
+      end else if (done(label_reply)) begin
+        expect_value("scratch read into r10", record_of(label_reply).writeback_data, model.scratch);
+      end
+    end
+
+    // temperature filter
+    adu_sensor_drive_pkg::temperature = 10'h15a;
+    model.temperature_change();
+    wait_cycles(12);
+    model.temperature_settle(10'h15a);
+    config_read("temperature after a change", ADDRESS_TEMPERATURE, 64'h15a);
+    // the word is changed away from the clock edge, and held for two or three cycles
+    for (int toggle = 0; toggle < 32; toggle++) begin
+      #(period_ns * 0.3);
+      adu_sensor_drive_pkg::temperature = toggle[0] ? 10'h0f0 : 10'h30f;
+      if (toggle == 8 || toggle == 20) begin
+        void'(push(1, config_command(2, 20 + toggle, 1'b0, ADDRESS_TEMPERATURE, '0), 0));
+      end
+      wait_cycles(2 + toggle % 3 / 2);
+    end
+    drain(200);
+    adu_sensor_drive_pkg::temperature = 10'h0f0;
+    wait_cycles(12);
+    model.temperature_settle(10'h0f0);
+    config_read("temperature after the word settled", ADDRESS_TEMPERATURE, 64'h0f0);
+
+    // alarm count and sticky alarm
+    config_read("alarm count after reset", ADDRESS_ALARM_COUNT, 64'd0);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      alarm_request = 1'b1;
+      wait_cycles(3);
+      alarm_request = 1'b0;
+      wait_cycles(6);
+    end
+    wait_cycles(14);
+    config_read("alarm count after three pulses", ADDRESS_ALARM_COUNT, 64'd3);
+    config_read("status after three pulses", ADDRESS_STATUS, 64'd2);
+    config_write(ADDRESS_ALARM_COUNT, 64'd0);
+    config_read("alarm count cleared", ADDRESS_ALARM_COUNT, 64'd0);
+    config_write(ADDRESS_STATUS, 64'd2);
+    config_read("status cleared", ADDRESS_STATUS, 64'd0);
+
+    // a clearing write loses against the alarm held high
+    alarm_request = 1'b1;
+    wait_cycles(16);
+    config_read("status with the alarm held", ADDRESS_STATUS, 64'd3);
+    config_write(ADDRESS_STATUS, 64'd2);
+    config_read("sticky alarm cleared while the alarm is held", ADDRESS_STATUS, 64'd3);
+    config_write(ADDRESS_ALARM_COUNT, 64'd0);
+    config_read("alarm count cleared while the alarm is held", ADDRESS_ALARM_COUNT, 64'd0);
+    alarm_request = 1'b0;
+    wait_cycles(16);
+    config_read("status after the alarm fell", ADDRESS_STATUS, 64'd2);
+    config_write(ADDRESS_STATUS, 64'd2);
+    config_read("status cleared after the alarm", ADDRESS_STATUS, 64'd0);
+    config_write(ADDRESS_STATUS, 64'd0);
+    drain(400);
+
+    // forced throttle set and cleared under full load
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 0, REGISTERS);
+    end
+    wait_cycles(100);
+    config_write(ADDRESS_CONTROL, 64'd3);
+    wait_cycles(60);
+    begin
+      int label;
+      label = push(3, config_command(6, 2, 1'b1, ADDRESS_CONTROL, 64'd1), 0);
+      wait_done(label, 300, "control write that clears forced throttle under load");
+    end
+    config_read("control after forced throttle under load", ADDRESS_CONTROL, 64'd1);
+    drain(2000);
+  endtask
+
+  // one core per slice, varied latencies
+  task automatic test_four_cores();
+    int issue;
+    int writeback;
+    cycle_limit = 6000;
+    start_run();
+    set_latency(0, 2, 2);
+    set_latency(1, 9, 9);
+    set_latency(2, 17, 17);
+    set_latency(3, 30, 30);
+    generate_traffic(0, 4'hf, 0, REGISTERS);
+    generate_traffic(3, 4'hf, 0, REGISTERS);
+    generate_traffic(4, 4'hf, 0, REGISTERS);
+    generate_traffic(7, 4'hf, 0, REGISTERS);
+    measure_window(300, 1500, issue, writeback);
+    $display("FIGURE four_core_issue_per_kcycle %0d", issue);
+    $display("FIGURE four_core_writeback_per_kcycle %0d", writeback);
+    if (issue < THROUGHPUT_GOAL || writeback < THROUGHPUT_GOAL) begin
+      fail($sformatf("four cores: %0d issued and %0d written back per kcycle, below %0d", issue, writeback,
+                     THROUGHPUT_GOAL));
+    end
+    drain(2000);
+  endtask
+
+  // one accelerator per slice
+  task automatic test_one_acc_per_slice();
+    int issue;
+    int writeback;
+    int target_of_slice [4];
+    cycle_limit = 6000;
+    start_run();
+    target_of_slice = '{2, 0, 3, 1};
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 5, 5);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 1 << target_of_slice[core / 2], 0, REGISTERS);
+    end
+    measure_window(300, 1500, issue, writeback);
+    $display("FIGURE one_acc_issue_per_kcycle %0d", issue);
+    $display("FIGURE one_acc_writeback_per_kcycle %0d", writeback);
+    if (issue < THROUGHPUT_GOAL || writeback < THROUGHPUT_GOAL) begin
+      fail($sformatf("one accelerator per slice: %0d issued and %0d written back per kcycle, below %0d", issue,
+                     writeback, THROUGHPUT_GOAL));
+    end
+    drain(2000);
+  endtask
+
+  // ready drops in single cycles and bursts
+  task automatic test_ready_drop();
+    int issue;
+    int writeback;
+    int worst_use;
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 8);
+    end
+    drop_percent[0] = 10;
+    burst_percent[1] = 3;
+    burst_longest[1] = 16;
+    drop_percent[2] = 5;
+    burst_percent[2] = 2;
+    burst_longest[2] = 8;
+    drop_period[3] = 7;
+    drop_percent[3] = 5;
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 20, 32);
+    end
+    measure_window(300, 1500, issue, writeback);
+    $display("FIGURE ready_drop_issue_per_kcycle %0d", issue);
+    $display("FIGURE ready_drop_writeback_per_kcycle %0d", writeback);
+    worst_use = 1000;
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      int use_per_kcycle;
+      if (backlog_ready[accelerator] == 0) begin
+        fail($sformatf("accelerator %0d never had a backlog to measure", accelerator));
+        continue;
+      end
+      use_per_kcycle = backlog_transfers[accelerator] * 1000 / backlog_ready[accelerator];
+      $display("accelerator %0d: %0d transfers in %0d ready cycles with a backlog", accelerator,
+               backlog_transfers[accelerator], backlog_ready[accelerator]);
+      if (use_per_kcycle < worst_use) begin
+        worst_use = use_per_kcycle;
+      end
+    end
+    $display("FIGURE ready_drop_port_use_per_kcycle %0d", worst_use);
+    if (worst_use < 900) begin
+      fail($sformatf("accelerator ports idle while ready with a backlog (%0d transfers per kcycle of ready)",
+                     worst_use));
+    end
+    drain(3000);
+  endtask
+
+  // full pools, capped threads, full queues and starvation
+  task automatic test_full();
+    int labels [8];
+    int earlier_writebacks;
+    int through;
+    logic [63:0] reply;
+    cycle_limit = 12000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 3, 6);
+    end
+
+    // full pools behind a stopped accelerator
+    stopped[1] = 1'b1;
+    for (int core = 0; core < CORES; core++) begin
+      for (int thread = 0; thread < THREADS; thread++) begin
+        void'(push(core, make_command(1, thread, 60, 1'b0, 0), 0));
+        for (int index = 0; index < 5; index++) begin
+          void'(push(core, make_command((index % 3 == 0) ? 0 : 1 + index % 3, thread, 50 + index, 1'b1, 60), 0));
+        end
+      end
+    end
+    wait_cycles(200);
+    through = 0;
+    for (int core = 0; core < CORES; core++) begin
+      through += core_transfers[core];
+    end
+    $display("full pools: %0d commands taken while accelerator 1 was stopped", through);
+    stopped[1] = 1'b0;
+    drain(2000);
+
+    // a capped thread stops its own core, while the other core of the slice goes on
+    stopped[1] = 1'b1;
+    void'(push(0, make_command(1, 0, 60, 1'b0, 0), 0));
+    for (int index = 0; index < 10; index++) begin
+      void'(push(0, make_command(0, 0, 40 + index, 1'b1, 60), 0));
+    end
+    generate_traffic(1, 4'b1101, 0, REGISTERS);
+    wait_cycles(100);
+    earlier_writebacks = core_writebacks[1];
+    wait_cycles(200);
+    $display("capped thread on core 0: core 1 wrote back %0d results in 200 cycles", core_writebacks[1] - earlier_writebacks);
+    if (core_writebacks[1] - earlier_writebacks < 100) begin
+      fail($sformatf("core 1 slowed to %0d results in 200 cycles behind a capped thread on core 0",
+                     core_writebacks[1] - earlier_writebacks));
+    end
+    generate_on[1] = 1'b0;
+    stopped[1] = 1'b0;
+    drain(2000);
+
+    // a stopped accelerator fills its queue
+    stopped[2] = 1'b1;
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 0, REGISTERS);
+    end
+    wait_cycles(400);
+    $display("full queue: %0d commands for accelerator 2 held in the unit", target_backlog[2]);
+    if (target_backlog[2] < 132) begin
+      fail($sformatf("accelerator 2 queue precondition: only %0d commands held", target_backlog[2]));
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_on[core] = 1'b0;
+    end
+    stopped[2] = 1'b0;
+    drain(3000);
+
+    // configuration reads under full load are passed over at most four times
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 0, REGISTERS);
+    end
+    wait_cycles(200);
+    for (int index = 0; index < 4; index++) begin
+      labels[index] = push(2 * index + index % 2, config_command(7, 63, 1'b0, ADDRESS_ID, '0), 0);
+    end
+    for (int index = 0; index < 4; index++) begin
+      wait_done(labels[index], 600, "configuration read under full load");
+      if (done(labels[index])) begin
+        command_record record;
+        record = record_of(labels[index]);
+        $display("configuration read under load: transferred %0d, written back %0d", record.transfer_cycle,
+                 record.writeback_cycle);
+        if (record.writeback_cycle - record.transfer_cycle > 300) begin
+          fail($sformatf("configuration read waited %0d cycles under full load",
+                         record.writeback_cycle - record.transfer_cycle));
+        end
+      end
+    end
+    drain(2000);
+
+    // forced throttle cleared by a write that must pass older entries for a busy accelerator
+    config_access(7, 7, 2, 1'b1, ADDRESS_CONTROL, 64'd3, reply);
+    stopped[3] = 1'b1;
+    for (int core = 0; core < 7; core++) begin
+      for (int thread = 0; thread < 4; thread++) begin
+        for (int index = 0; index < 10; index++) begin
+          void'(push(core, make_command(3, thread, 30 + index, 1'b0, 0), 0));
+        end
+      end
+    end
+    wait_cycles(400);
+    begin
+      int label;
+      command_record record;
+      label = push(7, config_command(1, 3, 1'b1, ADDRESS_CONTROL, 64'd1), 0);
+      wait_done(label, 600, "control write under forced throttle");
+      record = record_of(label);
+      if (record != null && record.written_back) begin
+        int older;
+        older = 0;
+        foreach (model.records[index]) begin
+          command_record other;
+          other = model.records[index];
+          if (other.core == 6 && other.transferred && other.transfer_cycle < record.transfer_cycle
+              && (!other.issued || other.port_cycle > record.writeback_cycle)) begin
+            older++;
+          end
+        end
+        $display("forced throttle cleared: %0d older commands of core 6 for accelerator 3 still held", older);
+        if (older == 0) begin
+          fail("starvation precondition: no older command for the busy accelerator in the slice");
+        end
+        $display("forced throttle cleared: write transferred %0d, written back %0d", record.transfer_cycle,
+                 record.writeback_cycle);
+        if (record.writeback_cycle - record.transfer_cycle > 300) begin
+          fail($sformatf("control write waited %0d cycles behind a busy accelerator",
+                         record.writeback_cycle - record.transfer_cycle));
+        end
+      end
+    end
+    config_access(7, 2, 4, 1'b0, ADDRESS_CONTROL, '0, reply);
+    expect_value("control after the forced throttle was cleared", reply, 64'd1);
+    stopped[3] = 1'b0;
+    drain(3000);
+  endtask
+
+  // reset in mid traffic, with a command presented as reset ends
+  // cycle n after the release follows edge n, the first edge that samples rst_n high
+  task automatic reset_episode(int hold, int present_delay, int late_accelerator);
+    int labels [CORES];
+    longint release_cycle;
+    longint first_port;
+    reset_request = 1'b1;
+    for (int core = 0; core < CORES; core++) begin
+      generate_on[core] = 1'b0;
+    end
+    wait_cycles(hold);
+    release_cycle = cycle;
+    for (int core = 0; core < CORES; core++) begin
+      labels[core] = push(core, make_command(core % 4, core, 33, 1'b0, 0), release_cycle + present_delay);
+    end
+    if (late_accelerator >= 0) begin
+      own_reset_until[late_accelerator] = release_cycle + 30;
+    end
+    reset_request = 1'b0;
+    wait_cycles(40);
+    first_port = (first_show < 0) ? -1 : first_show - release_cycle;
+    $display("reset released at %0d: first accelerator command in cycle %0d", release_cycle, first_port);
+    if (first_port < 15) begin
+      fail($sformatf("accelerator command in cycle %0d after the release", first_port));
+    end
+    for (int core = 0; core < CORES; core++) begin
+      command_record record;
+      wait_done(labels[core], 300, $sformatf("first command after reset on core %0d", core));
+      record = record_of(labels[core]);
+      if (record != null && record.written_back) begin
+        $display("after reset: core %0d ready from cycle %0d, command presented in cycle %0d, transferred in %0d",
+                 core, first_ready[core] - release_cycle, record.present_cycle - release_cycle,
+                 record.transfer_cycle - release_cycle);
+        if (first_ready[core] - release_cycle != 6 || record.transfer_cycle - release_cycle != 6) begin
+          fail($sformatf("core %0d ready from cycle %0d after the release, transfer in %0d, expected both in 6", core,
+                         first_ready[core] - release_cycle, record.transfer_cycle - release_cycle));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_reset();
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 10);
+      drop_percent[accelerator] = 3;
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 30, 16);
+    end
+    wait_cycles(250 + random.below(40));
+    reset_episode(14, 0, 2);
+
+    // results bunch behind a long latency, so the first eight use the credits held since reset
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 20, 20);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 0, REGISTERS);
+    end
+    wait_cycles(120);
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 10);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 30, 16);
+    end
+    wait_cycles(200 + random.below(40));
+    reset_episode(5, 1, -1);
+    for (int core = 0; core < CORES; core++) begin
+      generate_traffic(core, 4'hf, 30, 16);
+    end
+    wait_cycles(200);
+    drain(2000);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    initialize();
+    $display("test %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "alarm": test_alarm();
+      "hazards": test_hazards();
+      "config": test_config();
+      "four_cores": test_four_cores();
+      "one_acc_per_slice": test_one_acc_per_slice();
+      "ready_drop": test_ready_drop();
+      "full": test_full();
+      "reset": test_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (model.outstanding > 0) begin
+      fail($sformatf("%0d commands never written back", model.outstanding));
+    end
+    begin
+      int stale;
+      stale = 0;
+      foreach (model.records[index]) begin
+        if (model.records[index].command.source_valid
+            && model.records[index].command.operand_a != model.records[index].operand_a) begin
+          stale++;
+        end
+      end
+      $display("%0d commands checked in %0d cycles, %0d of them sent with a stale operand A", model.records.size(),
+               cycle, stale);
+    end
+    finish_run();
+  end
+
+endmodule
