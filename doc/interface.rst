@@ -427,9 +427,10 @@ otherwise.
        showing the result
      - ``result_latency_cycles``
    * - dependent command
-     - 9 cycles from ``accM_res_valid`` high to the first cycle in which a
+     - 10 cycles from ``accM_res_valid`` high to the first cycle in which a
        parked command waiting on that result is on its accelerator's command
-       port
+       port. The result is broadcast in the slice in cycle 4, the command is
+       selected in cycle 5 and takes 5 cycles from select to the port.
      -
    * - alarm
      - at most 4 cycles from edge E, after which ``droop_alarm`` rises, to
@@ -503,8 +504,8 @@ follows.
      - outcome
    * - two commands of one thread with the same ``rd``
      - the second waits at its input buffer head, with the commands behind
-       it, until the first one's result is broadcast, and may be accepted in
-       the cycle of that broadcast
+       it, until the first one's result is broadcast, and may be accepted
+       from the cycle after that broadcast
    * - a command that reads ``rs`` while a command that writes ``rs`` is parked
        or in flight
      - the reader is parked and waits, then captures the result when it is

@@ -105,9 +105,12 @@ Slice to queue partition
 Each slice holds ``ISSUE_FIFO_DEPTH`` (8) issue credits after reset and spends
 one for every command that it selects. The queue partition fills the slice
 bits of the tag from the input FIFO that the command arrived in. The credit
-loop is 5 cycles long (FIFO pop, credit flop, slice pin flop, select, memory
-read and issue flop, FIFO write), so 8 entries sustain one command per cycle
-with room for arbitration at the queues.
+loop is 5 cycles long. A FIFO pop in cycle *p* gives a credit pulse in cycle
+*p+1*, which the slice's pin flop holds in cycle *p+2*, where it may already
+enable a select. The selected command is read in cycle *p+3*, is on
+``iss_data`` in cycle *p+4* and can be popped from the FIFO's pin register in
+cycle *p+5*. Eight entries therefore sustain one command per cycle and leave
+three for commands that wait for arbitration at the queues.
 
 A slice selects a command for target M only while ``queue_space[M]`` is high
 (``queue_space[4]`` for targets 4 to 7).

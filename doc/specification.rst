@@ -148,12 +148,13 @@ The command path thus takes 9 cycles and the result path 6. Their split
 between the partitions is the latency budget of the chapter Partition
 boundaries.
 
-An entry that waits on a result becomes ready in the cycle of the broadcast
-(cycle 4 of the result path) and can be selected in that cycle. It is read in
-cycle 5, leaves the slice in cycle 6 and reaches its accelerator port in cycle
-9 of the result path. This wakeup, select and read loop is the slice's
-critical path and sets the clock. Before synthesis it is estimated at about
-0.8 of the period.
+An entry that waits on a result compares its tag with the broadcast in cycle
+4 of the result path and is ready from cycle 5, in which it can be selected.
+It is read in cycle 6 and is on ``iss_data`` in cycle 7. The queue partition
+takes cycles 8 and 9, as for any command, and the command is on its
+accelerator port in cycle 10 of the result path. The select of a woken entry
+and the read that follows are the slice's critical path and set the clock.
+Before synthesis this path is estimated at about 0.8 of the period.
 
 Thread slice
 ------------
@@ -197,9 +198,12 @@ Accept
 The slice accepts at most one command per cycle from its two buffer heads,
 alternating between the channels when both heads can be accepted. A head is
 accepted when the pool has a free entry, its thread holds fewer than
-``PARK_PER_THREAD`` parked entries and its ``rd`` is not pending. A bit cleared
-by a broadcast in the same cycle counts as not pending. A head that cannot be
-accepted stays, and the commands behind it in the same buffer wait.
+``PARK_PER_THREAD`` parked entries and its ``rd`` is not pending. The ``rd``
+check reads the scoreboard as it stands at the start of the cycle, so a bit
+cleared by a broadcast lets the head be accepted from the next cycle. This
+keeps the result compare out of the accept decision and is one cycle later
+than the source check below. A head that cannot be accepted stays, and the
+commands behind it in the same buffer wait.
 
 At accept the payload (target, opcode, operand B and operand A as held in the
 buffer) is written into the three 32x46 memories at the entry's address.
@@ -251,7 +255,7 @@ Wakeup and select
 
 The two result input registers broadcast one result each per cycle, one for
 each channel. A waiting entry whose tag matches copies the value into its
-operand register and becomes ready in the same cycle.
+operand register and is ready from the next cycle.
 
 One select for each of the targets 0 to 3, and one for the targets 4 to 7 that
 share the configuration path, finds the oldest ready entry of its target. A

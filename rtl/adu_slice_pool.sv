@@ -172,7 +172,9 @@ module adu_slice_pool (
   );
 
   assign force_oldest = issue_oldest | pass_count[2];
-  assign issue_allowed = ~issue_stop & (credits != 4'd0);
+  // a credit on the pin flop may be spent in its own cycle, which keeps the credit loop at the
+  // 5 cycles that the issue fifo depth was sized for
+  assign issue_allowed = ~issue_stop & ((credits != 4'd0) | credit_return);
   assign take_preferred = ~force_oldest & |request_preferred;
   assign grant = (take_preferred ? grant_preferred : grant_any) & {32{issue_allowed}};
   assign issue = issue_allowed & |request;

@@ -11,7 +11,7 @@ module adu_tb;
   localparam int COMMAND_LATENCY_LIMIT = 11;
   localparam int RESULT_LATENCY_LIMIT = 7;
   localparam int ALARM_THROTTLE_LIMIT = 4;
-  localparam int WAKEUP_PORT_CYCLES = 9;
+  localparam int WAKEUP_PORT_CYCLES = 10;
   localparam int THROUGHPUT_GOAL = 3990;
 
   typedef struct {
