@@ -45,7 +45,7 @@ Hierarchy
      - at every level, mapped onto the kit's integrated clock gate
 
 The slices are instantiated without a parameter override, so
-``PARK_PER_THREAD`` takes its default of 2 in all four.
+``PARK_PER_THREAD`` takes its default of 4 in all four.
 
 Views
 -----

@@ -518,14 +518,21 @@ section Reset.
 PARK_PER_THREAD
 ---------------
 
-``PARK_PER_THREAD`` is a parameter of ``adu_slice`` from 1 to 4, set to 2. The
+``PARK_PER_THREAD`` is a parameter of ``adu_slice`` from 1 to 4, set to 4. The
 top instantiates the slices without an override, so the parameter's default
 sets all four. A thread that holds this many parked entries stops its channel's
-buffer head until one of them issues. With 2, the 16 threads of a slice can
-fill its 32 entries exactly. With 1, a thread waiting on a result stalls its
-core's later commands sooner. With 3 or 4, the pool rather than the thread
-limit stops acceptance when many threads are busy. Only the width of the
+buffer head until one of them issues. With 1, a thread waiting on a result
+stalls its core's later commands sooner. With 3 or 4, the pool rather than the
+thread limit stops acceptance when many threads are busy. Only the width of the
 per-thread counters depends on it.
+
+The value was chosen from the first synthesis, as the one whose slice comes
+nearest the planned 22,000 cells. The four values gave 37,740 (1), 37,447 (2),
+37,549 (3) and 37,373 (4) cells, a spread of 1% that is within the mapper's
+own variation, so the count does not really separate them. The slice is about
+1.7 times the planned size at every value. Most of it is in structures of the
+plan itself: the 32 x 64 operand registers with their capture and read
+multiplexers, the two age matrices and the 16 x 64 scoreboard with its lookups.
 
 Model checking
 --------------

@@ -1,5 +1,5 @@
 module adu_slice #(
-  parameter int PARK_PER_THREAD = 2
+  parameter int PARK_PER_THREAD = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
