@@ -13,6 +13,8 @@ module adu_tb;
   localparam int ALARM_THROTTLE_LIMIT = 4;
   localparam int WAKEUP_PORT_CYCLES = 10;
   localparam int THROUGHPUT_GOAL = 3990;
+  localparam int INPUT_BUFFER = 5;
+  localparam int POOL_ENTRIES = 32;
 
   typedef struct {
     command_t command;
@@ -190,6 +192,7 @@ module adu_tb;
   bit generate_on [CORES];
   int generate_targets [CORES];
   int generate_last_thread [CORES];
+  logic [3:0] present_phases [CORES];
   int dependent_percent [CORES];
   int register_span [CORES];
   int target_stream [CORES][$];
@@ -228,7 +231,7 @@ module adu_tb;
   int backlog_ready [ACCELERATORS];
   int backlog_transfers [ACCELERATORS];
 
-  function void fail(string text);
+  function automatic void fail(string text);
     errors++;
     if (errors <= ERROR_LIMIT) begin
       $display("ERROR test %s seed %0d cycle %0d: %s", test_name, seed, cycle, text);
@@ -238,7 +241,7 @@ module adu_tb;
     end
   endfunction
 
-  function void finish_run();
+  function automatic void finish_run();
     if (finished) begin
       return;
     end
@@ -252,13 +255,13 @@ module adu_tb;
     $finish;
   endfunction
 
-  function void expect_value(string what, logic [63:0] seen, logic [63:0] expected);
+  function automatic void expect_value(string what, logic [63:0] seen, logic [63:0] expected);
     if (seen !== expected) begin
       fail($sformatf("%s: expected %h, seen %h", what, expected, seen));
     end
   endfunction
 
-  function string describe(command_record record);
+  function automatic string describe(command_record record);
     return $sformatf("core %0d thread %0d rd %0d target %0d id %0d (presented %0d, transferred %0d, port %0d, result %0d)",
                      record.core, record.command.thread, record.command.rd, record.command.target, record.id,
                      record.present_cycle, record.transfer_cycle, record.port_cycle, record.result_cycle);
@@ -282,7 +285,7 @@ module adu_tb;
   end
 
   // gate runs start every variable at random, so each one is set here
-  function void initialize();
+  function automatic void initialize();
     errors = 0;
     finished = 1'b0;
     running = 1'b1;
@@ -317,6 +320,7 @@ module adu_tb;
       generate_on[core] = 1'b0;
       generate_targets[core] = 4'hf;
       generate_last_thread[core] = THREADS - 1;
+      present_phases[core] = 4'hf;
       dependent_percent[core] = 0;
       register_span[core] = REGISTERS;
       target_stream[core].delete();
@@ -377,7 +381,7 @@ module adu_tb;
   endfunction
 
   // unit, core and accelerator reset
-  function void reset_models();
+  function automatic void reset_models();
     model.reset(core_register);
     for (int core = 0; core < CORES; core++) begin
       core_presenting[core] = 1'b0;
@@ -398,7 +402,7 @@ module adu_tb;
     end
   endfunction
 
-  function void update_reset();
+  function automatic void update_reset();
     if (reset_request && !in_reset) begin
       rst_n = 1'b0;
       in_reset = 1'b1;
@@ -416,7 +420,7 @@ module adu_tb;
   endfunction
 
   // the sensor model launches the level 200 ps after the next rising edge
-  function void update_alarm();
+  function automatic void update_alarm();
     if (alarm_request != alarm_level) begin
       alarm_level = alarm_request;
       adu_sensor_drive_pkg::alarm_level = alarm_level;
@@ -427,7 +431,7 @@ module adu_tb;
     end
   endfunction
 
-  function void refill_targets(int core);
+  function automatic void refill_targets(int core);
     int choices[$];
     for (int target = 0; target < ACCELERATORS; target++) begin
       if (generate_targets[core][target]) begin
@@ -447,7 +451,7 @@ module adu_tb;
     end
   endfunction
 
-  function command_t generate_command(int core, int thread);
+  function automatic command_t generate_command(int core, int thread);
     command_t command;
     int target;
     if (target_stream[core].size() == 0) begin
@@ -475,7 +479,7 @@ module adu_tb;
   endfunction
 
   // scripted entries before generated ones
-  function bit choose_command(int core, output command_t command, output int label);
+  function automatic bit choose_command(int core, output command_t command, output int label);
     command = '0;
     label = -1;
     for (int step = 1; step <= THREADS; step++) begin
@@ -510,7 +514,7 @@ module adu_tb;
   endfunction
 
   // a new presentation reads the register file as it stood after the previous cycle
-  function void step_core(int core);
+  function automatic void step_core(int core);
     command_t command;
     int label;
     int id;
@@ -531,7 +535,8 @@ module adu_tb;
       ready_low_run[core]++;
     end
 
-    if (!core_presenting[core] && choose_command(core, command, label)) begin
+    // a paced core presents only in its own phases
+    if (!core_presenting[core] && present_phases[core][cycle % 4] && choose_command(core, command, label)) begin
       if (command.source_valid) begin
         command.operand_a = core_register[core][command.thread][command.rs];
       end
@@ -565,7 +570,7 @@ module adu_tb;
     end
   endfunction
 
-  function void step_writeback(int core);
+  function automatic void step_writeback(int core);
     command_record record;
     int id;
     int thread;
@@ -605,7 +610,7 @@ module adu_tb;
     core_register[core][thread][register] = data;
   endfunction
 
-  function bit decide_ready(int accelerator);
+  function automatic bit decide_ready(int accelerator);
     if (stopped[accelerator]) begin
       return 1'b0;
     end
@@ -627,7 +632,7 @@ module adu_tb;
   endfunction
 
   // first show at an accelerator port
-  function int check_issue(int accelerator, issued_t issued);
+  function automatic int check_issue(int accelerator, issued_t issued);
     command_record record;
     int core;
     int id;
@@ -669,7 +674,7 @@ module adu_tb;
     return id;
   endfunction
 
-  function void step_accelerator(int accelerator);
+  function automatic void step_accelerator(int accelerator);
     bit ready;
     // an accelerator may stay in its own reset after the unit, and then starts with its credits
     if (in_reset || cycle < own_reset_until[accelerator]) begin
@@ -767,7 +772,7 @@ module adu_tb;
   endfunction
 
   // from the second edge after rst_n falls every ready, valid and credit output is low
-  function void check_quiet();
+  function automatic void check_quiet();
     if (cycle < reset_start + RESET_SETTLE) begin
       return;
     end
@@ -785,7 +790,7 @@ module adu_tb;
     end
   endfunction
 
-  function void step();
+  function automatic void step();
     cycle_shows = 0;
     cycle_transfers = 0;
     cycle_writebacks = 0;
@@ -832,7 +837,7 @@ module adu_tb;
   end
 
   // per core valid, ready and write-back, per accelerator valid, ready, result, credit and commands held
-  function void trace();
+  function automatic void trace();
     string line;
     line = $sformatf("trace %0d cores", cycle);
     for (int core = 0; core < CORES; core++) begin
@@ -846,7 +851,7 @@ module adu_tb;
     $display("%s", line);
   endfunction
 
-  function void report_outstanding();
+  function automatic void report_outstanding();
     int shown;
     shown = 0;
     foreach (model.records[index]) begin
@@ -864,7 +869,7 @@ module adu_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  function command_t make_command(int target, int thread, int rd, bit source_valid, int rs);
+  function automatic command_t make_command(int target, int thread, int rd, bit source_valid, int rs);
     command_t command;
     command.target = 3'(target);
     command.thread = 3'(thread);
@@ -877,7 +882,7 @@ module adu_tb;
     return command;
   endfunction
 
-  function command_t config_command(int thread, int rd, bit write, logic [7:0] address, logic [63:0] data);
+  function automatic command_t config_command(int thread, int rd, bit write, logic [7:0] address, logic [63:0] data);
     command_t command;
     command = make_command(7, thread, rd, 1'b0, 0);
     if (write) begin
@@ -890,7 +895,7 @@ module adu_tb;
     return command;
   endfunction
 
-  function int push_entry(int core, command_t command, longint not_before, bit only_when_ready);
+  function automatic int push_entry(int core, command_t command, longint not_before, bit only_when_ready);
     program_entry_t entry;
     entry.command = command;
     entry.not_before = not_before;
@@ -901,23 +906,23 @@ module adu_tb;
     return entry.label;
   endfunction
 
-  function int push(int core, command_t command, longint not_before);
+  function automatic int push(int core, command_t command, longint not_before);
     return push_entry(core, command, not_before, 1'b0);
   endfunction
 
   // presented only into a ready port, and dropped once ready has stayed low for three cycles
-  function int push_when_ready(int core, command_t command);
+  function automatic int push_when_ready(int core, command_t command);
     return push_entry(core, command, 0, 1'b1);
   endfunction
 
-  function command_record record_of(int label);
+  function automatic command_record record_of(int label);
     if (!id_of_label.exists(label)) begin
       return null;
     end
     return model.records[id_of_label[label]];
   endfunction
 
-  function bit done(int label);
+  function automatic bit done(int label);
     command_record record;
     record = record_of(label);
     return record != null && record.written_back;
@@ -957,7 +962,7 @@ module adu_tb;
     expect_value($sformatf("reply to a write of register %h", address), reply, '0);
   endtask
 
-  function bit idle();
+  function automatic bit idle();
     if (model.outstanding > 0) begin
       return 1'b0;
     end
@@ -1015,12 +1020,12 @@ module adu_tb;
     window_start = -1;
   endtask
 
-  function void set_latency(int accelerator, int low, int high);
+  function automatic void set_latency(int accelerator, int low, int high);
     latency_low[accelerator] = low;
     latency_high[accelerator] = high;
   endfunction
 
-  function void generate_traffic(int core, int targets, int dependent, int span);
+  function automatic void generate_traffic(int core, int targets, int dependent, int span);
     generate_on[core] = 1'b1;
     generate_targets[core] = targets;
     dependent_percent[core] = dependent;
@@ -1028,7 +1033,7 @@ module adu_tb;
     target_stream[core].delete();
   endfunction
 
-  function int shows_between(longint first, longint last);
+  function automatic int shows_between(longint first, longint last);
     int total;
     total = 0;
     for (longint index = first; index <= last; index++) begin
@@ -1121,6 +1126,105 @@ module adu_tb;
     fall = cycle + 1;
   endtask
 
+  // lone commands to the slice's own accelerator, by core and transfer phase
+  int uncontended_latency [CORES][4];
+
+  task automatic measure_uncontended();
+    int shortest;
+    int longest;
+    shortest = 1000;
+    longest = 0;
+    for (int core = 0; core < CORES; core++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        int label;
+        int latency;
+        longint start;
+        command_record record;
+        uncontended_latency[core][phase] = -1;
+        start = cycle + 2;
+        while (start % 4 != phase) begin
+          start++;
+        end
+        label = push(core, make_command(core / 2, random.below(THREADS), random.below(REGISTERS), 1'b0, 0), start);
+        wait_done(label, 200, "lone command");
+        record = record_of(label);
+        if (record != null && record.written_back) begin
+          if (record.transfer_cycle != start) begin
+            fail($sformatf("lone command on core %0d not taken at once (presented %0d, transferred %0d)", core,
+                           start, record.transfer_cycle));
+          end
+          latency = int'(record.port_cycle - record.transfer_cycle);
+          uncontended_latency[core][phase] = latency;
+          if (latency < shortest) begin
+            shortest = latency;
+          end
+          if (latency > longest) begin
+            longest = latency;
+          end
+        end
+        wait_cycles(5);
+      end
+    end
+    $display("lone commands to their own slice's accelerator: %0d to %0d cycles to the port", shortest, longest);
+  endtask
+
+  // commands shown in these cycles with a longer path than a lone command's
+  function automatic int delayed_commands(longint first, longint last);
+    int delayed;
+    delayed = 0;
+    foreach (model.records[index]) begin
+      command_record record;
+      int expected;
+      record = model.records[index];
+      if (!record.issued || record.port_cycle < first || record.port_cycle > last) begin
+        continue;
+      end
+      expected = uncontended_latency[record.core][int'(record.transfer_cycle % 4)];
+      if (record.port_cycle - record.transfer_cycle != longint'(expected)) begin
+        if (delayed == 0) begin
+          $display("  delayed: %0d cycles to the port, a lone command takes %0d: %s",
+                   record.port_cycle - record.transfer_cycle, expected, describe(record));
+        end
+        delayed++;
+      end
+    end
+    return delayed;
+  endfunction
+
+  // the slot phases in which each accelerator shows commands
+  function automatic int port_phase_faults(longint first, longint last);
+    int phase_of [ACCELERATORS];
+    int faults;
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      phase_of[accelerator] = -1;
+    end
+    faults = 0;
+    foreach (model.records[index]) begin
+      command_record record;
+      int accelerator;
+      int phase;
+      record = model.records[index];
+      if (!record.issued || record.port_cycle < first || record.port_cycle > last) begin
+        continue;
+      end
+      accelerator = int'(record.command.target);
+      phase = int'(record.port_cycle % 4);
+      if (phase_of[accelerator] < 0) begin
+        phase_of[accelerator] = phase;
+      end else if (phase_of[accelerator] != phase) begin
+        faults++;
+      end
+    end
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      for (int other = 0; other < accelerator; other++) begin
+        if (phase_of[accelerator] >= 0 && phase_of[accelerator] == phase_of[other]) begin
+          faults++;
+        end
+      end
+    end
+    return faults;
+  endfunction
+
   task automatic test_alarm();
     int worst;
     int average;
@@ -1132,8 +1236,19 @@ module adu_tb;
     for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
       set_latency(accelerator, 4, 4);
     end
+    measure_uncontended();
+
+    // the ports show slice issue 3 cycles late only while the queues stay empty, so each slice sends to its
+    // own accelerator and takes a command in three cycles of four, idle in a phase of its own
     for (int core = 0; core < CORES; core++) begin
-      generate_traffic(core, 4'hf, 0, REGISTERS);
+      int slice;
+      slice = core / 2;
+      if (core % 2 == 0) begin
+        present_phases[core] = 4'((1 << ((slice + 1) % 4)) | (1 << ((slice + 2) % 4)));
+      end else begin
+        present_phases[core] = 4'(1 << ((slice + 3) % 4));
+      end
+      generate_traffic(core, 1 << slice, 0, REGISTERS);
     end
     wait_cycles(200);
 
@@ -1143,6 +1258,9 @@ module adu_tb;
       longint last;
       int throttle;
       int idle_cycles;
+      int busy_cycles;
+      int delayed;
+      int phase_faults;
       while ((cycle + 1) % 4 != episode % 4) begin
         wait_cycles(1);
       end
@@ -1156,20 +1274,41 @@ module adu_tb;
         first--;
       end
       throttle = int'(first - 3 - launch);
+
+      // the offset of 3 holds only for commands that met no queue
+      busy_cycles = 0;
+      for (longint index = launch - 8; index <= launch + 3; index++) begin
+        if (port_shows[index] > 1) begin
+          busy_cycles++;
+        end
+      end
+      delayed = delayed_commands(launch - 8, first - 1);
+      phase_faults = port_phase_faults(first, last);
       idle_cycles = 0;
       for (longint index = first; index <= last; index++) begin
         if (port_shows[index] == 0) begin
           idle_cycles++;
         end
       end
-      $display("alarm episode %0d: launch edge %0d, throttle cycles %0d, commands at the ports from edge +4 to +12: %0d, throttled cycles without a command %0d",
-               episode, launch, throttle, shows_between(launch + 7, launch + 15), idle_cycles);
+      $display("alarm episode %0d: launch edge %0d, throttle cycles %0d, %0d of 12 cycles from edge -8 to +3 with more than one command, %0d commands delayed, %0d throttled cycles without a command",
+               episode, launch, throttle, busy_cycles, delayed, idle_cycles);
+      if (busy_cycles < 12 || delayed > 0) begin
+        fail($sformatf("alarm episode %0d: cannot measure, %0d of 12 cycles from edge -8 to +3 with more than one command and %0d commands slower than a lone one",
+                       episode, busy_cycles, delayed));
+      end
+      if (phase_faults > 0) begin
+        fail($sformatf("alarm episode %0d: cannot measure, %0d commands at their ports out of their slice's slot phase while throttled",
+                       episode, phase_faults));
+      end
       if (idle_cycles > 0) begin
         fail($sformatf("alarm episode %0d: no command in %0d cycles while throttled", episode, idle_cycles));
       end
       if (throttle > worst) begin
         worst = throttle;
       end
+
+      // the backlog built while throttled drains at a quarter of a command per cycle
+      wait_cycles(80);
     end
     $display("FIGURE alarm_throttle_cycles %0d", worst);
     if (worst > ALARM_THROTTLE_LIMIT) begin
@@ -1286,6 +1425,8 @@ module adu_tb;
     int labels_x [6];
     int labels_q [6];
     int worst;
+    int capped;
+    longint restart;
     cycle_limit = 9000;
     start_run();
     for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
@@ -1293,6 +1434,8 @@ module adu_tb;
     end
 
     // R1 with the reader at its thread's cap or stalled at the port
+    // cores 0 to 3 park 1 to 4 blockers, so at least one of them reaches any cap from 1 to 4
+    capped = 0;
     stopped[1] = 1'b1;
     for (int core = 0; core < 6; core++) begin
       int blockers;
@@ -1310,6 +1453,7 @@ module adu_tb;
     end
     wait_cycles(160);
     stopped[1] = 1'b0;
+    restart = cycle;
     for (int core = 0; core < 6; core++) begin
       wait_done(labels_x[core], 600, "R1 reader");
     end
@@ -1331,6 +1475,15 @@ module adu_tb;
       if (core >= 4 && x.transfer_cycle <= p.writeback_cycle + 8) begin
         fail($sformatf("port watch precondition: core %0d reader left the port before the window closed", core));
       end
+
+      // a reader behind its thread's cap waits for a blocker, which waits for accelerator 1
+      if (core < 4 && x.port_cycle > restart) begin
+        capped++;
+      end
+    end
+    $display("R1: %0d of cores 0 to 3 held their reader at its thread's cap", capped);
+    if (capped == 0) begin
+      fail("R1 precondition: no reader was held at its thread's cap");
     end
     drain(400);
 
@@ -1654,6 +1807,7 @@ module adu_tb;
   task automatic test_full();
     int labels [8];
     int earlier_writebacks;
+    int earlier_transfers;
     int through;
     logic [63:0] reply;
     cycle_limit = 12000;
@@ -1678,19 +1832,38 @@ module adu_tb;
       through += core_transfers[core];
     end
     $display("full pools: %0d commands taken while accelerator 1 was stopped", through);
+
+    // each thread's first command has left for the queue, and five more wait in each input buffer
+    for (int slice = 0; slice < 4; slice++) begin
+      int parked;
+      parked = core_transfers[2 * slice] + core_transfers[2 * slice + 1] - 2 * THREADS - 2 * INPUT_BUFFER;
+      if (parked < POOL_ENTRIES || ready_low_run[2 * slice] < 100 || ready_low_run[2 * slice + 1] < 100) begin
+        fail($sformatf("full pools precondition: slice %0d parked %0d commands, ready low for %0d and %0d cycles",
+                       slice, parked, ready_low_run[2 * slice], ready_low_run[2 * slice + 1]));
+      end
+    end
     stopped[1] = 1'b0;
     drain(2000);
 
     // a capped thread stops its own core, while the other core of the slice goes on
     stopped[1] = 1'b1;
+    earlier_transfers = core_transfers[0];
     void'(push(0, make_command(1, 0, 60, 1'b0, 0), 0));
-    for (int index = 0; index < 10; index++) begin
+
+    // more readers than a cap of 4 and the five buffer entries hold, so some stay at the port
+    for (int index = 0; index < 12; index++) begin
       void'(push(0, make_command(0, 0, 40 + index, 1'b1, 60), 0));
     end
     generate_traffic(1, 4'b1101, 0, REGISTERS);
     wait_cycles(100);
     earlier_writebacks = core_writebacks[1];
     wait_cycles(200);
+    $display("capped thread on core 0: %0d of 13 commands taken, ready low for %0d cycles",
+             core_transfers[0] - earlier_transfers, ready_low_run[0]);
+    if (ready_low_run[0] < 200) begin
+      fail($sformatf("capped thread precondition: core 0 not stopped (ready low for only %0d cycles)",
+                     ready_low_run[0]));
+    end
     $display("capped thread on core 0: core 1 wrote back %0d results in 200 cycles", core_writebacks[1] - earlier_writebacks);
     if (core_writebacks[1] - earlier_writebacks < 100) begin
       fail($sformatf("core 1 slowed to %0d results in 200 cycles behind a capped thread on core 0",
