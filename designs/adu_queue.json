@@ -55,20 +55,22 @@
     "inc": [],
     "instance": "dut.u_queue",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=alarm",
-      "+test=hazards",
-      "+test=config",
-      "+test=four_cores",
-      "+test=one_acc_per_slice",
-      "+test=ready_drop",
-      "+test=full",
-      "+test=reset"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=alarm +seed=1",
+      "+test=hazards +seed=1",
+      "+test=config +seed=1",
+      "+test=four_cores +seed=1",
+      "+test=one_acc_per_slice +seed=1",
+      "+test=ready_drop +seed=1",
+      "+test=full +seed=1",
+      "+test=reset +seed=1",
+      "+test=hazards +seed=2",
+      "+test=reset +seed=2"
     ]
   },
-  "spec": "doc/partitions.rst",
-  "model": null,
+  "spec": "doc/specification.rst",
+  "model": "tb/adu_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64"
   ],
