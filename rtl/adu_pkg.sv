@@ -43,7 +43,9 @@ package adu_pkg;
 
   // sizes shared across partition boundaries
   localparam int PAYLOAD_BITS = 112;
-  localparam int ISSUE_FIFO_DEPTH = 8;
+  // issue credits: 5 entries cover the 5-cycle credit loop, and 5 more hold commands that wait
+  // for a queue or whose credit pulse waits behind another
+  localparam int ISSUE_FIFO_DEPTH = 10;
   localparam int ACC_PORT_FIFO_DEPTH = 4;
   localparam int RESULT_CREDITS = 8;
 

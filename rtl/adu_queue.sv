@@ -87,10 +87,11 @@ module adu_queue (
   logic             reset_n;
   logic [1:0]       slot;
 
-  logic [3:0]       head_valid;
-  logic [2:0]       head_target [4];
-  logic [127:0]     head_data [4];
-  logic [3:0]       pop;
+  logic [4:0]       head_valid [4];
+  logic [4:0]       head_on_pin [4];
+  logic [127:0]     pin_word [4];
+  logic [127:0]     stored_word [4];
+  logic [4:0]       release_head [4];
   logic [3:0]       slot_owner [4];
   logic [3:0]       queue_request [4];
   logic [3:0]       queue_grant [4];
@@ -98,11 +99,12 @@ module adu_queue (
   logic [127:0]     write_data [4];
   logic [3:0]       config_request;
   logic [3:0]       config_grant;
+  logic             config_sent;
   logic             config_valid;
   logic [127:0]     config_data;
 
   logic [7:0]       source_request [5];
-  logic [7:0]       source_grant [5];
+  logic [7:0]       source_grant [4];
   logic [7:0][72:0] result_word [4];
   logic [72:0]      reply_word;
   logic [4:0]       channel_request [8];
@@ -127,20 +129,22 @@ module adu_queue (
     slot <= issue_slot;
   end
 
-  // input fifos
+  // input buffers
   adu_queue_input_fifo #(
     .SLICE(2'd0)
   ) u_input_fifo0 (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .slot(slot),
     .iss_valid(slice0_iss_valid),
     .iss_data(slice0_iss_data[125:0]),
     .iss_credit(slice0_iss_credit),
     .head_valid(head_valid[0]),
-    .head_target(head_target[0]),
-    .head_data(head_data[0]),
-    .pop(pop[0])
+    .head_on_pin(head_on_pin[0]),
+    .pin_word(pin_word[0]),
+    .stored_word(stored_word[0]),
+    .release_head(release_head[0])
   );
 
   adu_queue_input_fifo #(
@@ -149,13 +153,15 @@ module adu_queue (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .slot(slot),
     .iss_valid(slice1_iss_valid),
     .iss_data(slice1_iss_data[125:0]),
     .iss_credit(slice1_iss_credit),
     .head_valid(head_valid[1]),
-    .head_target(head_target[1]),
-    .head_data(head_data[1]),
-    .pop(pop[1])
+    .head_on_pin(head_on_pin[1]),
+    .pin_word(pin_word[1]),
+    .stored_word(stored_word[1]),
+    .release_head(release_head[1])
   );
 
   adu_queue_input_fifo #(
@@ -164,13 +170,15 @@ module adu_queue (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .slot(slot),
     .iss_valid(slice2_iss_valid),
     .iss_data(slice2_iss_data[125:0]),
     .iss_credit(slice2_iss_credit),
     .head_valid(head_valid[2]),
-    .head_target(head_target[2]),
-    .head_data(head_data[2]),
-    .pop(pop[2])
+    .head_on_pin(head_on_pin[2]),
+    .pin_word(pin_word[2]),
+    .stored_word(stored_word[2]),
+    .release_head(release_head[2])
   );
 
   adu_queue_input_fifo #(
@@ -179,25 +187,29 @@ module adu_queue (
     .clk(clk),
     .reset_n(reset_n),
     .scan_en(scan_en),
+    .slot(slot),
     .iss_valid(slice3_iss_valid),
     .iss_data(slice3_iss_data[125:0]),
     .iss_credit(slice3_iss_credit),
     .head_valid(head_valid[3]),
-    .head_target(head_target[3]),
-    .head_data(head_data[3]),
-    .pop(pop[3])
+    .head_on_pin(head_on_pin[3]),
+    .pin_word(pin_word[3]),
+    .stored_word(stored_word[3]),
+    .release_head(release_head[3])
   );
 
-  // routing by target
+  // requests by target class
+  // the configuration path takes a command at most every other cycle, which spaces the replies
+  // so that they can take their channels first without holding results back for long
   always_comb begin
     for (int queue = 0; queue < 4; queue++) begin
       for (int slice = 0; slice < 4; slice++) begin
-        queue_request[queue][slice] = head_valid[slice] && head_target[slice] == 3'(queue);
+        queue_request[queue][slice] = head_valid[slice][queue];
         slot_owner[queue][slice] = 2'(slice) + slot == 2'(queue);
       end
     end
     for (int slice = 0; slice < 4; slice++) begin
-      config_request[slice] = head_valid[slice] && head_target[slice][2];
+      config_request[slice] = head_valid[slice][4] && !config_sent;
     end
   end
 
@@ -220,25 +232,41 @@ module adu_queue (
     .grant(config_grant)
   );
 
-  // winning fifo heads
+  // winning heads, up to two from one slice in a cycle
   always_comb begin
     for (int queue = 0; queue < 4; queue++) begin
       write_valid[queue] = queue_grant[queue] != 4'd0;
       write_data[queue] = '0;
       for (int slice = 0; slice < 4; slice++) begin
-        write_data[queue] = write_data[queue] | ({128{queue_grant[queue][slice]}} & head_data[slice]);
+        if (head_on_pin[slice][queue]) begin
+          write_data[queue] = write_data[queue] | ({128{queue_grant[queue][slice]}} & pin_word[slice]);
+        end else begin
+          write_data[queue] = write_data[queue] | ({128{queue_grant[queue][slice]}} & stored_word[slice]);
+        end
       end
     end
     config_valid = config_grant != 4'd0;
     config_data = '0;
     for (int slice = 0; slice < 4; slice++) begin
-      config_data = config_data | ({128{config_grant[slice]}} & head_data[slice]);
+      if (head_on_pin[slice][4]) begin
+        config_data = config_data | ({128{config_grant[slice]}} & pin_word[slice]);
+      end else begin
+        config_data = config_data | ({128{config_grant[slice]}} & stored_word[slice]);
+      end
     end
     for (int slice = 0; slice < 4; slice++) begin
-      pop[slice] = config_grant[slice];
+      release_head[slice][4] = config_grant[slice];
       for (int queue = 0; queue < 4; queue++) begin
-        pop[slice] = pop[slice] | queue_grant[queue][slice];
+        release_head[slice][queue] = queue_grant[queue][slice];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_sent <= 1'b0;
+    end else begin
+      config_sent <= config_valid;
     end
   end
 
@@ -305,7 +333,6 @@ module adu_queue (
     .cfg_rep_data(cfg_rep_data),
     .cfg_rep_tag(cfg_rep_tag[15:4]),
     .channel_request(source_request[4]),
-    .channel_grant(source_grant[4]),
     .reply_word(reply_word)
   );
 
@@ -363,6 +390,8 @@ module adu_queue (
     for (int channel = 0; channel < 8; channel++) begin
       for (int source = 0; source < 5; source++) begin
         channel_request[channel][source] = source_request[source][channel];
+      end
+      for (int source = 0; source < 4; source++) begin
         source_grant[source][channel] = channel_grant[channel][source];
       end
       for (int source = 0; source < 4; source++) begin

@@ -12,24 +12,27 @@ module adu_queue_channel_arbiter (
   output logic [8:0]       res_tag
 );
 
-  logic [4:0]  priority_mask;
-  logic [4:0]  masked_request;
-  logic [4:0]  rotating_request;
+  logic [3:0]  priority_mask;
+  logic [3:0]  masked_request;
+  logic [3:0]  rotating_request;
+  logic [3:0]  rotating_grant;
   logic        taken;
   logic [72:0] taken_word;
   logic        result_clk;
 
-  // round-robin over the four result buffers and the reply fifo
-  assign masked_request = request & priority_mask;
-  assign rotating_request = masked_request != 5'd0 ? masked_request : request;
-  assign grant = rotating_request & (~rotating_request + 5'd1);
+  // configuration reply first, then round-robin over the four result buffers
+  // replies arrive at most every other cycle, so results still get every second cycle
+  assign masked_request = request[3:0] & priority_mask;
+  assign rotating_request = masked_request != 4'd0 ? masked_request : request[3:0];
+  assign rotating_grant = rotating_request & (~rotating_request + 4'd1);
+  assign grant = request[4] ? 5'b10000 : {1'b0, rotating_grant};
   assign taken = request != 5'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      priority_mask <= 5'b11111;
-    end else if (taken) begin
-      priority_mask <= ~(grant | (grant - 5'd1));
+      priority_mask <= 4'b1111;
+    end else if (grant[3:0] != 4'd0) begin
+      priority_mask <= ~(grant[3:0] | (grant[3:0] - 4'd1));
     end
   end
 

@@ -20,9 +20,10 @@ module adu_queue_command_queue
   // entries keep a command ready in every cycle that has a port credit
   localparam int STAGE_DEPTH = 2;
 
-  // a slice holds 8 issue credits and regains one only when its command is written here, so the
-  // four slices have at most 32 commands selected and not yet written. the flag reaches their
-  // select logic in 2 cycles, no later than a returned credit, so 32 free entries cover them all
+  // a slice holds ISSUE_FIFO_DEPTH issue credits and regains one only after its command is
+  // written here, so the four slices have at most 40 commands selected and not yet written. the
+  // flag reaches their select logic in 2 cycles, no later than a returned credit, so 40 free
+  // entries cover them all
   localparam int SPACE_RESERVE = 4 * ISSUE_FIFO_DEPTH;
 
   logic         credit_pulse;

@@ -6,35 +6,55 @@ module adu_queue_input_fifo
   input  logic         clk,
   input  logic         reset_n,
   input  logic         scan_en,
+  input  logic [1:0]   slot,
 
   input  logic         iss_valid,
   input  logic [125:0] iss_data,
   output logic         iss_credit,
 
-  output logic         head_valid,
-  output logic [2:0]   head_target,
-  output logic [127:0] head_data,
-  input  logic         pop
+  output logic [4:0]   head_valid,
+  output logic [4:0]   head_on_pin,
+  output logic [127:0] pin_word,
+  output logic [127:0] stored_word,
+  input  logic [4:0]   release_head
 );
 
-  logic                        pin_valid;
-  logic [125:0]                pin_data;
-  logic [125:0]                entry_data [ISSUE_FIFO_DEPTH];
-  logic [ISSUE_FIFO_DEPTH-1:0] entry_write;
-  logic [2:0]                  write_pointer;
-  logic [2:0]                  read_pointer;
-  logic [3:0]                  count;
-  logic [3:0]                  count_held;
-  logic [3:0]                  count_popped;
-  logic [2:0]                  storage_target;
-  logic [2:0]                  second_target;
-  logic [2:0]                  next_storage_target;
-  logic                        storage_empty;
-  logic                        push;
-  logic                        storage_pop;
-  logic [125:0]                head_payload;
+  localparam int DEPTH = ISSUE_FIFO_DEPTH;
+  localparam int CLASSES = 5;
+  localparam int CONFIG_CLASS = 4;
+
+  // entry: tag [121:112] (channel, thread, rd), payload [111:0]
+  logic                  pin_valid;
+  logic [121:0]          pin_entry;
+  logic [CLASSES-1:0]    pin_class;
+  logic [CLASSES-1:0]    pin_first;
+  logic                  pin_stored;
+
+  logic [121:0]          entry_data [DEPTH];
+  logic [CLASSES-1:0]    entry_class [DEPTH];
+  logic [DEPTH-1:0]      entry_used;
+  logic [DEPTH-1:0]      free_slot;
+  logic [DEPTH-1:0]      write_slot;
+  logic [DEPTH-1:0]      earlier [DEPTH];
+  logic [DEPTH-1:0]      waiting [CLASSES];
+  logic [DEPTH-1:0]      oldest [CLASSES];
+  logic [DEPTH-1:0]      oldest_entry;
+  logic [CLASSES-1:0]    stored_any;
+  logic [CLASSES-1:0]    oldest_class;
+  logic [CLASSES-1:0]    owned_class;
+  logic [CLASSES-1:0]    offer_class;
+  logic [DEPTH-1:0]      offer_entry;
+  logic [121:0]          offer_data;
+  logic                  stored_leaving;
+
+  logic [1:0]            released;
+  logic [3:0]            queued_credits;
+  logic [3:0]            owed_credits;
+  logic                  credit_due;
+  logic                  unused_tag_padding;
 
   // pin registers
+  // the four tag bits below rd are zero from the slice and are not kept
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pin_valid <= 1'b0;
@@ -44,78 +64,160 @@ module adu_queue_input_fifo
   end
 
   always_ff @(posedge clk) begin
-    pin_data <= iss_data;
+    pin_entry <= {iss_data[125:116], iss_data[111:0]};
   end
 
-  // storage
-  // the entry at the write pointer is free whenever the pin register holds a command (at most
-  // 8 credits), so it is written before the arbiters decide whether the command bypasses
+  assign unused_tag_padding = &{1'b0, iss_data[115:112]};
+
+  // target class, configuration and reserved targets share class 4
   always_comb begin
-    for (int entry = 0; entry < ISSUE_FIFO_DEPTH; entry++) begin
-      entry_write[entry] = pin_valid && write_pointer == 3'(entry);
+    pin_class = '0;
+    if (pin_entry[ISS_TARGET_HI]) begin
+      pin_class[CONFIG_CLASS] = 1'b1;
+    end else begin
+      pin_class[{1'b0, pin_entry[ISS_TARGET_LO+:2]}] = 1'b1;
     end
   end
 
-  for (genvar entry = 0; entry < ISSUE_FIFO_DEPTH; entry++) begin : g_entry
-    logic         entry_clk;
-    logic [125:0] data;
+  // free entry for the pin command
+  // a slice holds at most DEPTH commands between its credits and this buffer, so an entry is
+  // free whenever the pin register holds one. the command is written there before the arbiters
+  // decide whether it leaves at once
+  always_comb begin
+    free_slot = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (!entry_used[entry]) begin
+        free_slot = '0;
+        free_slot[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign write_slot = pin_valid ? free_slot : '0;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic               entry_clk;
+    logic [121:0]       data;
+    logic [CLASSES-1:0] target_class;
 
     adu_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(entry_write[entry]),
+      .enable(write_slot[entry]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= pin_data;
+      data <= pin_entry;
+      target_class <= pin_class;
     end
 
     assign entry_data[entry] = data;
+    assign entry_class[entry] = target_class;
   end
 
-  // head, with bypass of an empty fifo
-  assign storage_empty = count == 4'd0;
-  assign head_valid = storage_empty ? pin_valid : 1'b1;
-  assign head_payload = storage_empty ? pin_data : entry_data[read_pointer];
-  assign head_data = {SLICE, head_payload};
+  // age order, one flop per pair, earlier[e][f] is set when f arrived before e
+  for (genvar first = 0; first < DEPTH; first++) begin : g_age_row
+    assign earlier[first][first] = 1'b0;
 
-  // the target of the oldest stored entry is kept in flops, so that the arbiters do not wait for
-  // the entry multiplexer
-  assign head_target = storage_empty ? pin_data[ISS_TARGET_HI:ISS_TARGET_LO] : storage_target;
-  assign second_target = entry_data[read_pointer + 3'd1][ISS_TARGET_HI:ISS_TARGET_LO];
-  assign next_storage_target = count > 4'd1 ? second_target : pin_data[ISS_TARGET_HI:ISS_TARGET_LO];
+    for (genvar second = first + 1; second < DEPTH; second++) begin : g_age_column
+      logic first_older;
 
-  always_ff @(posedge clk) begin
-    if (storage_pop || storage_empty) begin
-      storage_target <= storage_pop ? next_storage_target : pin_data[ISS_TARGET_HI:ISS_TARGET_LO];
+      always_ff @(posedge clk) begin
+        if (write_slot[second]) begin
+          first_older <= 1'b1;
+        end else if (write_slot[first]) begin
+          first_older <= 1'b0;
+        end
+      end
+
+      assign earlier[second][first] = first_older;
+      assign earlier[first][second] = !first_older;
     end
   end
 
-  // pointers, with the late pop as the last select
-  assign push = pin_valid && !(storage_empty && pop);
-  assign storage_pop = pop && !storage_empty;
-  assign count_held = count + 4'(pin_valid);
-  assign count_popped = storage_empty ? 4'd0 : count_held - 4'd1;
+  // oldest stored entry of each class and of the whole buffer
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        waiting[class_index][entry] = entry_used[entry] && entry_class[entry][class_index];
+      end
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        oldest[class_index][entry] = waiting[class_index][entry] &&
+                                     (waiting[class_index] & earlier[entry]) == '0;
+      end
+      stored_any[class_index] = waiting[class_index] != '0;
+    end
+    oldest_class = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      oldest_entry[entry] = entry_used[entry] && (entry_used & earlier[entry]) == '0;
+      if (oldest_entry[entry]) begin
+        oldest_class = oldest_class | entry_class[entry];
+      end
+    end
+  end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      count <= 4'd0;
+  // one stored command is offered per cycle
+  // the queue whose slot this slice holds takes it for certain, so that queue's oldest command
+  // goes first. the oldest command of the buffer goes otherwise, and always when it is a
+  // configuration command, which no slot favours
+  always_comb begin
+    owned_class = '0;
+    owned_class[{1'b0, SLICE + slot}] = 1'b1;
+    if (!oldest_class[CONFIG_CLASS] && (stored_any & owned_class) != '0) begin
+      offer_class = owned_class;
     end else begin
-      write_pointer <= write_pointer + 3'(push);
-      read_pointer <= read_pointer + 3'(storage_pop);
-      count <= pop ? count_popped : count_held;
+      offer_class = oldest_class;
+    end
+    offer_entry = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (offer_class[class_index]) begin
+        offer_entry = offer_entry | oldest[class_index];
+      end
+    end
+    offer_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (offer_entry[entry]) begin
+        offer_data = offer_data | entry_data[entry];
+      end
     end
   end
 
-  // credit per entry popped
+  // offered heads, the pin command when its class holds nothing older
+  assign pin_first = pin_valid ? pin_class & ~stored_any : '0;
+  assign head_on_pin = pin_first;
+  assign head_valid = pin_first | (offer_class & stored_any);
+  assign pin_word = {SLICE, pin_entry[121:112], 4'd0, pin_entry[111:0]};
+  assign stored_word = {SLICE, offer_data[121:112], 4'd0, offer_data[111:0]};
+
+  // the releases come late from the queue arbiters, so they only enable precomputed values
+  assign stored_leaving = (release_head & ~pin_first) != '0;
+  assign pin_stored = pin_valid && (release_head & pin_first) == '0;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      entry_used <= '0;
+    end else begin
+      entry_used <= (entry_used & ~(stored_leaving ? offer_entry : '0)) | (pin_stored ? write_slot : '0);
+    end
+  end
+
+  // credit per entry freed
+  // a stored command and the pin command can leave in one cycle, so their pulses queue up. they
+  // are counted a cycle after they leave, and the first pulse may go out before its command is
+  // counted, so the queued count dips to minus one for that cycle
+  assign owed_credits = queued_credits + 4'(released[0]) + 4'(released[1]);
+  assign credit_due = owed_credits != 4'd0 || release_head != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      released <= '0;
+      queued_credits <= 4'd0;
       iss_credit <= 1'b0;
     end else begin
-      iss_credit <= pop;
+      released <= {stored_leaving, (release_head & pin_first) != '0};
+      queued_credits <= credit_due ? owed_credits - 4'd1 : owed_credits;
+      iss_credit <= credit_due;
     end
   end
 
