@@ -6,8 +6,10 @@ reviewers who had no part in the plan. They worked concrete cases through it
 cycle by cycle, recomputed its area, pin, timing, power and routing budgets,
 and reported only faults that they could show with a failing case. Findings
 R1 to R9 came from that review, and cases 1 to 4 from a second review of the
-fixed plan. Every fix below is part of the specification. Any later change to
-the architecture is reviewed in the same way.
+fixed plan. Item 5 records a later change to the queue partition, made when
+the sustained workload run fell short of its figure. Every fix below is part
+of the specification. Any later change to the architecture is reviewed in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +135,21 @@ the architecture is reviewed in the same way.
        almost-full flag, cannot cover its 5-cycle stop loop, so a slice
        cannot issue one command in every cycle.
      - medium
-     - 8-entry input FIFOs with credits (``iss_credit``), 8 credits for each
-       slice after reset.
+     - Input buffers with credits (``iss_credit``), one credit for each entry
+       after reset. Item 5 sets the depth.
      - workload run (``issue_per_kcycle``), one_acc_per_slice and full runs
+   * - 5
+     - Each slice's input FIFO in the queue partition releases only its
+       head, so a head that loses the queue write arbitration holds back
+       every command behind it. Two or more heads want the same queue in
+       nearly every cycle, the misalignment sustains itself, and the unit
+       issues about 2.8 commands per cycle.
+     - high
+     - An input buffer per slice that keeps one order per target class and
+       offers, in every cycle, the pin command to an empty class and the
+       oldest stored command for the queue whose slot the slice holds,
+       10 entries and 10 credits, owed credit pulses counted and sent one per
+       cycle. Configuration replies take their channel first, which removes
+       the 32-entry reply FIFO and keeps the partition within its cell
+       budget.
+     - workload, four_cores, one_acc_per_slice and ready_drop runs

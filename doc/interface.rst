@@ -521,10 +521,18 @@ follows.
    * - two slices writing into one accelerator's queue in one cycle
      - the slice whose slot points at that queue goes first, the others
        round-robin, one command per cycle
+   * - one slice's commands for different targets waiting in the queue
+       partition
+     - a command that waits for its queue holds back only later commands for
+       its own target, and up to two commands of one slice for different
+       targets are written in one cycle
    * - results of the four accelerators for one core in one cycle
      - round-robin, one result per cycle on the core's write-back port
    * - a configuration reply and results for one core in one cycle
-     - the reply takes its turn in the same round-robin
+     - the reply goes first, and the results wait in their result buffers
+   * - configuration commands from several slices
+     - one goes to the configuration block in every other cycle at most,
+       round-robin over the slices
    * - commands of both cores of one slice at accept
      - round-robin between the cores, one accept per cycle
    * - a configuration write and a hardware event on one register in one cycle

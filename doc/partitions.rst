@@ -92,25 +92,32 @@ Slice to queue partition
        and the 112-bit payload below it
    * - ``iss_credit``
      - queue to slice, one pulse for each entry freed in this slice's input
-       FIFO
+       buffer, at most one a cycle
    * - ``queue_space[3:0]``
      - queue M has room for every command that the four slices may have
        selected for it and not yet written
    * - ``queue_space[4]``
-     - the configuration path has room likewise
+     - the configuration path has room, high in every cycle after reset
    * - ``resK_valid``, ``resK_data``, ``resK_tag``
      - one result for channel K, with thread [8:6] and ``rd`` [5:0] in the
        tag
 
-Each slice holds ``ISSUE_FIFO_DEPTH`` (8) issue credits after reset and spends
-one for every command that it selects. The queue partition fills the slice
-bits of the tag from the input FIFO that the command arrived in. The credit
-loop is 5 cycles long. A FIFO pop in cycle *p* gives a credit pulse in cycle
-*p+1*, which the slice's pin flop holds in cycle *p+2*, where it may already
-enable a select. The selected command is read in cycle *p+3*, is on
-``iss_data`` in cycle *p+4* and can be popped from the FIFO's pin register in
-cycle *p+5*. Eight entries therefore sustain one command per cycle and leave
-three for commands that wait for arbitration at the queues.
+Each slice holds ``ISSUE_FIFO_DEPTH`` (10) issue credits after reset and
+spends one for every command that it selects. The queue partition fills the
+slice bits of the tag from the input buffer that the command arrived in. The
+credit loop is 5 cycles long. An entry that leaves the buffer in cycle *p*
+gives a credit pulse in cycle *p+1*, which the slice's pin flop holds in cycle
+*p+2*, where it may already enable a select. The selected command is read in
+cycle *p+3*, is on ``iss_data`` in cycle *p+4* and can leave the buffer's pin
+register in cycle *p+5*. Five entries therefore sustain one command per cycle.
+The other five hold commands that wait for arbitration at the queues, and
+entries whose pulse is delayed because several entries left in one cycle and
+the pulses go out one a cycle.
+
+A slice's buffer can pass a waiting command with a command for another
+target (the Specification, section Input buffers), so the commands of one
+slice can reach the accelerators in an order other than their issue order.
+The order of one slice's commands for one target is kept.
 
 A slice selects a command for target M only while ``queue_space[M]`` is high
 (``queue_space[4]`` for targets 4 to 7).

@@ -32,7 +32,7 @@ black box. The cell counts are estimates that the first synthesis sets again.
      - about 22,000 each
    * - ``adu_queue``
      - ``u_queue``
-     - input FIFOs, four command queues in eight 128x64 memories, result
+     - input buffers, four command queues in eight 128x64 memories, result
        buffers, channel arbiters
      - about 20,000
    * - ``droop_thermal_sensor``
@@ -104,8 +104,8 @@ core port.
      - on ``iss_data``
    * - 7
      - queue
-     - pin flop and input FIFO, queue write arbitration, bypass of the empty
-       queue into the output stage
+     - pin flop and input buffer, queue write arbitration, bypass of the
+       empty queue into the output stage
    * - 8
      - queue
      - output stage on ``accM_cmd_data``, written into the port FIFO
@@ -261,7 +261,7 @@ One select for each of the targets 0 to 3, and one for the targets 4 to 7 that
 share the configuration path, finds the oldest ready entry of its target. A
 target has room when its ``queue_space`` bit is high (``queue_space[4]`` for
 targets 4 to 7). The slice issues at most one command per cycle, and only
-while it holds an issue credit. It holds ``ISSUE_FIFO_DEPTH`` (8) credits after
+while it holds an issue credit. It holds ``ISSUE_FIFO_DEPTH`` (10) credits after
 reset, spends one for every command that it selects and regains one for every
 ``iss_credit`` pulse.
 
@@ -320,23 +320,58 @@ input buffer follow every broadcast, however long the command waits.
 Accelerator queue partition
 ---------------------------
 
-Input FIFOs
-~~~~~~~~~~~
+Input buffers
+~~~~~~~~~~~~~
 
-Each slice's commands enter an input FIFO of ``ISSUE_FIFO_DEPTH`` (8) commands
-behind the partition's pin flop. The queue partition fills the slice bits of
-the return tag from the FIFO that the command arrived in, and it sends one
-``iss_credit`` pulse for each entry that leaves the FIFO. The chapter Partition
-boundaries counts the credit loop that this depth covers.
+Each slice's commands enter an input buffer of ``ISSUE_FIFO_DEPTH`` (10)
+entries behind the partition's pin flop. Each entry holds the command, its
+target class as a one-hot field and its age against every other entry. There
+are five classes: accelerators 0 to 3, and the configuration path for targets
+4 to 7. Commands of one class leave in the order in which they arrived. The
+queue partition fills the slice bits of the return tag from the buffer that
+the command arrived in.
+
+In every cycle the buffer offers up to two commands, of different classes:
+
+- the command on the pin flop, when its class holds no stored command (it
+  takes no entry if it is written in that cycle);
+- one stored command, the oldest of the class whose queue this slice holds
+  the slot for, queue (S + T) mod 4, since that queue takes it for certain.
+  When that class holds nothing, or when the oldest stored command is a
+  configuration command, the oldest stored command is offered among the
+  configuration class and the queues that their slot holder has no command
+  for, and failing that the oldest stored command of all. Which queues the
+  slot holders want is registered from the previous cycle, because it only
+  steers the choice and would otherwise lengthen the write path.
+
+A command that loses the queue write arbitration therefore does not hold back
+the commands of other classes. A stored command for an accelerator is offered
+at the latest when the slot reaches its queue, one cycle in four, behind the
+older commands of its class. A configuration command is offered at the
+latest from the cycle in which it is the oldest stored command. One stored
+command per cycle, rather than one per class, keeps the buffer to a single
+10-entry read multiplexer, which the partition's cell budget requires.
+
+The buffer sends one ``iss_credit`` pulse for each command that leaves, at
+most one pulse per cycle, and counts the pulses that are still owed. A pulse
+for a command that leaves in cycle *p* goes out in cycle *p+1* unless an
+older pulse is owed.
+
+The depth follows from the credit loop of the chapter Partition boundaries.
+Five entries cover the 5-cycle loop at one command per cycle. The other five
+hold commands that wait up to three cycles for their slot or lose an
+arbitration, and commands whose pulse waits behind another. A slice never
+has more commands on its pin flop, in its buffer and on their way to the
+partition than it has credits, so an entry is always free for the command on
+the pin flop.
 
 Queue write arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO offers its head to the queue of the head's target. Each queue
-writes one head per cycle. It takes first the slice whose slot points at it,
-slice (M - T) mod 4 for queue M with the slot T from ``issue_slot``, and the
-other slices round-robin. A head that loses waits in its FIFO, and the
-commands behind it wait too. Each FIFO gives up at most one head per cycle.
+Each queue writes one offered command per cycle. It takes first the slice
+whose slot points at it, slice (M - T) mod 4 for queue M with the slot T from
+``issue_slot``, and the other slices round-robin. One slice can write into two
+queues, or a queue and the configuration path, in the same cycle.
 
 Queues
 ~~~~~~
@@ -363,11 +398,12 @@ Space flags
 the slices may still select for it. The flag is computed from the queue's
 contents after the writes of cycle *q-1*, is on the slices' pins in cycle *q*
 and governs their selects in cycle *q+1*. A slice regains an issue credit only
-when one of its commands leaves its input FIFO, and a credit for a write in
-cycle *q-1* is usable no earlier than cycle *q+1*. Every command that has been
-selected but is not yet counted in the queue therefore still holds a credit,
-so the four slices can have at most 4 x 8 = 32 such commands. The flag is high
-when at least K = 32 entries of the queue are free.
+when one of its commands leaves its input buffer, and a credit for a write in
+cycle *q-1* is usable no earlier than cycle *q+1*, and later when its pulse is
+queued. Every command that has been selected but is not yet counted in the
+queue therefore still holds a credit, so the four slices can have at most
+4 x 10 = 40 such commands. The flag is high when at least
+K = 4 x ``ISSUE_FIFO_DEPTH`` = 40 entries of the queue are free.
 
 Result buffers and channel arbiters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,21 +416,23 @@ accelerator can send, and every release sends one credit pulse towards
 ``accM_res_credit``.
 
 One arbiter for each of the eight core channels takes at most one result per
-cycle, round-robin, from the four result buffers and from the configuration
-reply path, and drives it to the slice as ``sliceS_resK`` with the thread and
-``rd`` of its tag.
+cycle and drives it to the slice as ``sliceS_resK`` with the thread and ``rd``
+of its tag. A configuration reply goes first. Otherwise the arbiter takes the
+four result buffers round-robin. A result that waits stays in its buffer,
+whose entries the accelerator's credits cover.
 
 Configuration path
 ~~~~~~~~~~~~~~~~~~
 
-Commands for targets 4 to 7 leave their FIFO heads for the configuration
-block, at most one per cycle, round-robin over the slices, and the
-configuration block takes every one. Their replies wait in a reply FIFO of 32
-entries, whose oldest reply competes for its channel. A command holds a reply
-entry from the cycle it is sent until its reply leaves. By the argument of the
-space flags, up to 32 configuration commands can be selected before the slices
-see the flag fall, so ``queue_space[4]`` is high only while no configuration
-command is outstanding, and every command sent finds its reply entry.
+Commands for targets 4 to 7 leave their buffers for the configuration block,
+at most one in every other cycle, round-robin over the slices, and the
+configuration block takes every one. The block replies after a fixed delay,
+so replies reach the partition at least two cycles apart. A reply wins
+its channel arbiter in the cycle in which it is on the partition's pin flop,
+so it needs no storage, and ``queue_space[4]`` is high in every cycle after
+reset. Because replies are spaced, a channel is free for results in at least
+every other cycle, so a core that sends only configuration commands cannot
+hold results back for long.
 
 Top level
 ---------

@@ -89,6 +89,8 @@ module adu_queue (
 
   logic [4:0]       head_valid [4];
   logic [4:0]       head_on_pin [4];
+  logic [3:0]       queue_wanted [4];
+  logic [3:0]       queue_claimed;
   logic [127:0]     pin_word [4];
   logic [127:0]     stored_word [4];
   logic [4:0]       release_head [4];
@@ -129,6 +131,19 @@ module adu_queue (
     slot <= issue_slot;
   end
 
+  // a queue is claimed when the slice that holds its slot in the next cycle has a command for it
+  // now. the flag only steers which stored command is offered, so it is registered a cycle ahead
+  // to keep it off the write path
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_claimed <= 4'd0;
+    end else begin
+      for (int queue = 0; queue < 4; queue++) begin
+        queue_claimed[queue] <= queue_wanted[2'(queue) - slot - 2'd1][queue];
+      end
+    end
+  end
+
   // input buffers
   adu_queue_input_fifo #(
     .SLICE(2'd0)
@@ -137,6 +152,8 @@ module adu_queue (
     .reset_n(reset_n),
     .scan_en(scan_en),
     .slot(slot),
+    .queue_claimed(queue_claimed),
+    .queue_wanted(queue_wanted[0]),
     .iss_valid(slice0_iss_valid),
     .iss_data(slice0_iss_data[125:0]),
     .iss_credit(slice0_iss_credit),
@@ -154,6 +171,8 @@ module adu_queue (
     .reset_n(reset_n),
     .scan_en(scan_en),
     .slot(slot),
+    .queue_claimed(queue_claimed),
+    .queue_wanted(queue_wanted[1]),
     .iss_valid(slice1_iss_valid),
     .iss_data(slice1_iss_data[125:0]),
     .iss_credit(slice1_iss_credit),
@@ -171,6 +190,8 @@ module adu_queue (
     .reset_n(reset_n),
     .scan_en(scan_en),
     .slot(slot),
+    .queue_claimed(queue_claimed),
+    .queue_wanted(queue_wanted[2]),
     .iss_valid(slice2_iss_valid),
     .iss_data(slice2_iss_data[125:0]),
     .iss_credit(slice2_iss_credit),
@@ -188,6 +209,8 @@ module adu_queue (
     .reset_n(reset_n),
     .scan_en(scan_en),
     .slot(slot),
+    .queue_claimed(queue_claimed),
+    .queue_wanted(queue_wanted[3]),
     .iss_valid(slice3_iss_valid),
     .iss_data(slice3_iss_data[125:0]),
     .iss_credit(slice3_iss_credit),

@@ -7,6 +7,8 @@ module adu_queue_input_fifo
   input  logic         reset_n,
   input  logic         scan_en,
   input  logic [1:0]   slot,
+  input  logic [3:0]   queue_claimed,
+  output logic [3:0]   queue_wanted,
 
   input  logic         iss_valid,
   input  logic [125:0] iss_data,
@@ -38,7 +40,11 @@ module adu_queue_input_fifo
   logic [DEPTH-1:0]      earlier [DEPTH];
   logic [DEPTH-1:0]      waiting [CLASSES];
   logic [DEPTH-1:0]      oldest [CLASSES];
+  logic [DEPTH-1:0]      eligible;
+  logic [DEPTH-1:0]      oldest_eligible;
   logic [DEPTH-1:0]      oldest_entry;
+  logic [CLASSES-1:0]    eligible_class;
+  logic [CLASSES-1:0]    oldest_eligible_class;
   logic [CLASSES-1:0]    stored_any;
   logic [CLASSES-1:0]    oldest_class;
   logic [CLASSES-1:0]    owned_class;
@@ -148,19 +154,36 @@ module adu_queue_input_fifo
       end
       stored_any[class_index] = waiting[class_index] != '0;
     end
+  end
+
+  // the oldest command among the classes whose queue no slot holder claims, and the oldest of
+  // all for when those hold nothing
+  always_comb begin
+    eligible_class = {1'b1, ~queue_claimed};
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      eligible[entry] = entry_used[entry] && (entry_class[entry] & eligible_class) != '0;
+    end
+    oldest_eligible_class = '0;
     oldest_class = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
+      oldest_eligible[entry] = eligible[entry] && (eligible & earlier[entry]) == '0;
       oldest_entry[entry] = entry_used[entry] && (entry_used & earlier[entry]) == '0;
+      if (oldest_eligible[entry]) begin
+        oldest_eligible_class = oldest_eligible_class | entry_class[entry];
+      end
       if (oldest_entry[entry]) begin
         oldest_class = oldest_class | entry_class[entry];
       end
+    end
+    if (eligible != '0) begin
+      oldest_class = oldest_eligible_class;
     end
   end
 
   // one stored command is offered per cycle
   // the queue whose slot this slice holds takes it for certain, so that queue's oldest command
-  // goes first. the oldest command of the buffer goes otherwise, and always when it is a
-  // configuration command, which no slot favours
+  // goes first. otherwise the oldest command for a queue that its slot holder leaves free goes,
+  // and a configuration command goes first when it is the oldest, since no slot favours it
   always_comb begin
     owned_class = '0;
     owned_class[{1'b0, SLICE + slot}] = 1'b1;
@@ -186,6 +209,7 @@ module adu_queue_input_fifo
   // offered heads, the pin command when its class holds nothing older
   assign pin_first = pin_valid ? pin_class & ~stored_any : '0;
   assign head_on_pin = pin_first;
+  assign queue_wanted = pin_first[3:0] | stored_any[3:0];
   assign head_valid = pin_first | (offer_class & stored_any);
   assign pin_word = {SLICE, pin_entry[121:112], 4'd0, pin_entry[111:0]};
   assign stored_word = {SLICE, offer_data[121:112], 4'd0, offer_data[111:0]};
