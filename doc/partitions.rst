@@ -111,13 +111,13 @@ gives a credit pulse in cycle *p+1*, which the slice's pin flop holds in cycle
 cycle *p+3*, is on ``iss_data`` in cycle *p+4* and can leave the buffer's pin
 register in cycle *p+5*. Five entries therefore sustain one command per cycle.
 The other five hold commands that wait for arbitration at the queues, and
-entries whose pulse is delayed because several entries left in one cycle and
-the pulses go out one a cycle.
+entries whose pulse is delayed because two entries left in one cycle and the
+pulses go out one a cycle.
 
 A slice's buffer can pass a waiting command with a command for another
-target (the Specification, section Input buffers), so the commands of one
-slice can reach the accelerators in an order other than their issue order.
-The order of one slice's commands for one target is kept.
+target, as the chapter Specification states in section Input buffers, so the
+commands of one slice can reach the accelerators in an order other than their
+issue order. The order of one slice's commands for one target is kept.
 
 A slice selects a command for target M only while ``queue_space[M]`` is high
 (``queue_space[4]`` for targets 4 to 7).
