@@ -142,7 +142,7 @@ module adu_queue_input_fifo
     end
   end
 
-  // oldest stored entry of each class and of the whole buffer
+  // oldest stored entry of each class
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
