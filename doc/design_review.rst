@@ -7,7 +7,8 @@ cycle by cycle, recomputed its area, pin, timing, power and routing budgets,
 and reported only faults that they could show with a failing case. Findings
 R1 to R9 came from that review, and cases 1 to 4 from a second review of the
 fixed plan. Item 5 records a later change to the queue partition, made when
-the sustained workload run fell short of its figure. Every fix below is part
+the sustained workload run fell short of its figure, and items 5.1 to 5.5 the
+review of that change, given the requirements and the specification alone. Every fix below is part
 of the specification. Any later change to the architecture is reviewed in the
 same way.
 
@@ -153,3 +154,46 @@ same way.
        the 32-entry reply FIFO and keeps the partition within its cell
        budget.
      - workload, four_cores, one_acc_per_slice and ready_drop runs
+   * - 5.1
+     - The boundary chapter promised a credit pulse for each freed entry, but
+       a command written straight from the pin register frees none, so a
+       partition built to that text would stop a slice after 10 commands.
+     - high
+     - The text now gives one pulse for each command that leaves, from the
+       pin register or from an entry. The RTL already did so.
+     - every bench run (a slice that lost credits would hang its threads)
+   * - 5.2
+     - The queue partition ranks slices by the slot T of the cycle in which
+       a command arrives, three cycles after the slices selected with it, so
+       the slot holder at a queue is seldom the slice whose preferred command
+       is arriving. A random target mix then reaches about 3,720 commands
+       per 1,000 cycles, by the review's own model.
+     - medium
+     - Open. Giving the queue partition the slot of the selecting cycle
+       ((T + 1) mod 4, since its pin flop adds one) was estimated at 3,800.
+     - workload run (3,991 at the bench's seed, 3,983 to 3,991 over seeds 1
+       to 5)
+   * - 5.3
+     - The throughput guarantee does not state the traffic behind it, and
+       with random targets every queue's demand equals its capacity, so no
+       finite buffer reaches 4 per cycle.
+     - medium
+     - The interface now states the figure for each core's commands spread
+       evenly over the four accelerators, as the workload run sends.
+     - workload run
+   * - 5.4
+     - The alarm figure is measured at the accelerator ports with a fixed
+       offset of 3 cycles from issue, which a stored command breaks.
+     - medium
+     - The alarm run sends slice S to accelerator S only, so no command is
+       stored, and fails as not measurable if any command is late.
+     - alarm run
+   * - 5.5
+     - While a configuration command is the oldest stored command of a
+       slice, its slot class is not offered, so with four slices holding
+       configuration commands an accelerator command can wait 8 cycles,
+       longer than the 3 that the depth argument assumed.
+     - low
+     - Open. The wait is bounded and nothing starves. Fixed per-slice turns
+       on the configuration path would restore the bound.
+     - full run (configuration under load)

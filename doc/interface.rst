@@ -410,7 +410,8 @@ otherwise.
      -
    * - issue
      - one command per cycle from each slice, 4 per cycle for the unit when
-       threads are independent and each accelerator takes one per cycle, at
+       threads are independent, each core's commands are spread evenly over
+       the four accelerators and each accelerator takes one per cycle, at
        least 3,990 per 1,000 cycles over a steady window
      - ``issue_per_kcycle``
    * - write-back

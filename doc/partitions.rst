@@ -91,8 +91,9 @@ Slice to queue partition
      - one issued command, with the return tag in [127:112] (slice bits zero)
        and the 112-bit payload below it
    * - ``iss_credit``
-     - queue to slice, one pulse for each entry freed in this slice's input
-       buffer, at most one a cycle
+     - queue to slice, one pulse for each command of this slice that leaves
+       for a queue or the configuration path, whether from the pin register
+       or from a stored entry, at most one a cycle
    * - ``queue_space[3:0]``
      - queue M has room for every command that the four slices may have
        selected for it and not yet written
@@ -105,14 +106,14 @@ Slice to queue partition
 Each slice holds ``ISSUE_FIFO_DEPTH`` (10) issue credits after reset and
 spends one for every command that it selects. The queue partition fills the
 slice bits of the tag from the input buffer that the command arrived in. The
-credit loop is 5 cycles long. An entry that leaves the buffer in cycle *p*
+credit loop is 5 cycles long. A command that leaves the buffer in cycle *p*
 gives a credit pulse in cycle *p+1*, which the slice's pin flop holds in cycle
 *p+2*, where it may already enable a select. The selected command is read in
 cycle *p+3*, is on ``iss_data`` in cycle *p+4* and can leave the buffer's pin
 register in cycle *p+5*. Five entries therefore sustain one command per cycle.
 The other five hold commands that wait for arbitration at the queues, and
-entries whose pulse is delayed because two entries left in one cycle and the
-pulses go out one a cycle.
+commands whose pulse is delayed because two commands left in one cycle (the
+pin command and a stored one) and the pulses go out one a cycle.
 
 A slice's buffer can pass a waiting command with a command for another
 target, as the chapter Specification states in section Input buffers, so the

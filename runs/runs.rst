@@ -1,0 +1,89 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack is setup at SS with 35 ps of
+uncertainty and 5% derates, and ideal clocks before the tree. Hold is at FF
+with ideal clocks. Overflow is the global placer's density overflow at
+placement and the global router's total overflow at global route. Area is the
+standard cell area without taps. The records beside this table give the cause
+and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - date
+     - level
+     - RTL
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - 2026-12-20 16:00
+     - adu_slice
+     - first complete slice
+     - place
+     - 0
+     - 0
+     - +0.004
+     - 0.100
+     - not run
+     - 5,295
+     - 36,049
+     - :doc:`first_placement`
+   * - 2026-12-20 15:28
+     - adu_queue
+     - input FIFOs
+     - place
+     - 0 (+0.049)
+     - 0
+     - +0.009
+     - 0.100
+     - not run
+     - 9,288
+     - 61,160
+     - :doc:`first_placement`
+   * - 2026-12-20 17:48
+     - adu_top
+     - input FIFOs
+     - global route
+     - -0.072
+     - -0.14
+     - +0.010
+     - 14,188
+     - not run
+     - 2,327
+     - 13,765
+     - :doc:`top_global_route`
+   * - 2026-12-20 18:10
+     - adu_slice
+     - PARK_PER_THREAD 4, 10 issue credits
+     - place
+     - 0 (+0.085)
+     - 0
+     - +0.004
+     - 0.099
+     - not run
+     - 5,330
+     - 36,480
+     - :doc:`first_placement`
+   * - 2026-12-20 18:11
+     - adu_queue
+     - per-target input buffers
+     - place
+     - -0.262
+     - -384.4
+     - +0.007
+     - 0.098
+     - not run
+     - 9,820
+     - 69,117
+     - :doc:`throughput`
+
+A figure in parentheses is the worst endpoint's slack where the flow reports
+WNS as zero. Cell counts are placed cells without taps, and include the
+buffers that placement adds.
