@@ -3,11 +3,14 @@ export FLOW_HOME
 
 LEVEL ?= adu_slice
 PARTITIONS := adu_slice adu_queue
-STAGES := synth floorplan scan pdn place
+STAGES := synth floorplan scan pdn place cts route final
 
 YOSYS := yosys -c
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 SIGNATURE := python3 flow/scripts/signature.py
+KLAYOUT := klayout -zz
+QT_OFFSCREEN := QT_QPA_PLATFORM=offscreen
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 SHARED := flow/platform.tcl flow/common.tcl
 
 # a stage runs with its level and folder in the environment, and its log ends up beside its output
@@ -16,8 +19,8 @@ define run
 	@LEVEL=$* BUILD_DIR=build/$* $(1) $(2) > build/$*/$(3).log 2>&1 || { tail -n 30 build/$*/$(3).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan scan pdn place model check-floorplan check-floorplan-bad early
-.PHONY: $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES) early check-floorplan))
+.PHONY: all synth floorplan scan pdn place cts route final model check-floorplan check-floorplan-bad early
+.PHONY: $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES) handoff early check-floorplan))
 .DELETE_ON_ERROR:
 
 all: $(addsuffix -place,$(PARTITIONS))
@@ -28,12 +31,18 @@ floorplan: build/$(LEVEL)/2_floorplan.odb
 scan: build/$(LEVEL)/2_scan.odb
 pdn: build/$(LEVEL)/3_pdn.odb
 place: build/$(LEVEL)/4_place.odb
+cts: build/$(LEVEL)/5_cts.odb
+route: build/$(LEVEL)/5_route.odb
+final: build/$(LEVEL)/6_final.gds
 
 $(addsuffix -synth,$(PARTITIONS)): %-synth: build/%/1_synth.v
 $(addsuffix -floorplan,$(PARTITIONS)): %-floorplan: build/%/2_floorplan.odb
 $(addsuffix -scan,$(PARTITIONS)): %-scan: build/%/2_scan.odb
 $(addsuffix -pdn,$(PARTITIONS)): %-pdn: build/%/3_pdn.odb
 $(addsuffix -place,$(PARTITIONS)): %-place: build/%/4_place.odb
+$(addsuffix -cts,$(PARTITIONS)): %-cts: build/%/5_cts.odb
+$(addsuffix -route,$(PARTITIONS)): %-route: build/%/5_route.odb
+$(addsuffix -final,$(PARTITIONS)): %-final: build/%/6_final.gds
 
 # content signatures: each stamp is rewritten only when the content of a stage's inputs changes
 $(PARTITIONS:%=build/%/1_synth.sig): build/%/1_synth.sig: FORCE
@@ -51,6 +60,15 @@ $(PARTITIONS:%=build/%/3_pdn.sig): build/%/3_pdn.sig: build/%/2_scan.odb FORCE
 $(PARTITIONS:%=build/%/4_place.sig): build/%/4_place.sig: build/%/3_pdn.odb FORCE
 	@$(SIGNATURE) $@ $< flow/place.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
+$(PARTITIONS:%=build/%/5_cts.sig): build/%/5_cts.sig: build/%/4_place.odb FORCE
+	@$(SIGNATURE) $@ $< flow/cts.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
+
+$(PARTITIONS:%=build/%/5_route.sig): build/%/5_route.sig: build/%/5_cts.odb FORCE
+	@$(SIGNATURE) $@ $< flow/route.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
+
+$(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/5_route.odb FORCE
+	@$(SIGNATURE) $@ $< flow/finish.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
+
 # stages
 $(PARTITIONS:%=build/%/1_synth.v): build/%/1_synth.v: build/%/1_synth.sig
 	$(call run,$(YOSYS),flow/synth.tcl,1_synth)
@@ -66,6 +84,26 @@ $(PARTITIONS:%=build/%/3_pdn.odb): build/%/3_pdn.odb: build/%/3_pdn.sig
 
 $(PARTITIONS:%=build/%/4_place.odb): build/%/4_place.odb: build/%/4_place.sig
 	$(call run,$(OPENROAD),flow/place.tcl,4_place)
+
+$(PARTITIONS:%=build/%/5_cts.odb): build/%/5_cts.odb: build/%/5_cts.sig
+	$(call run,$(OPENROAD),flow/cts.tcl,5_cts)
+
+$(PARTITIONS:%=build/%/5_route.odb): build/%/5_route.odb: build/%/5_route.sig
+	$(call run,$(OPENROAD),flow/route.tcl,5_route)
+
+# filled database, DEF, netlist, parasitics, picture and the run-time layer map for the stream
+$(PARTITIONS:%=build/%/6_final.odb): build/%/6_final.odb: build/%/6_final.sig
+	$(call run,$(QT_OFFSCREEN) $(OPENROAD),flow/finish.tcl,6_final)
+
+# the register files have no layout, so they stay empty cells in the stream
+$(PARTITIONS:%=build/%/6_final.gds): build/%/6_final.gds: build/%/6_final.odb
+	$(call run,GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt \
+	  -r,$(FLOW_HOME)/util/def2stream.py,6_final_gds)
+
+# hand-off: the stream, then the abstract and the timing views, which are taken from the newest database
+$(addsuffix -handoff,$(PARTITIONS)): %-handoff: build/%/6_final.gds
+	$(MAKE) $*-views
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(LEVEL)-check-floorplan
@@ -93,3 +131,4 @@ model:
 FORCE:
 
 -include flow/adu_top/top.mk
+-include tests/checks.mk

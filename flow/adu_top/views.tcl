@@ -1,0 +1,78 @@
+source flow/platform.tcl
+
+# one partition and one corner a session: with several corners loaded, every view takes the slow
+# corner's clock-to-output and hides hold at the top
+set partition $::env(PARTITION)
+set corner $::env(CORNER)
+set source $::env(SOURCE)
+set views_dir build/$partition/views
+file mkdir $views_dir
+
+suppress_message STA 1212
+
+if {$corner ne "none"} {
+  foreach file [concat [corner_libraries $corner $vt_list] $macro_libraries] {
+    read_liberty $file
+  }
+}
+read_db $source
+
+# abstract from the corner-free session only, with the memories' places for the top's floorplan
+if {$corner eq "none"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$partition.lef
+  set handle [open $views_dir/$partition.macros w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $handle [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
+  close $handle
+  exit
+}
+
+# write_timing_model counts an input's driving cell into every arc, so the partition's SDC is read
+# without set_driving_cell
+set handle [open constraints/$partition.func.sdc]
+set text [read $handle]
+close $handle
+set kept {}
+foreach line [split $text \n] {
+  if {![string match "set_driving_cell *" [string trimleft $line]]} {
+    lappend kept $line
+  }
+}
+set sdc $views_dir/$partition.views.sdc
+set handle [open $sdc w]
+puts $handle [join $kept \n]
+close $handle
+read_sdc $sdc
+
+# wires from placement on, the tree propagated once it exists
+set block [ord::get_db_block]
+set placed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set placed 1
+    break
+  }
+}
+if {$placed} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+set tree 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set cell [get_lib_cells -quiet [[[$iterm getInst] getMaster] getName]]
+  if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+    set tree 1
+  }
+}
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
+
+# the source latency is counted into the model, so none is set here
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${partition}_$corner -cell_name $partition $views_dir/${partition}_$corner.lib
