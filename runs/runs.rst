@@ -59,6 +59,18 @@ and the fix of each run that decided something.
      - 2,327
      - 13,765
      - :doc:`top_global_route`
+   * - 2026-12-20 18:13
+     - adu_top
+     - per-target input buffers
+     - global route
+     - 0 (+0.164)
+     - 0
+     - +0.010
+     - 23,350
+     - not run
+     - 2,242
+     - 13,149
+     - :doc:`top_global_route`
    * - 2026-12-20 18:10
      - adu_slice
      - PARK_PER_THREAD 4, 10 issue credits

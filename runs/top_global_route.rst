@@ -2,28 +2,32 @@ Top level placement and first global route
 ==========================================
 
 The top was placed with both partitions as abstracts written from their
-placed databases, and routed globally on M1 to M7 to see the buses that cross
-the slices before the floorplan is fixed.
+clock-tree databases (the queue partition's from before its input buffer
+change),
+and routed globally on M1 to M7 to see the buses that cross the slices before
+the floorplan is fixed. Excerpts are in ``adu_top/global_route.txt``.
 
 The die is 531.8 x 175.0 um (3.04:1), against the first estimate of 390 x 124
 um, because the partitions came out larger than planned (slice 75.6 x 144.7
-um, queue 174.1 x 129.6 um). The four channels between partitions are 10.8 um
-wide. All 2,480 core and accelerator pins sit on the south edge in the
-spine's order, alternating M5 and M7, and the 52 clock, reset and scan pins
-on the west edge.
+um, queue partition 174.5 x 131.8 um). The slices stand at x = 10.8, 97.2,
+183.6 and 270.0 um and the queue partition at 356.4 um, all at y = 18.4 um,
+with 10.8 um channels and a 17.3 um south strip. The sensor is at (454.9,
+157.8) on the north edge over the queue's memories. All 2,480 core and
+accelerator pins sit on the south edge in the spine's order, alternating M5
+and M7, and the 52 clock, reset and scan pins on the west edge.
 
 M6 over slice 3
 ---------------
 
 The plan expected about 850 wires over slice 3 on M6 and set a trigger of
-70% of the tracks. The router's guides give::
+70% of the tracks. The router's guides at three cuts across the slice::
 
-    M6 over u_slice3 (144.7 um high), cut at x = 307.8 um
-    153 M6 guides cross the cut, against 2261 tracks (6.8%) or 1695 after the 0.25 adjustment (9.0%)
+    M6 over u_slice3, 144.7 um high: 2261 tracks, 1695 after the 0.25 adjustment
+    x = 277.6 um: 220 wires, 9.7% of the tracks, 13.0% after adjustment
+    x = 307.8 um: 200 wires, 8.8% of the tracks, 11.8% after adjustment
+    x = 338.0 um: 286 wires, 12.6% of the tracks, 16.9% after adjustment
 
-M6 over the slices is far below the trigger, so the floorplan stays. Where the
-rest of the bus wires cross that cut (other layers, or the strips beside the
-slices) was not traced.
+M6 over the slices is far below the trigger, so the floorplan stays.
 
 Congestion
 ----------
@@ -31,29 +35,50 @@ Congestion
 ::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M3              890286        167213           18.78%             0 /  3 / 1153
-    M4              693526        138032           19.90%             6 /  0 / 3322
-    M5              657911        118622           18.03%             0 / 10 / 4796
-    M6              872934        157299           18.02%             5 /  0 / 2602
-    M7             1276860        109067            8.54%             0 /  5 / 2291
-    Total          5103086        767048           15.03%            12 / 18 / 14188
+    M4              693526        118790           17.13%             7 /  0 / 4781
+    M5              657911        109396           16.63%             0 / 10 / 12577
+    M6              872934        137900           15.80%             7 /  0 / 2401
+    M7             1276860         73489            5.76%             0 /  6 / 3591
+    Total          5103057        639381           12.53%            14 / 16 / 23350
 
-Usage is low, but the total overflow is 14,188. The congestion picture
-(``adu_top/groute_congestion.png``, all layers) shows the demand in the strip
-north of slices 1 to 3 and around the channel between slice 3 and the queue
-partition, where the slices' buses turn towards the queue partition's west
-edge. Detailed routing must not start on this.
+Usage is low, but the total overflow is 23,350, in the 11.8 um margin above
+the slices, at the east end of slice 3 and in parts of the south strip. The
+router counts only about 44% of M6 over the slices and about 2% of M7 over the
+queue partition as usable: with the partitions removed, its M6 resource rises
+from 1.235 M to 1.893 M and its M7 resource from 1.891 M to 2.434 M. The buses
+therefore detour through the strips, and this route probably overstates the
+congestion. Each slice's buses land on one quarter of the queue partition's
+west edge, so all of them converge at slice 3's east end, which the partition
+pin order should revisit. Detailed routing must not start on this. The M6
+heat map is ``adu_top/groute_congestion.png``.
 
 Timing
 ------
 
-Setup at SS after global route is -72 ps (TNS -0.14 ns), on ``scan_out[20]``
-to ``scan_out[22]`` in the functional mode, where the queue partition's scan
-outputs cross the die to the west edge under a 470 ps output budget, and on
-``u_queue/scan_in[3]``. The functional paths have 130 ps or more.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow
+     - setup WNS at SS
+     - worst endpoint
+   * - 17:48, first route
+     - 14,188
+     - -72 ps
+     - ``scan_out[21]`` in the functional mode, 470 ps outside
+   * - latest
+     - 23,350
+     - +163.5 ps
+     - ``scan_out[22]``, then the ``u_queue`` to ``u_slice0`` result buses at
+       +239 ps
+
+Between the two runs the scan ports got a 100 ps outside delay in the
+functional mode, where they carry no function, and the scan chains were kept
+from crossing the queue partition. Dense M7 straps over the queue partition,
+tried in between, raised the overflow to 27,333 and were taken out.
 
 Open
 ----
 
-The channel and south-strip overflow, and the scan outputs' timing in the
-functional mode. The top has not had a clock tree or detailed routing.
+The overflow, and the placement of the queue partition's slice pins. The top
+has not had a clock tree or detailed routing.

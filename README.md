@@ -19,7 +19,7 @@ Figures come from the runs in `runs/runs.rst` and from signoff's bench run on th
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | setup at SS, 850 MHz, slice | no negative slack | +85 ps at placement | adu_slice place 18:10 |
 | setup at SS, 850 MHz, queue partition | no negative slack | -262 ps at placement | adu_queue place 18:11 |
-| setup at SS, 850 MHz, top | no negative slack | -72 ps at global route | adu_top global route 17:48 |
+| setup at SS, 850 MHz, top | no negative slack | +164 ps at global route | adu_top global route 18:13 |
 | hold at FF, extracted parasitics | no negative slack | not run | |
 | static IR drop | 1.5% top, 0.5% partition | not run | |
 | DRC and LVS | clean | not run | |
@@ -35,7 +35,7 @@ Figures come from the runs in `runs/runs.rst` and from signoff's bench run on th
 Open, in order of weight:
 - The queue partition misses setup by 262 ps at placement on its new input buffers, whose selection has to move a cycle ahead of the data (`runs/throughput.rst`).
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds).
-- The top's first global route has a total overflow of 14,188 north of slices 1 to 3 and beside slice 3 (`runs/top_global_route.rst`).
+- The top's first global route has a total overflow of 23,350 above the slices, at the east end of slice 3 and in the south strip (`runs/top_global_route.rst`).
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
 - Clock trees, routing, GDS, hand-off views, flat timing with parasitics, coverage and the whole sign-off run at each level have not run.
 
