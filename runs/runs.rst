@@ -34,7 +34,7 @@ and the fix of each run that decided something.
      - not run
      - 5,295
      - 36,049
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - 2026-12-20 15:28
      - adu_queue
      - input FIFOs
@@ -46,7 +46,7 @@ and the fix of each run that decided something.
      - not run
      - 9,288
      - 61,160
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - 2026-12-20 17:48
      - adu_top
      - input FIFOs
@@ -58,7 +58,7 @@ and the fix of each run that decided something.
      - not run
      - 2,327
      - 13,765
-     - :doc:`top_global_route`
+     - ``top_global_route.rst``
    * - 2026-12-20 18:13
      - adu_top
      - per-target input buffers
@@ -70,7 +70,7 @@ and the fix of each run that decided something.
      - not run
      - 2,242
      - 13,149
-     - :doc:`top_global_route`
+     - ``top_global_route.rst``
    * - 2026-12-20 18:10
      - adu_slice
      - PARK_PER_THREAD 4, 10 issue credits
@@ -82,7 +82,7 @@ and the fix of each run that decided something.
      - not run
      - 5,330
      - 36,480
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - 2026-12-20 18:11
      - adu_queue
      - per-target input buffers
@@ -94,7 +94,7 @@ and the fix of each run that decided something.
      - not run
      - 9,820
      - 69,117
-     - :doc:`throughput`
+     - ``throughput.rst``
 
 A figure in parentheses is the worst endpoint's slack where the flow reports
 WNS as zero. Cell counts are placed cells without taps, and include the
