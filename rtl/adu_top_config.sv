@@ -18,7 +18,7 @@ module adu_top_config
 );
 
   logic        held_valid;
-  logic [15:0] held_tag;
+  logic [11:0] held_tag;
   logic [2:0]  held_target;
   logic [4:0]  held_opcode;
   logic [7:0]  held_address;
@@ -47,10 +47,10 @@ module adu_top_config
   logic [63:0] scratch;
   logic        scratch_clk;
 
-  // operand b above the address is not decoded
+  // operand b above the address and the tag's zero bits are not decoded
   logic        unused_operand_b;
 
-  assign unused_operand_b = &{1'b0, request_data[CMD_OPB_HI:CMD_OPB_LO+8]};
+  assign unused_operand_b = &{1'b0, request_data[CMD_OPB_HI:CMD_OPB_LO+8], request_data[ISS_TAG_LO+3:ISS_TAG_LO]};
 
   // request register
   always_ff @(posedge clk) begin
@@ -69,7 +69,7 @@ module adu_top_config
   );
 
   always_ff @(posedge request_clk) begin
-    held_tag <= request_data[ISS_TAG_HI:ISS_TAG_LO];
+    held_tag <= request_data[ISS_TAG_HI:ISS_TAG_LO+4];
     held_target <= request_data[ISS_TARGET_HI:ISS_TARGET_LO];
     held_opcode <= request_data[ISS_OPCODE_HI:ISS_OPCODE_LO];
     held_address <= request_data[CMD_OPB_LO+:8];
@@ -118,7 +118,7 @@ module adu_top_config
 
   always_ff @(posedge reply_clk) begin
     reply_data <= reply_next;
-    reply_tag <= held_tag;
+    reply_tag <= {held_tag, 4'd0};
   end
 
   // control and status; a set event in the cycle of a clearing write wins

@@ -194,6 +194,7 @@ module adu_tb;
   int generate_last_thread [CORES];
   logic [3:0] present_phases [CORES];
   int dependent_percent [CORES];
+  int config_percent [CORES];
   int register_span [CORES];
   int target_stream [CORES][$];
   int rotation [CORES][THREADS];
@@ -218,6 +219,7 @@ module adu_tb;
   int port_show_id [ACCELERATORS];
   int last_independent [CORES][ACCELERATORS];
   int target_backlog [ACCELERATORS];
+  bit holding [ACCELERATORS];
 
   // measurements
   byte unsigned port_shows [HISTORY];
@@ -230,6 +232,8 @@ module adu_tb;
   int window_writeback;
   int backlog_ready [ACCELERATORS];
   int backlog_transfers [ACCELERATORS];
+  int writebacks_from [ACCELERATORS];
+  int shows_from [ACCELERATORS][4];
 
   function automatic void fail(string text);
     errors++;
@@ -322,6 +326,7 @@ module adu_tb;
       generate_last_thread[core] = THREADS - 1;
       present_phases[core] = 4'hf;
       dependent_percent[core] = 0;
+      config_percent[core] = 0;
       register_span[core] = REGISTERS;
       target_stream[core].delete();
       for (int thread = 0; thread < THREADS; thread++) begin
@@ -360,6 +365,11 @@ module adu_tb;
       target_backlog[accelerator] = 0;
       backlog_ready[accelerator] = 0;
       backlog_transfers[accelerator] = 0;
+      holding[accelerator] = 1'b0;
+      writebacks_from[accelerator] = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        shows_from[accelerator][slice] = 0;
+      end
     end
 
     for (int index = 0; index < HISTORY; index++) begin
@@ -454,6 +464,12 @@ module adu_tb;
   function automatic command_t generate_command(int core, int thread);
     command_t command;
     int target;
+    if (config_percent[core] > 0 && random.chance(config_percent[core])) begin
+      command = config_command(thread, rotation[core][thread] % register_span[core], 1'b0, ADDRESS_ID, '0);
+      rotation[core][thread]++;
+      return command;
+    end
+
     if (target_stream[core].size() == 0) begin
       refill_targets(core);
     end
@@ -592,6 +608,9 @@ module adu_tb;
     end else begin
       record = model.records[id];
       model.resolve(id);
+      if (record.is_accelerator()) begin
+        writebacks_from[record.command.target]++;
+      end
       if (!record.transferred) begin
         fail($sformatf("write-back before its command was transferred: %s", describe(record)));
       end else if (record.is_accelerator() && !record.returned) begin
@@ -670,6 +689,7 @@ module adu_tb;
     end
     record.issued = 1'b1;
     record.port_cycle = cycle;
+    shows_from[accelerator][issued.slice]++;
     target_backlog[accelerator]--;
     return id;
   endfunction
@@ -739,7 +759,7 @@ module adu_tb;
     end
 
     // result port
-    if (credits[accelerator] > 0 && result_pipe[accelerator].size() > 0
+    if (!holding[accelerator] && credits[accelerator] > 0 && result_pipe[accelerator].size() > 0
         && result_pipe[accelerator][0].due <= cycle) begin
       pending_result_t pending;
       pending = result_pipe[accelerator].pop_front();
@@ -995,6 +1015,14 @@ module adu_tb;
       @(posedge clk);
     end
     wait_cycles(24);
+
+    // every result that left has returned its credit by now
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      if (!in_reset && credits[accelerator] != RESULT_CREDITS) begin
+        fail($sformatf("accelerator %0d holds %0d result credits after the drain", accelerator,
+                       credits[accelerator]));
+      end
+    end
   endtask
 
   task automatic start_run();
@@ -1738,7 +1766,7 @@ module adu_tb;
     int issue;
     int writeback;
     int target_of_slice [4];
-    cycle_limit = 6000;
+    cycle_limit = 14000;
     start_run();
     target_of_slice = '{2, 0, 3, 1};
     for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
@@ -1755,6 +1783,8 @@ module adu_tb;
                      writeback, THROUGHPUT_GOAL));
     end
     drain(2000);
+
+    slice_arbitration();
   endtask
 
   // ready drops in single cycles and bursts
@@ -1956,6 +1986,8 @@ module adu_tb;
     expect_value("control after the forced throttle was cleared", reply, 64'd1);
     stopped[3] = 1'b0;
     drain(3000);
+
+    result_bursts();
   endtask
 
   // reset in mid traffic, with a command presented as reset ends
@@ -2033,6 +2065,146 @@ module adu_tb;
     end
     wait_cycles(200);
     drain(2000);
+  endtask
+
+  // results held in every accelerator, then returned at once to one core
+  task automatic result_burst(int core, int per_accelerator);
+    int labels [$];
+    longint start;
+    int total;
+
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      holding[accelerator] = 1'b1;
+    end
+    for (int index = 0; index < per_accelerator * ACCELERATORS; index++) begin
+      command_t command;
+      int rd;
+      rd = (core * 7 + index / THREADS) % REGISTERS;
+      command = make_command(index % ACCELERATORS, index % THREADS, rd, 1'b0, 0);
+      labels.push_back(push(core, command, 0));
+    end
+
+    start = cycle;
+    foreach (labels[index]) begin
+      while (record_of(labels[index]) == null || !record_of(labels[index]).issued) begin
+        if (cycle - start > 1000) begin
+          fail($sformatf("core %0d: burst commands not at the accelerator ports", core));
+          return;
+        end
+        @(posedge clk);
+      end
+    end
+    wait_cycles(4);
+
+    // configuration replies take every other write-back cycle, so the result buffers fill to the last entry
+    for (int index = 0; index < 6 * THREADS; index++) begin
+      int rd;
+      rd = (core * 7 + 8 + index / THREADS) % REGISTERS;
+      void'(push(core, config_command(index % THREADS, rd, 1'b0, ADDRESS_ID, '0), 0));
+    end
+    wait_cycles(16);
+
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      writebacks_from[accelerator] = 0;
+      holding[accelerator] = 1'b0;
+    end
+    start = cycle;
+    total = 0;
+    while (total < 8 * ACCELERATORS && cycle - start < 200) begin
+      @(posedge clk);
+      total = 0;
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        total += writebacks_from[accelerator];
+      end
+    end
+
+    // all four buffers stay full here, so round-robin gives each a quarter
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      if (writebacks_from[accelerator] < 6 || writebacks_from[accelerator] > 10) begin
+        fail($sformatf("core %0d: accelerator %0d has %0d of the first %0d write-backs, expected 8 +- 2", core,
+                       accelerator, writebacks_from[accelerator], total));
+      end
+    end
+
+    foreach (labels[index]) begin
+      wait_done(labels[index], 400, $sformatf("core %0d burst command %0d", core, index));
+    end
+  endtask
+
+  // full result buffers for every channel, and commands trickling into a stopped accelerator
+  task automatic result_bursts();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 1, 3);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      result_burst(core, 16);
+    end
+    drain(1000);
+
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      stopped[accelerator] = 1'b1;
+      for (int index = 0; index < 10; index++) begin
+        int core;
+        core = (accelerator + index) % CORES;
+        void'(push(core, make_command(accelerator, index % THREADS, 40 + index, 1'b0, 0), cycle + 8 * index));
+      end
+      wait_cycles(120);
+      stopped[accelerator] = 1'b0;
+      drain(1000);
+    end
+  endtask
+
+  // two slices contend for one queue, so the round-robin cycles alternate between them
+  task automatic slice_shares(int accelerator, int first_slice, int second_slice);
+    int total;
+
+    for (int core = 0; core < CORES; core++) begin
+      if (core / 2 == first_slice || core / 2 == second_slice) begin
+        generate_traffic(core, 1 << accelerator, 0, REGISTERS);
+      end
+    end
+    wait_cycles(200);
+    for (int slice = 0; slice < 4; slice++) begin
+      shows_from[accelerator][slice] = 0;
+    end
+    wait_cycles(400);
+
+    total = shows_from[accelerator][first_slice] + shows_from[accelerator][second_slice];
+    $display("queue %0d: slice %0d wrote %0d and slice %0d wrote %0d", accelerator, first_slice,
+             shows_from[accelerator][first_slice], second_slice, shows_from[accelerator][second_slice]);
+    if (total < 380 || shows_from[accelerator][first_slice] * 2 < total - 8
+        || shows_from[accelerator][second_slice] * 2 < total - 8) begin
+      fail($sformatf("queue %0d: slices %0d and %0d do not share the writes evenly", accelerator, first_slice,
+                     second_slice));
+    end
+    drain(2000);
+  endtask
+
+  // one slice with a single core mixes every target and configuration reads into contended queues
+  task automatic mixed_classes(int core);
+    for (int other = 0; other < CORES; other++) begin
+      if (other / 2 != core / 2) begin
+        generate_traffic(other, 4'hf, 0, REGISTERS);
+      end
+    end
+    generate_traffic(core, 4'hf, 0, REGISTERS);
+    config_percent[core] = 20;
+    wait_cycles(600);
+    config_percent[core] = 0;
+    drain(2000);
+  endtask
+
+  task automatic slice_arbitration();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 2);
+    end
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      slice_shares(accelerator, (accelerator + 1) % 4, (accelerator + 2) % 4);
+      slice_shares(accelerator, (accelerator + 3) % 4, accelerator);
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      mixed_classes(2 * slice + 1);
+    end
   endtask
 
   initial begin
