@@ -340,17 +340,29 @@ In every cycle the buffer offers up to two commands, of different classes:
   When that class holds nothing, or when the oldest stored command is a
   configuration command, the oldest stored command is offered among the
   configuration class and the queues that their slot holder has no command
-  for, and failing that the oldest stored command of all. Which queues the
-  slot holders want is registered from the previous cycle, because it only
-  steers the choice and would otherwise lengthen the write path.
+  for, and failing that the oldest stored command of all.
+
+The stored offer is chosen in the cycle before, from the buffer's contents in
+that cycle, and held in a register as a one-hot entry index and its class, so
+that the cycle that writes a queue only selects data by registered selects.
+Whether the pin command and the offered stored command leave in the choosing
+cycle is known too late for the choice. The choice is therefore made both with
+and without the pin command stored, and for each the entry is precomputed both
+with and without the offered command. The arbitration result only picks
+among them. An offer to the queue whose slot the slice holds is always
+granted, so that command is left out of the choice at once. Any other offered
+command that leaves can leave its class empty for the next cycle, in which
+case the buffer offers no stored command. Which queues the slot holders want
+is registered from two cycles before the offer, because it only steers the
+choice.
 
 A command that loses the queue write arbitration therefore does not hold back
 the commands of other classes. A stored command for an accelerator is offered
 at the latest when the slot reaches its queue, one cycle in four, behind the
-older commands of its class. A configuration command is offered at the
-latest from the cycle in which it is the oldest stored command. One stored
-command per cycle, rather than one per class, keeps the buffer to a single
-10-entry read multiplexer, which the partition's cell budget requires.
+older commands of its class. A configuration command is offered at the latest
+from the cycle after the one in which it is the oldest stored command. One
+stored command per cycle, rather than one per class, keeps the buffer to a
+single 10-entry read multiplexer, which the partition's cell budget requires.
 
 The buffer sends one ``iss_credit`` pulse for each command that leaves, at
 most one pulse per cycle, and counts the pulses that are still owed. A pulse

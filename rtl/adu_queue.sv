@@ -131,15 +131,15 @@ module adu_queue (
     slot <= issue_slot;
   end
 
-  // a queue is claimed when the slice that holds its slot in the next cycle has a command for it
-  // now. the flag only steers which stored command is offered, so it is registered a cycle ahead
-  // to keep it off the write path
+  // a queue is claimed when the slice that holds its slot two cycles later has a command for it
+  // now. the flag only steers which stored command is offered, and the offer is itself chosen a
+  // cycle ahead, so both stay off the write path
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       queue_claimed <= 4'd0;
     end else begin
       for (int queue = 0; queue < 4; queue++) begin
-        queue_claimed[queue] <= queue_wanted[2'(queue) - slot - 2'd1][queue];
+        queue_claimed[queue] <= queue_wanted[2'(queue) - slot - 2'd2][queue];
       end
     end
   end

@@ -38,6 +38,7 @@ module adu_queue_input_fifo
   logic [DEPTH-1:0]      free_slot;
   logic [DEPTH-1:0]      write_slot;
   logic [DEPTH-1:0]      earlier [DEPTH];
+  logic [DEPTH-1:0]      class_member [CLASSES];
   logic [DEPTH-1:0]      waiting [CLASSES];
   logic [DEPTH-1:0]      oldest [CLASSES];
   logic [DEPTH-1:0]      eligible;
@@ -46,10 +47,24 @@ module adu_queue_input_fifo
   logic [CLASSES-1:0]    eligible_class;
   logic [CLASSES-1:0]    oldest_eligible_class;
   logic [CLASSES-1:0]    stored_any;
-  logic [CLASSES-1:0]    oldest_class;
+  logic [CLASSES-1:0]    staying_any;
+  logic [DEPTH-1:0]      entry_staying;
+  logic                  offer_certain;
+  logic [CLASSES-1:0]    oldest_entry_class;
   logic [CLASSES-1:0]    owned_class;
+  logic [CLASSES-1:0]    pin_kept [2];
+  logic [CLASSES-1:0]    kept_any [2];
+  logic [CLASSES-1:0]    oldest_class [2];
+  logic [CLASSES-1:0]    next_class [2];
+  logic [DEPTH-1:0]      next_entry_kept [2];
+  logic [DEPTH-1:0]      next_entry_left [2];
+  logic                  pin_leaving;
+  logic [DEPTH-1:0]      offer_class_waiting;
+  logic [DEPTH-1:0]      offer_class_rest;
+  logic [DEPTH-1:0]      after_offer;
   logic [CLASSES-1:0]    offer_class;
   logic [DEPTH-1:0]      offer_entry;
+  logic                  offer_live;
   logic [121:0]          offer_data;
   logic                  stored_leaving;
 
@@ -142,17 +157,25 @@ module adu_queue_input_fifo
     end
   end
 
-  // oldest stored entry of each class
+  // entries that stay into the next cycle
+  // an offer to the queue whose slot this slice holds is always granted, so that entry is left
+  // out of the next choice
+  assign offer_certain = offer_live && offer_class[{1'b0, SLICE + slot}];
+  assign entry_staying = entry_used & ~(offer_certain ? offer_entry : '0);
+
+  // oldest staying entry of each class
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        waiting[class_index][entry] = entry_used[entry] && entry_class[entry][class_index];
+        class_member[class_index][entry] = entry_class[entry][class_index];
       end
+      stored_any[class_index] = (entry_used & class_member[class_index]) != '0;
+      waiting[class_index] = entry_staying & class_member[class_index];
       for (int entry = 0; entry < DEPTH; entry++) begin
         oldest[class_index][entry] = waiting[class_index][entry] &&
                                      (waiting[class_index] & earlier[entry]) == '0;
       end
-      stored_any[class_index] = waiting[class_index] != '0;
+      staying_any[class_index] = waiting[class_index] != '0;
     end
   end
 
@@ -161,43 +184,97 @@ module adu_queue_input_fifo
   always_comb begin
     eligible_class = {1'b1, ~queue_claimed};
     for (int entry = 0; entry < DEPTH; entry++) begin
-      eligible[entry] = entry_used[entry] && (entry_class[entry] & eligible_class) != '0;
+      eligible[entry] = entry_staying[entry] && (entry_class[entry] & eligible_class) != '0;
     end
     oldest_eligible_class = '0;
-    oldest_class = '0;
+    oldest_entry_class = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       oldest_eligible[entry] = eligible[entry] && (eligible & earlier[entry]) == '0;
-      oldest_entry[entry] = entry_used[entry] && (entry_used & earlier[entry]) == '0;
+      oldest_entry[entry] = entry_staying[entry] && (entry_staying & earlier[entry]) == '0;
       if (oldest_eligible[entry]) begin
         oldest_eligible_class = oldest_eligible_class | entry_class[entry];
       end
       if (oldest_entry[entry]) begin
-        oldest_class = oldest_class | entry_class[entry];
+        oldest_entry_class = oldest_entry_class | entry_class[entry];
       end
-    end
-    if (eligible != '0) begin
-      oldest_class = oldest_eligible_class;
     end
   end
 
-  // one stored command is offered per cycle
-  // the queue whose slot this slice holds takes it for certain, so that queue's oldest command
-  // goes first. otherwise the oldest command for a queue that its slot holder leaves free goes,
-  // and a configuration command goes first when it is the oldest, since no slot favours it
+  // next offer, chosen a cycle ahead
+  // the queue whose slot this slice holds next takes it for certain, so that queue's oldest
+  // command goes first. otherwise the oldest command for a queue that its slot holder leaves
+  // free goes, and a configuration command goes first when it is the oldest, since no slot
+  // favours it. the choice is made twice, without and with the pin command stored
   always_comb begin
     owned_class = '0;
-    owned_class[{1'b0, SLICE + slot}] = 1'b1;
-    if (!oldest_class[CONFIG_CLASS] && (stored_any & owned_class) != '0) begin
-      offer_class = owned_class;
-    end else begin
-      offer_class = oldest_class;
-    end
-    offer_entry = '0;
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      if (offer_class[class_index]) begin
-        offer_entry = offer_entry | oldest[class_index];
+    owned_class[{1'b0, SLICE + slot + 2'd1}] = 1'b1;
+    pin_kept[0] = '0;
+    pin_kept[1] = pin_valid ? pin_class : '0;
+
+    for (int kept = 0; kept < 2; kept++) begin
+      if (eligible != '0) begin
+        oldest_class[kept] = oldest_eligible_class;
+      end else if ((pin_kept[kept] & eligible_class) != '0 || entry_staying == '0) begin
+        oldest_class[kept] = pin_kept[kept];
+      end else begin
+        oldest_class[kept] = oldest_entry_class;
+      end
+
+      kept_any[kept] = staying_any | pin_kept[kept];
+      if (!oldest_class[kept][CONFIG_CLASS] && (kept_any[kept] & owned_class) != '0) begin
+        next_class[kept] = owned_class;
+      end else begin
+        next_class[kept] = oldest_class[kept];
+      end
+
+      next_entry_kept[kept] = (next_class[kept] & pin_kept[kept] & ~staying_any) != '0 ? write_slot : '0;
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        if (next_class[kept][class_index]) begin
+          next_entry_kept[kept] = next_entry_kept[kept] | oldest[class_index];
+        end
       end
     end
+  end
+
+  // the oldest of the offered class once the offered command has gone
+  always_comb begin
+    offer_class_waiting = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (offer_class[class_index]) begin
+        offer_class_waiting = offer_class_waiting | waiting[class_index];
+      end
+    end
+    offer_class_rest = offer_class_waiting & ~offer_entry;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      after_offer[entry] = offer_class_rest[entry] && (offer_class_rest & earlier[entry]) == '0;
+    end
+
+    for (int kept = 0; kept < 2; kept++) begin
+      if (next_class[kept] != offer_class) begin
+        next_entry_left[kept] = next_entry_kept[kept];
+      end else if (offer_class_rest != '0) begin
+        next_entry_left[kept] = after_offer;
+      end else begin
+        next_entry_left[kept] = (pin_kept[kept] & offer_class) != '0 ? write_slot : '0;
+      end
+    end
+  end
+
+  // the releases come late from the queue arbiters, so they only pick between the offers
+  assign pin_leaving = (release_head & pin_first) != '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offer_class <= '0;
+      offer_entry <= '0;
+    end else begin
+      offer_class <= next_class[!pin_leaving];
+      offer_entry <= stored_leaving ? next_entry_left[!pin_leaving] : next_entry_kept[!pin_leaving];
+    end
+  end
+
+  // offered command
+  always_comb begin
     offer_data = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (offer_entry[entry]) begin
@@ -206,17 +283,18 @@ module adu_queue_input_fifo
     end
   end
 
+  assign offer_live = (offer_entry & entry_used) != '0;
+
   // offered heads, the pin command when its class holds nothing older
   assign pin_first = pin_valid ? pin_class & ~stored_any : '0;
   assign head_on_pin = pin_first;
   assign queue_wanted = pin_first[3:0] | stored_any[3:0];
-  assign head_valid = pin_first | (offer_class & stored_any);
+  assign head_valid = pin_first | (offer_live ? offer_class : '0);
   assign pin_word = {SLICE, pin_entry[121:112], 4'd0, pin_entry[111:0]};
   assign stored_word = {SLICE, offer_data[121:112], 4'd0, offer_data[111:0]};
 
-  // the releases come late from the queue arbiters, so they only enable precomputed values
   assign stored_leaving = (release_head & ~pin_first) != '0;
-  assign pin_stored = pin_valid && (release_head & pin_first) == '0;
+  assign pin_stored = pin_valid && !pin_leaving;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
