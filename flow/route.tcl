@@ -51,10 +51,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# detailed routing starts only on a design that is close to timing
+# detailed routing starts only on a design that is close to timing; the globally routed database
+# stays for a look either way
+write_db $build_dir/5_route_global.odb
 set setup_slack [sta::worst_slack -max]
 if {$setup_slack < -25} {
-  write_db $build_dir/5_route_global.odb
   utl::error FLW 40 "setup slack is [format %.1f $setup_slack] ps after global routing"
 }
 
@@ -62,22 +63,15 @@ if {$setup_slack < -25} {
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement
 
+# detailed routing on the layers that use_routing_layers set
 global_connect
 set_thread_count 4
-detailed_route \
-  -output_drc $build_dir/5_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
-  -verbose 1
+detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
 
 # antennas that the wires left, each round routed again
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -iterations 5 -ratio_margin 20
-  detailed_route \
-    -output_drc $build_dir/5_route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
-    -verbose 1
+  detailed_route -output_drc $build_dir/5_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $build_dir/5_route_antennas.txt
 

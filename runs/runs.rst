@@ -95,6 +95,18 @@ and the fix of each run that decided something.
      - 9,820
      - 69,117
      - ``throughput.rst``
+   * - 2026-12-20 18:43
+     - adu_queue
+     - offer chosen a cycle ahead
+     - place
+     - -0.037
+     - -0.50
+     - +0.008
+     - 0.100
+     - not run
+     - 9,103
+     - 60,440
+     - ``throughput.rst``
 
 A figure in parentheses is the worst endpoint's slack where the flow reports
 WNS as zero. Cell counts are placed cells without taps, and include the

@@ -64,18 +64,54 @@ The first column is with the bench's traffic fault fixed. Over seeds 1 to 5
 the workload gave 3,991, 3,991, 3,987, 3,983 and 3,990, so the goal is met at
 the bench's seed with no margin.
 
-What failed
------------
+What failed, and the timing fix
+-------------------------------
 
 The full form, which offers every target's oldest command from every slice,
 synthesized to 74,024 logic cells and was dropped. The form that landed
-offers at most two commands a slice a cycle. Its placement misses setup by
-262 ps (TNS -384 ns)::
+offers at most two commands a slice a cycle. Its first placement (18:11)
+missed setup by 262 ps (TNS -384 ns)::
 
     -261.8  queue_claimed[1]_reg/QN -> u_command_queue1.u_ram_high.u_macro/wdata_in[60]
     -254.6  queue_claimed[1]_reg/QN -> acc1_cmd_data[124]_reg/D
 
-The path runs from the registered claims through each buffer's class and age
+The path ran from the registered claims through each buffer's class and age
 selection, the 10:1 entry multiplexer and the queue write multiplexer into the
-memories, about 35 gate levels. The selection has to move a cycle ahead of
-the data, which is open.
+memories, about 35 gate levels. Each buffer now chooses its stored offer a
+cycle ahead and registers it as a one-hot entry and a class, precomputed with
+and without the pin command and the offered command leaving, so that the
+write cycle only multiplexes data by registered selects. No stage was added,
+so the depth, K and the latency stay. Choosing without counting the pin
+command cost throughput (3,686 to 3,698) and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - offer chosen in the write cycle
+     - offer chosen a cycle ahead
+   * - setup WNS at placement
+     - -262 ps
+     - -37 ps
+   * - TNS at placement
+     - -384 ns
+     - -0.50 ns
+   * - logic cells
+     - 57,843
+     - 54,030
+   * - issue_per_kcycle
+     - 3,991
+     - 3,991
+   * - ready_drop issue per kcycle
+     - 3,374
+     - 3,310
+
+The worst paths now run from the buffers' slot flops into the new offer
+flops::
+
+    -37.1  slot[0]_reg/QN -> u_input_fifo3.offer_entry[7]_reg/D
+    -33.8  slot[0]_reg/QN -> u_input_fifo3.offer_entry[4]_reg/D
+
+A registered flag for offers to the slice's own slot queue gave -42 ps, no
+better within run-to-run variation, and was not kept. The placement picture
+``adu_queue/placed.png`` is of the 18:11 run, with the same floorplan.

@@ -8,7 +8,7 @@ The design is not signed off. Every level has been placed at full size. No level
 
 ## Targets and measured results
 
-Figures come from the runs in `runs/runs.rst` and from signoff's bench run on the RTL of commit 69f76fe.
+Figures come from the runs in `runs/runs.rst` and from signoff's bench run on the RTL of commit 8b7937f.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ Figures come from the runs in `runs/runs.rst` and from signoff's bench run on th
 | accelerator result to core write-back | at most 7 cycles | 6 | bench latency |
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | setup at SS, 850 MHz, slice | no negative slack | +85 ps at placement | adu_slice place 18:10 |
-| setup at SS, 850 MHz, queue partition | no negative slack | -262 ps at placement | adu_queue place 18:11 |
+| setup at SS, 850 MHz, queue partition | no negative slack | -37 ps at placement | adu_queue place 18:43 |
 | setup at SS, 850 MHz, top | no negative slack | +164 ps at global route | adu_top global route 18:13 |
 | hold at FF, extracted parasitics | no negative slack | not run | |
 | static IR drop | 1.5% top, 0.5% partition | not run | |
@@ -28,12 +28,12 @@ Figures come from the runs in `runs/runs.rst` and from signoff's bench run on th
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
 | south pins in spine order, west pins | 2,480 and 52 | 2,480 and 52, in order | own check, top placement |
 | scan chains | 4 per partition, 24 at the top | every chain shifts at 100 MHz | own check, placement |
-| placed cells | about 118,000 | 228,186 | see `runs/first_placement.rst` |
+| placed cells | about 118,000 | 219,509 | see `runs/first_placement.rst` |
 
 ## Status
 
 Open, in order of weight:
-- The queue partition misses setup by 262 ps at placement on its new input buffers, whose selection has to move a cycle ahead of the data (`runs/throughput.rst`).
+- The queue partition misses setup by 37 ps at placement (TNS -0.50 ns), inside the trial bound of -60 ps, on paths from its slot flops into its input buffers' offer flops (`runs/throughput.rst`).
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds).
 - The top's first global route has a total overflow of 23,350 above the slices, at the east end of slice 3 and in the south strip (`runs/top_global_route.rst`).
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
