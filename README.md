@@ -36,10 +36,11 @@ Open, in order of weight:
 - The queue partition misses setup by 37 ps at placement (TNS -0.50 ns), inside the trial bound of -60 ps, on paths from its slot flops into its input buffers' offer flops (`runs/throughput.rst`).
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds).
 - The top's first global route has a total overflow of 23,350 above the slices, at the east end of slice 3 and in the south strip (`runs/top_global_route.rst`).
+- The queue partition's mutants: 25 of 30 caught against 26 (`signoff/pending`).
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
 - Clock trees, routing, GDS, hand-off views, flat timing with parasitics, coverage and the whole sign-off run at each level have not run.
 
-Closed: the specification set in `doc/`, the Murphi models of the register dependency rules (`make model`), the RTL of every level, the self-checking testbench (every run passes), mutants at the slice level within their bars, the flow through placement at every level, and the first global route of the top.
+Closed: the specification set in `doc/`, the Murphi models of the register dependency rules (`make model`), the RTL of every level, the self-checking testbench (every run passes), mutants within their bars at the slice and top levels, the flow through placement at every level, and the first global route of the top.
 
 ## Repository
 
