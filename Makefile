@@ -14,9 +14,13 @@ CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_
 SHARED := flow/platform.tcl flow/common.tcl
 
 # a stage runs with its level and folder in the environment, and its log ends up beside its output
+# A stage runs a copy of its Tcl script taken when it starts: OpenROAD reads a script in blocks as
+# it goes, so an edit to the script in the tree during a run of several hours would otherwise be
+# read halfway.
 define run
 	@echo "$*: $(3)"
-	@LEVEL=$* BUILD_DIR=build/$* $(1) $(2) > build/$*/$(3).log 2>&1 || { tail -n 30 build/$*/$(3).log; exit 1; }
+	@$(if $(filter %.tcl,$(2)),cp $(2) build/$*/$(3).tcl &&) LEVEL=$* BUILD_DIR=build/$* \
+	  $(1) $(if $(filter %.tcl,$(2)),build/$*/$(3).tcl,$(2)) > build/$*/$(3).log 2>&1 || { tail -n 30 build/$*/$(3).log; exit 1; }
 endef
 
 .PHONY: all synth floorplan scan pdn place cts groute route final model check-floorplan check-floorplan-bad early
