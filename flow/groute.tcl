@@ -46,9 +46,21 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 0
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+
+# The queue partition's incremental route after this repair stayed in the maze router for over 45
+# minutes, twice, where its full route converges in 9, so it routes again in full.
+if {$level eq "adu_queue"} {
+  detailed_placement
+  utl::teeStringBegin
+  global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt
+  set log [utl::teeStringEnd]
+  set overflow -
+  regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement
 
 estimate_parasitics -global_routing
