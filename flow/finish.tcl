@@ -24,8 +24,12 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 
 # every row filled so that each well runs on to a tap; fillers only, since the decaps' M1 could
-# meet the finished wires
-set fillers [list FILLER_ASAP7_75t_$primary_suffix FILLERxp5_ASAP7_75t_$primary_suffix]
+# meet the finished wires. The filler placer matches each gap to its neighbours' threshold implant
+# (DPL-0050 with the first flavour alone), so every flavour's fillers are offered.
+set fillers {}
+foreach vt $vt_list {
+  lappend fillers FILLER_ASAP7_75t_[dict get $vt_suffix $vt] FILLERxp5_ASAP7_75t_[dict get $vt_suffix $vt]
+}
 filler_placement $fillers
 check_placement
 

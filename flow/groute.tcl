@@ -43,20 +43,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 0
-
-# The queue partition's incremental route after this repair stayed in the maze router for over 45
-# minutes, twice, where its full route converges in 9, so it routes again in full.
-if {$level eq "adu_queue"} {
-  detailed_placement
-  utl::teeStringBegin
-  global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt
-  set log [utl::teeStringEnd]
-  set overflow -
-  regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
-} else {
+# The queue partition's incremental route after the repair below stayed in the maze router for over 45
+# minutes, twice, and a full route after it had not converged after 23 rip-up rounds, where the
+# route before the repair converges in 12. For this first full pass it goes to detailed routing
+# without the repair on its global routes, so that its setup and hold misses stay as they are.
+if {$level ne "adu_queue"} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 0
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

@@ -43,10 +43,11 @@ if {$setup_slack < $setup_floor} {
 # The router's thread count is pinned by level, since its result depends on it. Its last pass,
 # counted from 0, is capped so that every level reaches a stream in one working day: the slice's
 # first route took about 45 minutes a pass on 8 threads and still had 2,863 markers after three,
-# and the top's first pass took 50 minutes on 4 threads. Two routers at a time fit in memory: the
-# top beside the slice, then the queue partition alone.
-set route_threads [dict get {adu_slice 8 adu_queue 12 adu_top 6} $level]
-set route_end_iteration [dict get {adu_slice 2 adu_queue 1 adu_top 2} $level]
+# and the top's first pass took 50 minutes on 4 threads. Two routers at a time fit in memory (the
+# slice takes 17 GB, the top 14 and the queue partition about 25): the top beside the slice, then
+# beside the queue partition, which has one pass in this first run.
+set route_threads [dict get {adu_slice 8 adu_queue 8 adu_top 6} $level]
+set route_end_iteration [dict get {adu_slice 2 adu_queue 0 adu_top 2} $level]
 
 # antennas by the technology's rules, diodes if any are needed
 repair_antennas -iterations 5 -ratio_margin 20

@@ -107,5 +107,32 @@ route it resumed in the middle of a line and stopped::
 
     Error: route.tcl, 76 invalid command name "-verbose"
 
-The route must run again from the global route. Scripts of a running stage
-are left alone from now on.
+The route must run again from the global route. A stage now runs a copy of
+its script taken when it starts, so that an edit in the tree cannot reach it.
+
+Second capped route of the slice, and the top's route
+-----------------------------------------------------
+
+The slice's route ran again from the same global route on the same 8
+threads and repeated the earlier figures exactly: 16,180, 2,934 and 2,399
+markers after passes 0 to 2, in 33, 51 and 48 minutes. Its database was
+written this time.
+
+The top routed beside it on 6 threads, with its three passes capped at pass 2.
+It converged far faster than the slice: 5,531 markers after pass 0 (30
+minutes), 500 after pass 1 (38 minutes) and 315 after pass 2 (9 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 315.
+    Viol/Layer          M1     M2     M3     V3     M4     V4     V5     M6     V6
+    CutSpcTbl            0      0      0     15      0      5      1      0      3
+    EOL                  0      3      4      0      3      0      0      0      0
+    Metal Spacing        4      3     32      0      5      0      0     53      0
+    Recheck              0     59     42      0      4      0      0      0      0
+    Short                0      2      8      0      5      0      0      9      0
+    eolKeepOut           0     24     15      0     16      0      0      0      0
+
+Of the 400 markers on M6 over the slices after the first pass of the earlier
+4-thread run, 62 are left (53 spacing, 9 shorts). Pass 0 left 5,531 markers
+on 6 threads against 5,206 on 4: the router's result follows its thread
+count, which is why the count is pinned by level. The router peaked at 15.4
+GB at the top and 16.8 GB in the slice.
