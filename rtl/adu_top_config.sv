@@ -181,9 +181,16 @@ module adu_top_config
     end
   end
 
-  // requests reach this block for the configuration and reserved targets only
+  // requests reach this block for the configuration and reserved targets only. checked once reset
+  // has acted: simulation may start registers at random values, and the assertion, this flag with
+  // it, is removed in synthesis
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (held_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && held_valid) begin
       assert (held_target[2]);
     end
   end

@@ -103,9 +103,15 @@ module adu_top_port_fifo
     head_data <= head_next;
   end
 
-  // the queue writes only against its credits, so a write never finds every entry taken
+  // the queue writes only against its credits, so a write never finds every entry taken. checked
+  // once reset has acted, as in the configuration block
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
       assert (!(write_valid && head_valid && tail_count == TAIL_FULL));
     end
   end
