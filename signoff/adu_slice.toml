@@ -31,3 +31,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped for its scan twin after synthesis and the chains are stitched by placement"
+
+# the return tag's slice field is filled in by the queue partition, and bits 115 to 112 are zero by
+# the command format
+[[allow]]
+what = "constant_output"
+names = ["iss_data[127]", "iss_data[126]", "iss_data[115]", "iss_data[114]", "iss_data[113]", "iss_data[112]"]
+reason = "the tag's slice field and its four zero bits are not the slice's to drive"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a pin of the fixed partition boundary; the slice's clock gates take scan_en as their test enable"
