@@ -3,12 +3,13 @@ Runs
 
 One row for each run that reached a stage. Slack is setup at SS with 35 ps of
 uncertainty and 5% derates, and hold at FF, with ideal clocks before the tree
-and propagated ones after it, on estimated wires up to global route. Overflow
-is the global placer's density overflow at placement and the global router's
-total overflow at global route (with no rip-up rounds where the row says so).
-DRC is the count of the detailed router's markers. Area is the standard cell
-area without taps. The records beside this table give the cause and the fix of
-each run that decided something.
+and propagated ones after it, on estimated wires up to detailed route and on
+the flow's own extraction after fill, where area and cells are those before
+the fillers. Overflow is the global placer's density overflow at placement and
+the global router's total overflow at global route (with no rip-up rounds
+where the row says so). DRC is the count of the detailed router's markers.
+Area is the standard cell area without taps. The records beside this table
+give the cause and the fix of each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,75 @@ buffers that placement adds.
      - 6,090
      - 42,193
      - ``detailed_route.rst``
+   * - 2026-12-21 05:07
+     - adu_top
+     - tree balanced to the registers beside each partition; partitions' global-route and tree views
+     - global route
+     - -0.008
+     - -0.02
+     - -0.022
+     - 0
+     - not run
+     - 3,238
+     - 24,187
+     - ``first_full_pass.rst``
+   * - 2026-12-21 06:35
+     - adu_top
+     - as above, 6 threads, capped at pass 2
+     - detailed route
+     - -0.008
+     - -0.02
+     - -0.022
+     - -
+     - 315
+     - 3,238
+     - 24,187
+     - ``detailed_route.rst``
+   * - 2026-12-21 06:37
+     - adu_slice
+     - M2 and M3 half free, 3 passes, run again
+     - detailed route
+     - 0
+     - 0
+     - -0.006
+     - -
+     - 2,399
+     - 6,090
+     - 42,193
+     - ``detailed_route.rst``
+   * - 2026-12-21 06:50
+     - adu_slice
+     - first full pass
+     - fill and extraction
+     - -0.016
+     - -0.03
+     - -0.007
+     - -
+     - -
+     - 6,090
+     - 42,193
+     - ``first_full_pass.rst``
+   * - 2026-12-21 06:55
+     - adu_top
+     - first full pass, trial on the partitions' earlier views
+     - fill and extraction
+     - -0.012
+     - -0.02
+     - -0.041
+     - -
+     - -
+     - 3,238
+     - 24,187
+     - ``first_full_pass.rst``
+   * - 2026-12-21 07:32
+     - adu_queue
+     - no repair on the global routes
+     - global route
+     - -0.093
+     - -13.02
+     - -0.074
+     - 0
+     - not run
+     - 10,451
+     - 71,078
+     - ``first_full_pass.rst``

@@ -2,11 +2,11 @@
 
 Glassfish-ADU is the accelerator dispatch unit of a packet processor's core cluster. It takes coprocessor commands from eight cores, parks each one until its source register is no longer pending, queues it to one of four accelerators (hash lookup, checksum, pattern match, crypto) and writes the 64-bit result back into the issuing core's register file. It is built in ASAP7 at 850 MHz as a top level (`adu_top`) with four copies of the thread slice partition (`adu_slice`), one accelerator queue partition (`adu_queue`), 20 register-file macros and a droop and thermal sensor as a black box.
 
-![adu_top global route, M6 congestion](runs/adu_top/groute_congestion.png)
+![adu_slice routed, supplies hidden](runs/adu_slice/routed.png)
 
-The design is not signed off. Every level has been routed globally with no overflow, and the flow has stages to a stream and hand-off views at every level. The slice partition's capped detailed route ended at 2,399 markers after three passes, but its database was lost to a script edited during the run (`runs/detailed_route.rst`), the top's first detailed pass left 5,206 markers, and the queue partition has not started detailed routing. No level has reached a stream or a whole sign-off run yet.
+The design is not signed off. In the first full pass every level has been routed in detail with the router's passes capped, and the slice partition has a stream and a whole sign-off run (SIGNOFF FAIL, every miss in `signoff/pending`; `runs/first_full_pass.rst`). The top has been routed (315 router markers) and finished in a trial on the partitions' earlier views. The queue partition's detailed route was still running when this state was committed, so it, and therefore the top, have no stream or whole sign-off run yet, and flat timing across the levels has not run.
 
-RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message.
+RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
 ## Targets and measured results
 
@@ -21,13 +21,13 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, queue 27 and 19, top 27 and 18 | signoff mutants |
-| setup at SS, 850 MHz, slice | no negative slack | 0 (met) at global route | adu_slice global route 01:02 |
-| setup at SS, 850 MHz, queue partition | no negative slack | -64 ps after the clock tree (TNS -0.56 ns) | adu_queue clock tree 00:23 |
-| setup at SS, 850 MHz, top | no negative slack | 0 (met) at global route, partitions as clock-tree views | adu_top global route 01:31 |
-| hold at FF | no negative slack | slice -6 ps, top -47 ps at global route, before extraction | as above |
-| boundary registers against the top's registers | within 30 ps | slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the partitions' clock-tree views | adu_top clock tree 03:25, trial run of the current script |
-| static IR drop | 1.5% top, 0.5% partition | not run | |
-| DRC and LVS | clean | not run | |
+| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints, extracted | signoff, adu_slice whole run 07:33 |
+| setup at SS, 850 MHz, queue partition | no negative slack | -93 ps at global route without repair on the global routes (TNS -13.0 ns) | adu_queue global route 07:32 |
+| setup at SS, 850 MHz, top | no negative slack | -12 ps extracted, on the partitions' earlier views | adu_top fill and extraction 06:55, trial |
+| hold at FF | no negative slack | slice -28 ps (input ports, 106 endpoints), queue -74 ps at global route, top -41 ps extracted | as above |
+| boundary registers against the top's registers | within 30 ps | slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views | adu_top clock tree 04:37 |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (VDD, at a register file); queue and top not run | signoff, adu_slice whole run 07:33 |
+| DRC and LVS | clean | slice 131 deck markers and 77 shorts where the capped route left markers; queue and top not run | signoff, adu_slice whole run 07:33 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
@@ -39,17 +39,17 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- No level has a whole sign-off run, so DRC, LVS, antennas, IR drop, extracted timing, flat timing across the levels and the summed IR drop have not been judged. The runs that exist are listed in `runs/runs.rst`.
-- Detailed routing converges slowly on ASAP7 with the partitions' few layers: the slice's first routes took 45 to 68 minutes a pass on 8 threads and still had 2,863 markers after three (`runs/detailed_route.rst`). The router's last pass is now capped by level (pass 2 in the slice, 1 in the queue partition, 4 at the top, counted from 0), so the streams of this first full pass will carry the markers left.
-- The queue partition misses setup on its input paths, which carry hold buffers: -64 ps after its tree, -25 ps after repair at global route. Its first detailed route was allowed to start at up to -100 ps.
-- The top's register tree spans the die from the clock pin on the west edge, 588 to 709 ps at SS. Each partition is now balanced to the top's registers beside it, but the configuration block's registers north of the queue partition are among the latest, and hold misses by -52 ps after the tree and -47 ps at global route on its request registers.
-- The router counts only about a quarter of M6 over the slices as free (`runs/top_global_route.rst`); the top's global route converges with M6 and M7 kept without reserve, and the detailed route must confirm it.
+- The queue partition has no stream, views or whole sign-off run, and so neither has the top, whose stream merges both partitions'. Flat timing across the levels and the summed IR drop wait for them. The queue partition's detailed route was running when this state was committed.
+- The slice's whole run fails routing, drc, lvs, slack, clocks and electrical; each stands in `signoff/pending` with its figure. The markers come from its detailed route, capped at pass 2 with 2,399 markers left (`runs/detailed_route.rst`); the cause of its slow convergence on M3 is not found.
+- The queue partition reaches detailed routing with setup -93 ps and hold -74 ps on estimated wires: its incremental global route after timing repair does not end, and a full route after the repair did not converge in 23 rounds (`runs/first_full_pass.rst`). Its input paths carry hold buffers forced by the 0% minimum input budget.
+- Hold at the top: the accelerator ports' registers at the east end of the south strip hang on a long clock wire (77 ps at FF), and the hold repair in the top's clock-tree and global-route stages stops after 17 buffers (RSZ-0066), where the same repair in a session of its own meets hold. Hold was -41 ps after the top's trial extraction.
+- The slice's inputs miss hold by up to 28 ps at FF, and four of its clock pins see 131 ps of slew at TT against 60.
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
 - Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
 - The top's clock-tree and global-route scripts repeat the partitions' repair steps.
 
-Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, and the floorplans of the queue partition and the top.
+Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, and the slice partition's stream with its whole sign-off run.
 
 ## Repository
 
@@ -70,7 +70,7 @@ Closed: the specification set in `doc/`, the Murphi models (`make model`), the R
 
 The tools are those of the machine: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off. `make model` needs the Debian package rumur.
 
-Each stage keeps its database in `build/<level>/` and runs again only when the content of its inputs changes.
+Each stage keeps its database in `build/<level>/` and runs again only when the content of its inputs changes. A stage runs a copy of its script taken when it starts, so that an edit in the tree does not reach a run under way.
 
 | command | result |
 |---|---|
@@ -81,6 +81,6 @@ Each stage keeps its database in `build/<level>/` and runs again only when the c
 | `make adu_top-final` | the top through detailed route and fill, and its GDS with both partitions' |
 | `make model` | both Murphi models |
 | `make own-checks` | scan shift, four-state reset, flat timing and the measurements of `tests/` (`FLAT_SOURCE=final` times the flow's own routed netlists) |
-| `signoff run signoff/<level>.toml` | the sign-off of one level |
+| `signoff run signoff/<level>.toml` | the sign-off of one level; with `--record` it writes its figures to `runs/signoff.csv` |
 
 Test command: `bash tests/ci.sh`
