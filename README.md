@@ -4,7 +4,7 @@ Glassfish-ADU is the accelerator dispatch unit of a packet processor's core clus
 
 ![adu_slice routed, supplies hidden](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level has been routed in detail with the router's passes capped, and the slice partition has a stream and a whole sign-off run (SIGNOFF FAIL, every miss in `signoff/pending`; `runs/first_full_pass.rst`). The top has been routed (315 router markers) and finished in a trial on the partitions' earlier views. The queue partition's detailed route was still running when this state was committed, so it, and therefore the top, have no stream or whole sign-off run yet, and flat timing across the levels has not run.
+The design is not signed off. In the first full pass the slice partition and the top have been routed in detail with the router's passes capped, and the slice partition has a stream and a whole sign-off run (SIGNOFF FAIL, every miss in `signoff/pending`; `runs/first_full_pass.rst`). The top has been routed (315 router markers) and finished in a trial on the partitions' earlier views. The queue partition's detailed route was still running when this state was committed, so it, and therefore the top, have no stream or whole sign-off run yet, and flat timing across the levels has not run.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
