@@ -109,8 +109,12 @@ buffer, which sits in the north strip, and its wire alone takes 77 ps at FF::
 The tree builder's -obstruction_aware and -balance_levels options gave the
 same tree to the picosecond. The hold repair in the stage inserted 17 buffers
 and stopped (RSZ-0066); the same repair run again on the saved database in a
-session of its own inserted 544 and met hold, with setup at +1.6 ps. Why the
-stage's repair stops is open.
+session of its own inserted 544 and met hold, with setup at +1.6 ps, and a
+setup repair ahead of it, as in the stage, did not stop it either (782
+buffers, once the slice's finished views were in). Why the stage's repair
+stops is open. With the slice's finished views in place of its global-route
+views, hold on the same database read -101 ps against -70 ps: the top's tree
+must be balanced again on the partitions' finished views.
 
 Global route (05:07): no overflow, setup -8 ps, hold -98 ps on 3,141 endpoints
 before repair and -22 ps after it (17 buffers, RSZ-0066 again). Detailed route

@@ -31,3 +31,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped for its scan twin after synthesis and the chains are stitched by placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "a pin of the fixed partition boundary; the clock gates take scan_en as their test enable"
+
+# The return tag's slice field is filled in here from the input buffer that a command arrives
+# on, and its bits 115 to 112 are zero by the command format; the accelerators and the
+# configuration path return the tag as received.
+[[allow]]
+what = "unread_input"
+names = ["slice*_iss_data[127]", "slice*_iss_data[126]", "slice*_iss_data[115]", "slice*_iss_data[114]",
+         "slice*_iss_data[113]", "slice*_iss_data[112]"]
+reason = "the tag's slice field and its four zero bits, which the slices leave at zero"
+
+[[allow]]
+what = "unread_input"
+names = ["acc*_res_data[67]", "acc*_res_data[66]", "acc*_res_data[65]", "acc*_res_data[64]", "cfg_rep_tag[3]",
+         "cfg_rep_tag[2]", "cfg_rep_tag[1]", "cfg_rep_tag[0]"]
+reason = "the returned tag's four zero bits"
