@@ -94,6 +94,23 @@ this pass allows it. Its detailed route runs one pass on 8 threads; the
 router took 17 GB in the slice and 15 GB at the top, so two routers at a time
 fit in memory and the queue partition's waited for the slice's.
 
+Its one pass (07:43 to 08:55 on 8 threads, 27.9 GB at its peak) left 72,310
+markers, four and a half times the slice's first pass, most of them on M2::
+
+    [INFO DRT-0199]   Number of violations = 72310.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0   1456      0    806      0    151      0
+    EOL                  0   4268      0   1345      0   1089      0    137      0     11
+    Metal Spacing      722   1858      0   4405      0   2620      0    434      0    104
+    Recheck              6   4001      0   2932      0   1063      0    343      0     42
+    Short                0   6528    328   3314    100   3331     82    529     22    223
+    eolKeepOut           0  19434      0   4211      0   5633      0    726      0     54
+
+The queue partition keeps the platform's 0.25 on M2 and M3 in global routing,
+where the slice keeps half of them free; M2 end-of-line keep-outs alone are
+19,434 markers. Its floorplan or its layer adjustments must change before the
+route can converge.
+
 Top
 ---
 

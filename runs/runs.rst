@@ -342,3 +342,15 @@ buffers that placement adds.
      - 10,451
      - 71,078
      - ``first_full_pass.rst``
+   * - 2026-12-21 08:55
+     - adu_queue
+     - no repair on the global routes, one pass, 8 threads
+     - detailed route
+     - -0.093
+     - -13.02
+     - -0.074
+     - -
+     - 72,310
+     - 10,451
+     - 71,078
+     - ``first_full_pass.rst``
