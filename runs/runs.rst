@@ -354,3 +354,27 @@ buffers that placement adds.
      - 10,451
      - 71,078
      - ``first_full_pass.rst``
+   * - 2026-12-21 09:06
+     - adu_queue
+     - first full pass
+     - fill and extraction
+     - -0.170
+     - -62.75
+     - -0.074
+     - -
+     - -
+     - 10,451
+     - 71,078
+     - ``first_full_pass.rst``
+   * - 2026-12-21 09:23
+     - adu_top
+     - first full pass, on the partitions' finished views
+     - fill and extraction
+     - -0.012
+     - -0.02
+     - -0.127
+     - -
+     - -
+     - 3,238
+     - 24,187
+     - ``first_full_pass.rst``

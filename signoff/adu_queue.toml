@@ -51,3 +51,8 @@ what = "unread_input"
 names = ["acc*_res_data[67]", "acc*_res_data[66]", "acc*_res_data[65]", "acc*_res_data[64]", "cfg_rep_tag[3]",
          "cfg_rep_tag[2]", "cfg_rep_tag[1]", "cfg_rep_tag[0]"]
 reason = "the returned tag's four zero bits"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_req_data[115]", "cfg_req_data[114]", "cfg_req_data[113]", "cfg_req_data[112]"]
+reason = "the configuration request carries the tag's four zero bits"

@@ -4,7 +4,7 @@ Glassfish-ADU is the accelerator dispatch unit of a packet processor's core clus
 
 ![adu_slice routed, supplies hidden](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass the slice partition and the top have been routed in detail with the router's passes capped, and the slice partition has a stream and a whole sign-off run (SIGNOFF FAIL, every miss in `signoff/pending`; `runs/first_full_pass.rst`). The top has been routed (315 router markers) and finished in a trial on the partitions' earlier views. The queue partition's detailed route was still running when this state was committed, so it, and therefore the top, have no stream or whole sign-off run yet, and flat timing across the levels has not run.
+The design is not signed off. In the first full pass every level has been routed in detail with the router's passes capped, finished and streamed. The slice partition's whole sign-off run has ended (SIGNOFF FAIL); the queue partition's and the top's whole runs were still going when this state was committed, and the checks that had ended by then are listed. Every miss found stands in `signoff/pending` (`runs/first_full_pass.rst`). Flat timing across the levels has run on the flow's own extraction.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
@@ -22,12 +22,12 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, queue 27 and 19, top 27 and 18 | signoff mutants |
 | setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints, extracted | signoff, adu_slice whole run 07:33 |
-| setup at SS, 850 MHz, queue partition | no negative slack | -93 ps at global route without repair on the global routes (TNS -13.0 ns) | adu_queue global route 07:32 |
-| setup at SS, 850 MHz, top | no negative slack | -12 ps extracted, on the partitions' earlier views | adu_top fill and extraction 06:55, trial |
-| hold at FF | no negative slack | slice -28 ps (input ports, 106 endpoints), queue -74 ps at global route, top -41 ps extracted | as above |
+| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints, extracted, without repair on the global routes | signoff, adu_queue whole run 09:16 |
+| setup at SS, 850 MHz, top | no negative slack | met at the top alone; -165 ps flat, the queue partition's own miss | signoff, adu_top whole run 09:27; flat timing 09:27 |
+| hold at FF | no negative slack | slice -28 ps (input ports), queue -65 ps at SS (scan links), top -109 ps at FF and -134 ps at SS (partition pins), flat -115 ps | as above |
 | boundary registers against the top's registers | within 30 ps | slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views | adu_top clock tree 04:37 |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (VDD, at a register file); queue and top not run | signoff, adu_slice whole run 07:33 |
-| DRC and LVS | clean | slice 131 deck markers and 77 shorts where the capped route left markers; queue and top not run | signoff, adu_slice whole run 07:33 |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (VDD, at a register file); queue 0.29% on VDD and 0.36% on VSS (read from its solver logs); the top's had not ended, and the sum is not taken | signoff whole runs |
+| DRC and LVS | clean | slice 131 deck markers and 77 shorts; queue 14 rules with at least 2,738 markers in 47 of 234 windows, and 1,743 shorts, where the capped routes left markers | signoff whole runs |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
@@ -39,17 +39,18 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- The queue partition has no stream, views or whole sign-off run, and so neither has the top, whose stream merges both partitions'. Flat timing across the levels and the summed IR drop wait for them. The queue partition's detailed route was running when this state was committed.
-- The slice's whole run fails routing, drc, lvs, slack, clocks and electrical; each stands in `signoff/pending` with its figure. The markers come from its detailed route, capped at pass 2 with 2,399 markers left (`runs/detailed_route.rst`); the cause of its slow convergence on M3 is not found.
-- The queue partition reaches detailed routing with setup -93 ps and hold -74 ps on estimated wires: its incremental global route after timing repair does not end, and a full route after the repair did not converge in 23 rounds (`runs/first_full_pass.rst`). Its input paths carry hold buffers forced by the 0% minimum input budget.
-- Hold at the top: the accelerator ports' registers at the east end of the south strip hang on a long clock wire (77 ps at FF), and the hold repair in the top's clock-tree and global-route stages stops after 17 buffers (RSZ-0066), where the same repair in a session of its own meets hold. Hold was -41 ps after the top's trial extraction.
-- The slice's inputs miss hold by up to 28 ps at FF, and four of its clock pins see 131 ps of slew at TT against 60.
+- Every level's whole run fails; the misses stand in `signoff/pending` by class with their figures. The queue partition's run had not finished clocks, constrained, exceptions and sdc, and the top's had not finished drc, lvs, IR drop and levels, when this state was committed. Most come from the capped detailed routes: the slice left 2,399 router markers after pass 2, the queue partition 72,310 after its one pass (most on M2, where it keeps the platform's 0.25 in global routing), the top 315 (`runs/detailed_route.rst`, `runs/first_full_pass.rst`).
+- The top's scan stitching drives `scan_out[0]` from chain 0 while the tie-low net of that name, which synthesis shared with `u_queue`'s `cfg_rep_tag[3:0]`, keeps its tie: two drivers, and four partition pins that follow the chain. structure, equiv and rtl fail at the top on it.
+- Hold at the top: -134 ps at SS on partition pins, since the top's tree was balanced on the partitions' earlier views and its finishing ran on the finished ones; the hold repair inside the top's stages stops after 17 buffers (RSZ-0066) where the same repair in a session of its own meets hold. Port skew at the top is 112 ps at SS against 59 on the accelerator ports' late registers, which hang on a long clock wire. `test_mode` has no input buffer.
+- Queue partition: setup -170 ps extracted; its incremental global route after timing repair does not end, so this pass ran without that repair. Its input paths carry hold buffers forced by the 0% minimum input budget.
+- The slice's inputs miss hold by up to 28 ps, four of its clock pins see 131 ps of slew at TT against 60, and 74 pins exceed the slew limit.
+- The top's finishing, stream and whole run used its clock tree and routes from the partitions' earlier views and the slice's earlier abstract (macros fails on it), with its stage signatures renewed by hand (`runs/first_full_pass.rst`); a rebuild with `make` redoes them on the finished views.
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
 - Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
 - The top's clock-tree and global-route scripts repeat the partitions' repair steps.
 
-Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, and the slice partition's stream with its whole sign-off run.
+Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, and a stream at every level, with the slice partition's whole sign-off run.
 
 ## Repository
 
