@@ -220,6 +220,10 @@ netlists and one extraction for both corners (``tests/flat_timing``)::
     mode   corner check     flat ps   top alone ps   gap ps
     func   slow  setup      -164.8            7.8   -172.6
     func   fast  hold       -115.0         -108.6     -6.4
+    shift  slow  setup       605.6          605.6      0.0
+    shift  fast  hold       -114.8         -108.6     -6.2
+    FAIL flat_timing: negative slack in 3 of the runs (netlists with extracted parasitics, propagated clocks)
 
 Flat setup is the queue partition's own miss; flat hold is 6 ps worse than
-the top alone reads it through the partitions' views.
+the top alone reads it through the partitions' views. Flat timing on
+signoff's own netlists and parasitics waits for the whole runs to end.

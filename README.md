@@ -4,7 +4,7 @@ Glassfish-ADU is the accelerator dispatch unit of a packet processor's core clus
 
 ![adu_slice routed, supplies hidden](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level has been routed in detail with the router's passes capped, finished and streamed. The slice partition's whole sign-off run has ended (SIGNOFF FAIL); the queue partition's and the top's whole runs were still going when this state was committed, and the checks that had ended by then are listed. Every miss found stands in `signoff/pending` (`runs/first_full_pass.rst`). Flat timing across the levels has run on the flow's own extraction.
+The design is not signed off. In the first full pass every level has been routed in detail with the router's passes capped, finished and streamed. The slice partition's whole sign-off run has ended (SIGNOFF FAIL); the queue partition's and the top's whole runs were still going when this state was committed, and the checks that had ended by then are listed. Every miss found stands in `signoff/pending` (`runs/first_full_pass.rst`). Flat timing across the levels has run on the flow's own extraction and fails (setup -165 ps, hold -115 ps).
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
