@@ -761,3 +761,13 @@ LVT cells may be used freely, and SLVT cells are at most 28% of each level's
 cells. The cell counts, utilization and slack reached are set from the first
 synthesis and recorded with the runs. The memories' Liberty models are for one
 typical corner only, so timing through the memories is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8b7937f. A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, given in its commit message. One
+change has been made since: commit 1a42b66 makes the top's two assertions judge
+only once reset has acted, since the gate-level runs of sign-off failed on them
+at the first clock edge. Synthesis removes both assertions, so the netlists do
+not change.

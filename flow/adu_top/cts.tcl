@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair.tcl
 
 # setup is repaired at the slow corner and hold at the fast one, in one session
 define_corners slow fast
@@ -321,7 +322,7 @@ set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 0
+repair_hold_rounds 0
 detailed_placement
 optimize_mirroring
 check_placement

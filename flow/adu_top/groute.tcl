@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair.tcl
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -91,7 +92,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 0
+repair_hold_rounds 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -136,6 +136,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  # A tie net that keeps other loads must not keep the port's name either, or the written netlist
+  # drives the port from the tie as well as from the chain.
+  if {$net ne "NULL" && [$net getName] eq "scan_out\[$chain\]"} {
+    $net rename "scan_tie_$chain"
+  }
   puts "scan chain $chain: [llength $order] flops"
 
   # the tie that held scan_out low goes, with any buffer left on its way
@@ -185,9 +190,14 @@ if {[llength $unconstrained]} {
 }
 
 # port buffers, electrical repair and legal placement
+# buffer_ports and repair_design pass over an input under case analysis, and both modes hold
+# test_mode constant, so it is free while they run: otherwise its port drives the five partition
+# pins across the die unbuffered.
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 optimize_mirroring
 check_placement
