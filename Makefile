@@ -3,7 +3,7 @@ export FLOW_HOME
 
 LEVEL ?= adu_slice
 PARTITIONS := adu_slice adu_queue
-STAGES := synth floorplan scan pdn place cts groute route final
+STAGES := synth floorplan scan pdn place cts groute route eco final
 
 YOSYS := yosys -c
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
@@ -38,6 +38,7 @@ place: build/$(LEVEL)/4_place.odb
 cts: build/$(LEVEL)/5_cts.odb
 groute: build/$(LEVEL)/5_groute.odb
 route: build/$(LEVEL)/5_route.odb
+eco: build/$(LEVEL)/5_eco.odb
 final: build/$(LEVEL)/6_final.gds
 
 $(addsuffix -synth,$(PARTITIONS)): %-synth: build/%/1_synth.v
@@ -48,6 +49,7 @@ $(addsuffix -place,$(PARTITIONS)): %-place: build/%/4_place.odb
 $(addsuffix -cts,$(PARTITIONS)): %-cts: build/%/5_cts.odb
 $(addsuffix -groute,$(PARTITIONS)): %-groute: build/%/5_groute.odb
 $(addsuffix -route,$(PARTITIONS)): %-route: build/%/5_route.odb
+$(addsuffix -eco,$(PARTITIONS)): %-eco: build/%/5_eco.odb
 $(addsuffix -final,$(PARTITIONS)): %-final: build/%/6_final.gds
 
 # content signatures: each stamp is rewritten only when the content of a stage's inputs changes
@@ -75,7 +77,10 @@ $(PARTITIONS:%=build/%/5_groute.sig): build/%/5_groute.sig: build/%/5_cts.odb FO
 $(PARTITIONS:%=build/%/5_route.sig): build/%/5_route.sig: build/%/5_groute.odb FORCE
 	@$(SIGNATURE) $@ $< flow/route.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
-$(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/5_route.odb FORCE
+$(PARTITIONS:%=build/%/5_eco.sig): build/%/5_eco.sig: build/%/5_route.odb FORCE
+	@$(SIGNATURE) $@ $< flow/eco.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
+
+$(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/5_eco.odb FORCE
 	@$(SIGNATURE) $@ $< flow/finish.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
 
 # stages
@@ -102,6 +107,10 @@ $(PARTITIONS:%=build/%/5_groute.odb): build/%/5_groute.odb: build/%/5_groute.sig
 
 $(PARTITIONS:%=build/%/5_route.odb): build/%/5_route.odb: build/%/5_route.sig
 	$(call run,$(OPENROAD),flow/route.tcl,5_route)
+
+# repairs on the routed database, the changed nets routed again
+$(PARTITIONS:%=build/%/5_eco.odb): build/%/5_eco.odb: build/%/5_eco.sig
+	$(call run,$(OPENROAD),flow/eco.tcl,5_eco)
 
 # filled database, DEF, netlist, parasitics, picture and the run-time layer map for the stream
 $(PARTITIONS:%=build/%/6_final.odb): build/%/6_final.odb: build/%/6_final.sig

@@ -1,0 +1,237 @@
+source flow/common.tcl
+source flow/repair.tcl
+
+# Repairs on the routed database: slew, setup and hold on the global routes' estimates, each new
+# or changed cell placed without moving the others, and only the nets whose pins changed routed
+# again, with further router passes over the markers that the route left.
+
+# the top reads its partitions' and the sensor's views as well
+define_corners slow fast
+foreach corner {slow fast} {
+  set files [concat [corner_libraries $corner $vt_list] $macro_libraries]
+  if {$level eq "adu_top"} {
+    lappend files {*}[block_libraries $corner]
+  }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+if {$level eq "adu_top"} {
+  # temp_word as in the floorplan
+  suppress_message STA 1554
+}
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+use_routing_layers
+set_wire_rc -clock -layer M5
+
+set first_flavour_only {}
+foreach vt [lrange $vt_list 1 end] {
+  lappend first_flavour_only SDFH*_ASAP7_75t_[dict get $vt_suffix $vt] CKINV*_ASAP7_75t_[dict get $vt_suffix $vt]
+}
+set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] $first_flavour_only]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+
+# The repairs read placement estimates: the global routes saved with the database miss the pins
+# that the antenna diodes added before detailed routing (RSZ-0074 on a diode's net). Setup is
+# repaired with a margin for the gap between those estimates and the extracted wires, as measured
+# on the first full pass (runs/first_full_pass.rst): the slice read +23 ps after its clock tree and
+# -16 ps extracted, the queue partition -64 and -170 ps. Hold gets the 5 ps by which a partition's
+# hold reads worse in flat timing than alone. Slew keeps a fifth of its limit, since the router's
+# detours lengthen nets.
+set setup_margin [dict get {adu_slice 40 adu_queue 100 adu_top 30} $level]
+set hold_margin 5
+set slew_margin 20
+
+# the router's threads, pinned by level as in the route stage, and its last pass
+set route_threads [dict get {adu_slice 8 adu_queue 8 adu_top 6} $level]
+set route_end_iteration [dict get {adu_slice 3 adu_queue 4 adu_top 3} $level]
+
+set block [ord::get_db_block]
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# what each cell is and where, and what each net joins, before the repairs
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [inst_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# the global router follows every change from here on, for the changed nets' guides
+global_route -start_incremental
+
+# Clock leaves that reach far. The first full pass left 131 ps of clock slew at the typical corner
+# in the slice, on a gated leaf whose registers lay up to 33 um from its driver, and 157 ps at the
+# top, on leaves of 60 to 160 um, against 60 ps. Registers more than 25 um from their leaf's driver
+# are gathered in groups of at most 12 um around the farthest, and each group gets a clock buffer
+# of its own at its centre, fed from the leaf.
+set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix]
+set leaf_reach 25000
+set group_reach 12000
+set far_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend registers [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "NULL" || ![llength $registers]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach register $registers {
+    lassign $register iterm x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $leaf_reach} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  if {[llength $far]} {
+    lappend far_leaves [list $net $far]
+  }
+}
+set leaf_buffers 0
+foreach leaf $far_leaves {
+  lassign $leaf net far
+  set far [lsort -real -decreasing -index 3 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach register $far {
+      lassign $register iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $register
+      } else {
+        lappend rest $register
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach register $group {
+      set sum_x [expr {$sum_x + [lindex $register 1]}]
+      set sum_y [expr {$sum_y + [lindex $register 2]}]
+    }
+    set name [format "clock_leaf_buffer%d" $leaf_buffers]
+    set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    foreach register $group {
+      set iterm [lindex $register 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+}
+puts "[llength $far_leaves] clock leaves reach over [expr {$leaf_reach / 1000}] um: $leaf_buffers clock buffers added"
+
+# timing before the repairs, on placement estimates
+estimate_parasitics -placement
+puts "before the repairs, on placement estimates:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold_rounds $hold_margin
+
+# new and resized cells find a legal site; every other cell stays where it is
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# every net whose pins changed, or that reaches a cell that moved or changed, loses its wires
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [inst_state $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "[dict size $changed] nets changed, $destroyed of them lose their wires"
+global_route -end_incremental
+
+global_connect
+set_thread_count $route_threads
+detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+
+set violations 0
+if {[file exists $build_dir/5_eco_drc.rpt]} {
+  set handle [open $build_dir/5_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+check_antennas -report_file $build_dir/5_eco_antennas.txt
+
+estimate_parasitics -placement
+puts "after the repairs, on placement estimates:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators
+write_note eco "- drc $violations"
+write_db $build_dir/5_eco.odb
