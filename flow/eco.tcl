@@ -39,10 +39,11 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 # that the antenna diodes added before detailed routing (RSZ-0074 on a diode's net). Setup is
 # repaired with a margin for the gap between those estimates and the extracted wires, as measured
 # on the first full pass (runs/first_full_pass.rst): the slice read +23 ps after its clock tree and
-# -16 ps extracted, the queue partition -64 and -170 ps. Hold gets the 5 ps by which a partition's
-# hold reads worse in flat timing than alone. Slew keeps a fifth of its limit, since the router's
-# detours lengthen nets.
-set setup_margin [dict get {adu_slice 40 adu_queue 100 adu_top 30} $level]
+# -16 ps extracted, the queue partition -64 and -170 ps. The queue partition's margin is half its
+# gap: with the whole gap, 2,170 endpoints were open and the repair had not ended after 26
+# minutes. Hold gets the 5 ps by which a partition's hold reads worse in flat timing than alone.
+# Slew keeps a fifth of its limit, since the router's detours lengthen nets.
+set setup_margin [dict get {adu_slice 40 adu_queue 50 adu_top 30} $level]
 set hold_margin 5
 set slew_margin 20
 
@@ -69,6 +70,62 @@ set nets_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# Supply straps on one track that stop short of each other are joined. The grid stage joins the
+# top's mesh to the queue partition's where the gap is under 10 um; the ground straps on M9 under
+# the partition's south edge stop 14.5 um short of its grid's, which left the south strip's east
+# half fed along one M8 strap (131 mV of ground bounce in the first pass's drop analysis). Nothing
+# but the grid uses M8 and M9, so the routed database takes the joins as they are.
+proc join_strap_ends {net layer_name reach} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL" || [$block findNet $net] eq "NULL"} {
+    return 0
+  }
+  set along_x [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set shapes {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+        continue
+      }
+      if {$along_x} {
+        lappend shapes [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax] $swire]
+      } else {
+        lappend shapes [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax] $swire]
+      }
+    }
+  }
+  set shapes [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 2 $shapes]]]
+  set joins 0
+  set previous {}
+  foreach shape $shapes {
+    lassign $shape low high start end swire
+    if {[llength $previous] && [lindex $previous 0] == $low && [lindex $previous 1] == $high} {
+      set gap_start [lindex $previous 3]
+      if {$start > $gap_start && $start - $gap_start < $reach} {
+        if {$along_x} {
+          odb::dbSBox_create $swire $layer $gap_start $low $start $high STRIPE
+        } else {
+          odb::dbSBox_create $swire $layer $low $gap_start $high $start STRIPE
+        }
+        incr joins
+      }
+      if {$end < [lindex $previous 3]} {
+        set end [lindex $previous 3]
+      }
+    }
+    set previous [list $low $high $start $end]
+  }
+  return $joins
+}
+if {$level eq "adu_top"} {
+  foreach net {VDD VSS} {
+    foreach layer {M8 M9} {
+      puts "$net $layer: [join_strap_ends $net $layer 20000] strap ends joined"
+    }
   }
 }
 
