@@ -171,16 +171,31 @@ new assertions, which synthesis removes; a trial synthesis of that RTL gave
 Queue partition's whole run
 ---------------------------
 
-``signoff run signoff/adu_queue.toml`` (from 09:16, 10 jobs), whose clocks,
-constrained, exceptions and sdc checks had not ended when this record was
-written. Failed: routing (34 of 38 rule items), structure (the configuration request's four tag bits that
-are zero by the command format; listed now, and a run of structure alone then
-passed 7 of 7), lvs (1,743 shorts), electrical (slew up to 0.541
-ns on 270 pins at SS), slack (setup -170 ps on 1,496 endpoints, hold -65 ps
-on scan links at SS) and drc (14 rules, 2,738 markers in the 12 printed, in 47 of the die's 234
-windows, 976 of them M4 bends). Passed among others: crossings, equiv, rtl,
-bench, coverage, gatesim (24 of 24, with the assertion fix), power, IR drop
-and mutants.
+``signoff run signoff/adu_queue.toml`` was started at 09:16 and stopped with
+its clocks, constrained, exceptions and sdc checks unfinished when the last
+state was committed. It ran again whole, ``-j 6 --record``, from 10:19 to
+11:32 the next morning, on the same database: SIGNOFF FAIL, 22 checks passed.
+Its figures are in ``runs/signoff.csv``.
+
+- routing: 34 of 38 rule items, from the 72,310 router markers of the one
+  pass.
+- drc: 14 of 17 rules fail, 976 M4 bends and 831 M4 vertical spacing among
+  the printed ones.
+- lvs: 1,743 shorts, no open.
+- slack: setup -170 ps at SS on 1,496 endpoints (TNS -63.1 ns), output
+  setup -16 ps on ``cfg_req_valid``; hold -65 ps at SS, -74 ps at FF on 1,233
+  endpoints, on scan links inside the input buffers.
+- electrical: slew up to 0.541 ns at SS on 270 pins, the input buffers'
+  entry registers' data pins.
+- clocks (not listed before, so the verdict is FAIL rather than OPEN): clock
+  slew 236 ps at TT on 24 register clock pins against 60. The worst pin,
+  ``u_input_fifo2.entry_data[491]_reg/CLK``, sits 46 um from the driver of its
+  leaf (10 registers). Port skew passed.
+
+Passed: lock, design, size, structure (7 of 7), placement, equiv, grid,
+bench, crossings, coverage, macros, parasitics, corners, rtl, power
+(87.3 mW), IR drop, gatesim (24 of 24), mutants, constrained, sdc, exceptions
+and goals.
 
 Top's whole run
 ---------------
@@ -211,6 +226,28 @@ so far:
   registers, the late ones at the east end of the south strip; clock slew 157
   ps at TT on 36 register clock pins against 60.
 
+The whole run was started again at 10:19 on the same database and stopped at
+11:07, with drc just begun, to free its 13.6 GB for the top's rebuild
+(below); lvs and levels did not run. The checks that ended gave the figures
+above again, and two more:
+
+- ir: an error, not a figure. The bump feed points in the configuration had
+  been taken from an earlier grid, and none lay on a strap (``power.sources:
+  ['M9', 13.5, 11.48] lies on no wire of VDD``). Generated again from the
+  current grid (``make adu_top-sources``), all 454 points lie on the finished
+  top's M9 straps, and ir alone (``--only ir``, 10:38 to 10:55) failed: VDD
+  2.55% (17.9 mV at ``u_slice1``), VSS 18.7% (131 mV at the east end of the
+  south strip), limit 1.5%.
+- The VSS figure is a fault of the top's grid. Under the queue partition's
+  south edge the top's ground straps on M9 stop 14.5 um short of the
+  partition grid's, and the grid stage joins ends only under 10 um apart, so
+  the south strip east of x = 358 um hangs on one M8 strap; the drop rises
+  from 21 mV at x = 325 um to 131 mV at x = 506 um. The power straps there
+  stop 9.1 um short and were joined.
+- The VDD figure lies at the centre of each slice: the drop analysis draws a
+  partition's whole current at one node there (``u_slice1,VDD,M1,135.328,
+  91.872`` in its voltage file; 9.7 mA in the M9 segment beside it).
+
 Flat timing
 -----------
 
@@ -225,5 +262,11 @@ netlists and one extraction for both corners (``tests/flat_timing``)::
     FAIL flat_timing: negative slack in 3 of the runs (netlists with extracted parasitics, propagated clocks)
 
 Flat setup is the queue partition's own miss; flat hold is 6 ps worse than
-the top alone reads it through the partitions' views. Flat timing on
-signoff's own netlists and parasitics waits for the whole runs to end.
+the top alone reads it through the partitions' views.
+
+``make check-flat-timing`` (11:15 to 11:45) then read signoff's own netlists
+and its SS and FF extractions from the three whole runs (the top's from its
+stopped run, whose netlist and parasitics steps had ended). Its four runs
+gave the same figures to 0.1 ps: func setup -164.8 ps flat against +7.8 ps
+for the top alone, func hold -115.0 against -108.6 ps, shift setup +605.6 ps,
+shift hold -114.8 against -108.6 ps, FAIL.
