@@ -23,7 +23,7 @@ define run
 	  $(1) $(if $(filter %.tcl,$(2)),build/$*/$(3).tcl,$(2)) > build/$*/$(3).log 2>&1 || { tail -n 30 build/$*/$(3).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan scan pdn place cts groute route final model check-floorplan check-floorplan-bad early
+.PHONY: all synth floorplan scan pdn place cts groute route final model check-floorplan check-floorplan-bad early signoff
 .PHONY: $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES) handoff early check-floorplan))
 .DELETE_ON_ERROR:
 
@@ -148,6 +148,18 @@ $(addsuffix -early,$(PARTITIONS)): %-early: build/%/4_place.odb
 
 model:
 	$(MAKE) -C model
+
+# every level to GDS, then each level's whole sign-off run and the own checks on the finished
+# layouts; every step runs, whatever an earlier one found
+SIGNOFF_LEVELS := adu_slice adu_queue adu_top
+signoff: adu_slice-final adu_queue-final adu_top-final
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --record || failed=1; \
+	done; \
+	mkdir -p build/signoff && echo $$failed > build/signoff/failed
+	@$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final TREE_STAGE=6_final; \
+	  checks=$$?; exit $$(( checks || $$(cat build/signoff/failed 2>/dev/null || echo 1) ))
 
 FORCE:
 

@@ -81,6 +81,7 @@ Each stage keeps its database in `build/<level>/` and runs again only when the c
 | `make adu_top-groute` | partition views, then the top through clock tree and global route |
 | `make adu_top-final` | the top through detailed route and fill, and its GDS with both partitions' |
 | `make model` | both Murphi models |
+| `make signoff` | every level to GDS, each level's whole sign-off run with `--record`, then the own checks on the finished layouts; it takes hours and runs outside CI |
 | `make own-checks` | scan shift, four-state reset, flat timing and the measurements of `tests/` (`FLAT_SOURCE=final` times the flow's own routed netlists) |
 | `signoff run signoff/<level>.toml` | the sign-off of one level; with `--record` it writes its figures to `runs/signoff.csv` |
 
