@@ -73,62 +73,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Supply straps on one track that stop short of each other are joined. The grid stage joins the
-# top's mesh to the queue partition's where the gap is under 10 um; the ground straps on M9 under
-# the partition's south edge stop 14.5 um short of its grid's, which left the south strip's east
-# half fed along one M8 strap (131 mV of ground bounce in the first pass's drop analysis). Nothing
-# but the grid uses M8 and M9, so the routed database takes the joins as they are.
-proc join_strap_ends {net layer_name reach} {
-  set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  if {$layer eq "NULL" || [$block findNet $net] eq "NULL"} {
-    return 0
-  }
-  set along_x [expr {[$layer getDirection] eq "HORIZONTAL"}]
-  set shapes {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach shape [$swire getWires] {
-      if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
-        continue
-      }
-      if {$along_x} {
-        lappend shapes [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax] $swire]
-      } else {
-        lappend shapes [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax] $swire]
-      }
-    }
-  }
-  set shapes [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 2 $shapes]]]
-  set joins 0
-  set previous {}
-  foreach shape $shapes {
-    lassign $shape low high start end swire
-    if {[llength $previous] && [lindex $previous 0] == $low && [lindex $previous 1] == $high} {
-      set gap_start [lindex $previous 3]
-      if {$start > $gap_start && $start - $gap_start < $reach} {
-        if {$along_x} {
-          odb::dbSBox_create $swire $layer $gap_start $low $start $high STRIPE
-        } else {
-          odb::dbSBox_create $swire $layer $low $gap_start $high $start STRIPE
-        }
-        incr joins
-      }
-      if {$end < [lindex $previous 3]} {
-        set end [lindex $previous 3]
-      }
-    }
-    set previous [list $low $high $start $end]
-  }
-  return $joins
-}
-if {$level eq "adu_top"} {
-  foreach net {VDD VSS} {
-    foreach layer {M8 M9} {
-      puts "$net $layer: [join_strap_ends $net $layer 20000] strap ends joined"
-    }
-  }
-}
-
 # the global router follows every change from here on, for the changed nets' guides
 global_route -start_incremental
 

@@ -13,7 +13,9 @@ proc phase {anchor origin pitch} {
 }
 
 # pdngen stops the core grid's straps short of a macro grid. Where a strap of the macro grid lies on
-# the same track, the gap between the two is filled so that the meshes are one.
+# the same track, the gap between the two is filled so that the meshes are one. The ground straps on
+# M9 under the queue partition's south edge stop 14.5 um short of its grid's, so gaps up to 20 um
+# are filled; the gaps around the sensor are wider.
 proc bridge_straps {net layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -39,7 +41,7 @@ proc bridge_straps {net layer_name} {
     lassign $shape low high start end swire
     if {[llength $previous] && [lindex $previous 0] == $low && [lindex $previous 1] == $high} {
       set gap_start [lindex $previous 3]
-      if {$start > $gap_start && $start - $gap_start < 10000} {
+      if {$start > $gap_start && $start - $gap_start < 20000} {
         if {$along_x} {
           odb::dbSBox_create $swire $layer $gap_start $low $start $high STRIPE
         } else {
