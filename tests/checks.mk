@@ -124,3 +124,9 @@ check-measure-bad:
 	else \
 	  echo "ir drop failed on 1.62% and 0.48%, as it must"; \
 	fi
+	@if $(MEASURE_ENVIRONMENT) REPORT_adu_slice=tests/cases/top_ir_drop_tenfold.json REPORT_adu_queue=tests/cases/top_ir_drop_tenfold.json \
+	  OUT=build/checks/measure_case MEASURES=top_ir_drop tests/measure/run.sh; then \
+	  echo "top ir drop passed every partition at ten times the queue partition's power"; exit 1; \
+	else \
+	  echo "top ir drop failed on every partition at ten times the queue partition's power, as it must"; \
+	fi

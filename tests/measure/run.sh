@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 # databases, reports and the measures to run come from make; every measure runs, and any FAIL or
 # crash fails the whole
 out=${OUT:-build/checks/measure}
-measures=${MEASURES:-utilization channels slvt_share cell_count clock_skew ir_drop pins}
+measures=${MEASURES:-utilization channels slvt_share cell_count clock_skew ir_drop top_ir_drop pins}
 rm -rf "$out"
 mkdir -p "$out"
 openroad="timeout 1800 openroad -no_init -no_splash -threads 2 -exit"
@@ -44,7 +44,7 @@ for name in $measures; do
       verdict $name "$out/$name.log" $?
       ;;
     *)
-      MEASURE=$name $openroad tests/measure/$name.tcl > "$out/$name.log" 2>&1
+      MEASURE=$name OUT=$out $openroad tests/measure/$name.tcl > "$out/$name.log" 2>&1
       verdict $name "$out/$name.log" $?
       ;;
   esac
