@@ -74,6 +74,7 @@ lassign [box_um [[$block findInst u_queue] getBBox]] queue_left queue_bottom que
 set mesh_pitch 10.8
 set mesh_width 1.6
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set dense_spacing [expr {$mesh_pitch / 4 - $mesh_width}]
 set m8_offset [phase [expr {$sensor_bottom + 1.2}] $core_bottom $mesh_pitch]
 set m9_offset [phase [expr {$queue_left + 2.7}] $core_left $mesh_pitch]
 
@@ -81,6 +82,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -nets {VDD VSS}
+
+# south strip: M8 at twice the density over the port registers, with a VSS strap along the south
+# edge, so that no cell is more than about 4 um of M5 from either net's M8. The six straps are one
+# group ahead of the mesh, because pdngen builds nothing of a later strap set on the same layer
+# whose straps fall between those of an earlier set.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $dense_spacing -pitch [expr {2 * $mesh_pitch}] \
+  -offset [expr {$m8_offset - $mesh_pitch / 4}] -number_of_straps 1 -nets {VSS VDD VDD VSS VSS VDD}
+
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
@@ -94,18 +103,15 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells adu_slice -grid
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 # queue partition: M7 straps over its M6 supply pins, spaced for the signals that cross it on M7,
-# and the mesh at twice the density over its memories. The second set of straps sits half way
-# between the core grid's, which continue over it.
+# and the mesh at twice the density over its memories. Each layer is one group of four straps a
+# quarter pitch apart, VDD VDD VSS VSS, whose first VDD and VSS line up with the core grid's. As
+# two sets, the second one was silently left out.
 define_pdn_grid -name queue -voltage_domains CORE -macro -cells adu_queue -grid_over_boundary
 set queue_m8 [phase [expr {$core_bottom + $m8_offset}] $queue_bottom $mesh_pitch]
 set queue_m9 [phase [expr {$core_left + $m9_offset}] $queue_left $mesh_pitch]
 add_pdn_stripe -grid queue -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.16 -nets {VDD VSS}
-add_pdn_stripe -grid queue -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $queue_m8 -nets {VDD VSS}
-add_pdn_stripe -grid queue -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [expr {$queue_m8 + $mesh_pitch / 4}] -nets {VDD VSS}
-add_pdn_stripe -grid queue -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $queue_m9 -nets {VDD VSS}
-add_pdn_stripe -grid queue -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [expr {$queue_m9 + $mesh_pitch / 4}] -nets {VDD VSS}
+add_pdn_stripe -grid queue -layer M8 -width $mesh_width -spacing $dense_spacing -pitch $mesh_pitch -offset $queue_m8 -nets {VDD VDD VSS VSS}
+add_pdn_stripe -grid queue -layer M9 -width $mesh_width -spacing $dense_spacing -pitch $mesh_pitch -offset $queue_m9 -nets {VDD VDD VSS VSS}
 add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid queue -layers {M7 M8}
 add_pdn_connect -grid queue -layers {M8 M9} -cut_pitch 0.114
