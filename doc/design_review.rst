@@ -86,7 +86,9 @@ same way.
      - Bumps 40 um apart for each net, modelled as feed points under each
        pad, a dense M8 and M9 mesh over the queue partition, and the
        ``VDDQ`` bump on a site of its own.
-     - signoff ir check at the top (1.5%) and at each partition (0.5%)
+     - signoff ir check at the top (1.5%) and at each partition (0.5%),
+       and the own drop check of the top with each partition's current
+       spread over its supply pins (``make check-measure``)
    * - R8
      - About 1,070 wires crossed slice 3 on M6, against 1,289 usable tracks
        before the power via stacks.

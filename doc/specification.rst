@@ -697,7 +697,10 @@ stacks. VDD and VSS are fed from bumps on a staggered array with 40 um between
 bumps of one net, about 30 for each net over the die. Each bump is modelled as
 feed points on the M9 straps under its 16 um pad. The queue partition's
 memories draw 8 x 3 mW = 24 mW in about 112 x 87 um, 2.5 W/mm2, so the mesh is
-densest over them.
+densest over them, with four M8 and four M9 straps every 10.8 um. The M8
+straps are also doubled over the top's south strip, where the port registers
+and FIFOs stand densely along the die's south edge, below the first row of
+ground bumps.
 
 The sensor has its own supply ``VDDQ`` at core voltage, fed from a bump on a
 site of its own by a dedicated strap. Its sense pin ``VSENSE`` is joined to
