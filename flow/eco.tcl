@@ -185,18 +185,48 @@ foreach inst $held {
 check_placement
 
 # every net whose pins changed, or that reaches a cell that moved or changed, loses its wires
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [inst_state $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
+proc net_changes {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName] $net
     }
   }
+  return $nets
 }
+set changed {}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set is_changed [expr {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [inst_state $inst]}]
+  if {$is_changed} {
+    set changed [dict merge $changed [net_changes $inst]]
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $is_changed $inst]
+}
+
+# The cells that abut a new or changed cell in its row lose their nets' wires as well. With those
+# wires in place the router may find no access point on such a cell's pins, and stops with
+# DRT-1231 once a later pass rips one of its nets up.
+set neighbours 0
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  for {set index 1} {$index < [llength $cells]} {incr index} {
+    lassign [lindex $cells [expr {$index - 1}]] - left_end left_changed left
+    lassign [lindex $cells $index] right_start - right_changed right
+    if {$right_start > $left_end || $left_changed == $right_changed} {
+      continue
+    }
+    set changed [dict merge $changed [net_changes [expr {$left_changed ? $right : $left}]]]
+    incr neighbours
+  }
+}
+puts "$neighbours unchanged cells abut a new or changed one"
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
     set name [$net getName]
@@ -216,9 +246,40 @@ dict for {name net} $changed {
 puts "[dict size $changed] nets changed, $destroyed of them lose their wires"
 global_route -end_incremental
 
+# Should the router still stop with DRT-1231 (the slice's first ECO route did, in its third pass,
+# on the scan pins of two unchanged registers), every net on that pin's cell loses its wires, and
+# the route runs again from the start.
 global_connect
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+  if {![llength $pins] || $attempt == 3} {
+    error $message
+  }
+  foreach {- pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "[$net getName] loses its wires for a new access point at $pin"
+      }
+    }
+  }
+}
 
 set violations 0
 if {[file exists $build_dir/5_eco_drc.rpt]} {

@@ -51,7 +51,7 @@ TOP_CORNER_VIEWS := $(foreach corner,slow fast,$(foreach partition,$(PARTITIONS)
 # Up to placement they follow the partitions' abstracts, which carry their pins, and not their
 # timing models, which every partition stage rewrites. The timing views only steer synthesis and
 # placement; the clock tree and every later stage follow them.
-build/adu_top/1_synth.sig: $(TOP_SLOW_VIEWS) FORCE
+build/adu_top/1_synth.sig: $(TOP_SLOW_VIEWS) $(TOP_ABSTRACTS) FORCE
 	@$(SIGNATURE) $@ --files-of designs/adu_top.json flow/adu_top/synth.tcl flow/adu_top/settings.tcl \
 	  flow/platform.tcl flow/scripts/adu_clock_gate.sv $(TOP_ABSTRACTS)
 
