@@ -378,3 +378,51 @@ buffers that placement adds.
      - 3,238
      - 24,187
      - ``first_full_pass.rst``
+   * - 2026-12-21 13:17
+     - adu_slice
+     - full pass with the ECO stage, rebuilt
+     - global route
+     - 0
+     - 0
+     - -0.006
+     - 0
+     - -
+     - 6,090
+     - 42,193
+     - ``eco_pass.rst``
+   * - 2026-12-21 13:33
+     - adu_queue
+     - full pass with the ECO stage, rebuilt
+     - global route
+     - -0.131
+     - -9.16
+     - -0.038
+     - 0
+     - -
+     - 10,451
+     - 71,076
+     - ``eco_pass.rst``
+   * - 2026-12-21 14:44
+     - adu_slice
+     - full pass with the ECO stage, rebuilt
+     - detailed route
+     - +0.011
+     - 0
+     - -0.006
+     - -
+     - 2,399
+     - 6,090
+     - 42,193
+     - ``eco_pass.rst``
+   * - 2026-12-21 16:18
+     - adu_top
+     - trial on the slice's route and the queue partition's global-route views
+     - global route
+     - 0
+     - 0
+     - -0.001
+     - 0
+     - -
+     - 3,047
+     - 21,598
+     - ``eco_pass.rst``

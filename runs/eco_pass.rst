@@ -1,0 +1,110 @@
+Full pass with the ECO stage
+============================
+
+Every level was built again from the committed files, on a machine that had
+none of the earlier results, with the ECO stage (``5_eco``) between detailed
+routing and finishing. The stage repairs slew, setup and hold on the routed
+database, splits clock leaves whose registers lie far from their driver, and
+routes the changed nets again with further router passes over the markers
+that the route left.
+
+Rebuild
+-------
+
+The slice repeated the first full pass exactly up to its route. Its router
+on 8 threads left 16,180, 2,934 and 2,399 markers after passes 0 to 2, the
+figures of ``runs/detailed_route.rst``, in 19, about 27 and about 30 minutes
+(the last two beside the queue partition's router).
+
+The queue partition's global route read -131 ps of setup (TNS -9.16 ns) and
+-38 ps of hold, where the first full pass had read -93 ps, -13.02 ns and -74
+ps. The cause of the difference was not traced. The route stage refuses to
+start below its floor, which was -100 ps for the queue partition, and the
+floor is now -150 ps, since the ECO stage repairs setup on the routed
+database. The slice's route had already started from a copy of the stage's
+script, so its stamp was renewed for the new script, in which only the queue
+partition's floor differs.
+
+The queue partition's first router was stopped by the kernel at 80% of pass
+0, with 26.7 GB in use, while the slice's ECO router held 15 GB and trials
+of the top's grid held about 8::
+
+    Out of memory: Killed process 22490 (openroad.bin) total-vm:27285356kB,
+    anon-rss:26656820kB
+
+It was started again once 32 GB were free.
+
+Slice partition
+---------------
+
+The ECO stage found 25 clock leaves with registers over 25 um from their
+driver and gave them 26 buffers. On placement estimates before its repairs,
+setup read +62 ps and hold -10.5 ps. Hold repair with its 5 ps margin added
+1,720 buffers, so that 3,479 nets changed and 1,733 of them lost their wires.
+Its router then left 4,913 markers after its first pass and 2,720 after the
+second, and stopped at 90% of the third::
+
+    [ERROR DRT-1231] Pin g_channel\[0\].u_input.watch_value\[57\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin g_channel\[1\].u_input.window_data\[93\]_reg/SI does not have access point
+    Error: 5_eco.tcl, 221 DRT-1231
+
+Neither register had changed, and their nets kept their wires. The router
+found no access point on those pins once a pass ripped their nets up. The
+ECO stage now takes the wires off every net of the cells that abut a new or
+changed cell in its row, and should the router still stop with DRT-1231, it
+takes the wires off every net of the named pin's cell and routes again. The
+stage database was not written, so the ECO stage ran again from the start.
+
+Markers on M3
+~~~~~~~~~~~~~
+
+The slice's route converges slowly on M3. Of the 2,399 markers left after
+pass 2 of its route, 804 lie on M3 between a signal wire and a supply shape,
+and 688 of the M3 markers are spacing. The slice has no supply strap on M3,
+so those shapes are the landing pads of the via stacks from the M2 rails to
+the M5 straps. With the straps every 2.16 um and the rails every 0.54 um,
+the stacks stand every 1.08 um along each strap::
+
+    violation type: Metal Spacing
+        srcs: net:net3613 net:VSS
+        bbox = (23.4180, 107.9830) - (23.4190, 108.0170) on Layer M3
+
+The strap pitch was chosen for the slice's drop, which the first full pass
+measured at 0.499% against 0.5%, so a sparser grid must be judged against
+both limits. That trial was not run.
+
+Top grid
+--------
+
+The own drop check of the top (``tests/measure/top_ir_drop.tcl``) spreads
+each partition's current along its supply pins, where the sign-off drop
+analysis draws it at one node linked to the pins. On the placed top of this
+pass, with the partitions' own runs' power (slice 32.2 mW, queue 87.3 mW), it
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - the first full pass's, ground straps joined
+     - 1.07%, 7.5 mV at ``u_slice1``
+     - 2.47%, 17.3 mV at ``acc3_cmd_data[43]_reg`` (496.3, 2.2)
+   * - dense M8 over the south strip, dense mesh over the queue partition
+     - 1.07%, 7.5 mV at ``u_slice1``
+     - 0.94%, 6.6 mV at the third accelerator port's FIFO (487.5, 4.3)
+
+The same solver with each partition's current at PSM's own block node gave
+17.9 mV at ``u_slice1``, the figure of the sign-off run, so the VDD gap
+between the two is the point load. The ground fault was real. The south strip
+had one ground strap on M8, 9 um of M5 from its southern cells, and its
+two-cut stacks to M8 carried 4 mV. The second strap set over the queue
+partition, in the script since the floorplan, had never been built, since
+pdngen leaves out a later set on a layer whose straps fall between those of an
+earlier set. Each layer over the queue partition is now one group of four
+straps, and six M8 straps at a quarter pitch cross the south strip. The
+placement did not change.
+
+The grid stage now also fills strap gaps up to 20 um, which the ECO stage
+did on the routed database before.
