@@ -108,3 +108,31 @@ placement did not change.
 
 The grid stage now also fills strap gaps up to 20 um, which the ECO stage
 did on the routed database before.
+
+Trial top
+---------
+
+While the slice's ECO stage ran, the top was built on interim views: the
+slice's from its route and the queue partition's from its global route. Its
+stages up to the global route took 20 minutes, with no overflow, setup met
+and hold at -1 ps on estimates. The dense straps over the south strip and
+the queue partition cost no overflow. Its router left 5,587, 573 and 330
+markers after passes 0 to 2, against 5,531, 500 and 315 in the first full
+pass. The ECO stage then found 14 clock leaves reaching over 25 um (33
+buffers), added 57 hold buffers, and took the wires off 3,052 nets, 930
+cells beside new ones among them.
+
+The own measure of clock arrival at the boundary registers (``clock_skew``,
+slow corner, on the clock-tree stages) read::
+
+    REPORT measure/clock_skew: adu_slice slow: insertion delay to 685 boundary registers min 262.1, mean 269.0, max 296.1 ps
+    REPORT measure/clock_skew: adu_queue slow: insertion delay to 2117 boundary registers min 291.4, mean 324.4, max 358.6 ps
+    FAIL measure/clock_skew: slow: worst 183.5 ps (limit 30); top port registers 2464, mean 620.6 ps,
+      spread -29.4 to +47.7; u_queue clock pin 420.1 + insertion 324.4, boundary +90.8 to +158.0; ...
+      u_slice2 clock pin 508.0 + insertion 269.0, boundary +149.5 to +183.5
+
+The top's tree balances each partition's clock pin against the top's
+registers beside that partition, while the measure compares it with the mean
+of the top's port registers. The two references differ by more than 100 ps on
+this tree. Which of them the interface timing needs, and whether the tree
+meets its own aim on these views, was not checked.

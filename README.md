@@ -4,7 +4,7 @@ Glassfish-ADU is the accelerator dispatch unit of a packet processor's core clus
 
 ![adu_slice routed, supplies hidden](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level has been routed in detail with the router's passes capped, finished and streamed. The slice partition's whole sign-off run has ended (SIGNOFF FAIL); the queue partition's and the top's whole runs were still going when this state was committed, and the checks that had ended by then are listed. Every miss found stands in `signoff/pending` (`runs/first_full_pass.rst`). Flat timing across the levels has run on the flow's own extraction and fails (setup -165 ps, hold -115 ps).
+The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run: the slice's and the queue partition's runs ended (SIGNOFF FAIL), and the top's was stopped before drc, lvs and levels. Every miss found stands in `signoff/pending` (`runs/first_full_pass.rst`). Flat timing across the levels fails (setup -165 ps, hold -115 ps). The pass with the ECO stage (`runs/eco_pass.rst`) rebuilt the slice through its ECO stage and the top on interim partition views; the queue partition has not yet been rebuilt past its global route, so the top has no whole run on a consistent build.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
@@ -25,8 +25,8 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints, extracted, without repair on the global routes | signoff, adu_queue whole run 09:16 |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone; -165 ps flat, the queue partition's own miss | signoff, adu_top whole run 09:27; flat timing 09:27 |
 | hold at FF | no negative slack | slice -28 ps (input ports), queue -65 ps at SS (scan links), top -109 ps at FF and -134 ps at SS (partition pins), flat -115 ps | as above |
-| boundary registers against the top's registers | within 30 ps | slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views | adu_top clock tree 04:37 |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (VDD, at a register file); queue 0.29% on VDD and 0.36% on VSS (read from its solver logs); the top's had not ended, and the sum is not taken | signoff whole runs |
+| boundary registers against the top's registers | within 30 ps | slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views; +91 to +184 ps at SS against the mean of the top's port registers, on a top tree built from the slice's route views and the queue partition's global-route views | adu_top clock tree 04:37; own check `clock_skew`, trial top clock tree of the pass with the ECO stage |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (VDD, at a register file); queue 0.29% on VDD and 0.36% on VSS (read from its solver logs); top VDD 2.55% and VSS 18.7% with each partition's current at one node; top VDD 1.07% and VSS 0.94% with the currents spread along the partitions' pins, on the placed top with the corrected grid | signoff whole runs of the first full pass, and signoff ir of the top alone; own check `top_ir_drop`, top placement of the pass with the ECO stage |
 | DRC and LVS | clean | slice 131 deck markers and 77 shorts; queue 14 rules with at least 2,738 markers in 47 of 234 windows, and 1,743 shorts, where the capped routes left markers | signoff whole runs |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
@@ -39,18 +39,21 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- Every level's whole run fails; the misses stand in `signoff/pending` by class with their figures. The queue partition's run had not finished clocks, constrained, exceptions and sdc, and the top's had not finished drc, lvs, IR drop and levels, when this state was committed. Most come from the capped detailed routes: the slice left 2,399 router markers after pass 2, the queue partition 72,310 after its one pass (most on M2, where it keeps the platform's 0.25 in global routing), the top 315 (`runs/detailed_route.rst`, `runs/first_full_pass.rst`).
-- The top's scan stitching drives `scan_out[0]` from chain 0 while the tie-low net of that name, which synthesis shared with `u_queue`'s `cfg_rep_tag[3:0]`, keeps its tie: two drivers, and four partition pins that follow the chain. structure, equiv and rtl fail at the top on it.
-- Hold at the top: -134 ps at SS on partition pins, since the top's tree was balanced on the partitions' earlier views and its finishing ran on the finished ones; the hold repair inside the top's stages stops after 17 buffers (RSZ-0066) where the same repair in a session of its own meets hold. Port skew at the top is 112 ps at SS against 59 on the accelerator ports' late registers, which hang on a long clock wire. `test_mode` has no input buffer.
-- Queue partition: setup -170 ps extracted; its incremental global route after timing repair does not end, so this pass ran without that repair. Its input paths carry hold buffers forced by the 0% minimum input budget.
-- The slice's inputs miss hold by up to 28 ps, four of its clock pins see 131 ps of slew at TT against 60, and 74 pins exceed the slew limit.
-- The top's finishing, stream and whole run used its clock tree and routes from the partitions' earlier views and the slice's earlier abstract (macros fails on it), with its stage signatures renewed by hand (`runs/first_full_pass.rst`); a rebuild with `make` redoes them on the finished views.
+- Every level's whole run of the first full pass fails; the misses stand in `signoff/pending` by class with their figures. Most come from the capped detailed routes: the slice left 2,399 router markers after pass 2, the queue partition 72,310 after its one pass (most on M2, where it keeps the platform's 0.25 in global routing), the top 315 (`runs/detailed_route.rst`, `runs/first_full_pass.rst`).
+- The top has no whole run on a consistent build. Its scan tie net, the buffer on `test_mode` and its hold repair in rounds are in the flow since the first full pass but have not been judged by a whole run, and its first run did not reach drc, lvs and levels.
+- The queue partition and the slice do not fit in memory as two detailed routers at once (26.7 GB and 16 GB of 47), so their routes and ECO stages run one after the other; the queue partition's rebuild stopped at its global route (setup -131 ps without repair on the global routes, where its incremental global route after timing repair did not end in earlier runs).
+- The top's static drop: the first full pass read VDD 2.55% and VSS 18.7% against 1.5%. The ground fault is fixed in the grid stage (the own check on the placed top reads VDD 1.07% and VSS 0.94%) and not yet in a finished layout. Sign-off's drop analysis draws each partition's whole current at one node; the own check `top_ir_drop` spreads it along the partition's supply pins (`runs/eco_pass.rst`).
+- Clocks across the levels: on the trial top's tree the own measure reads the partitions' boundary registers 91 to 184 ps after the mean of the top's port registers, against 30; the top's port skew was 112 ps against 59 in the first full pass.
+- The slice's detailed route converges slowly on M3: 804 of its 2,399 markers are spacing against the via stacks from the M2 rails to the M5 straps, which stand every 1.08 um along each strap. A sparser grid has not been tried against the slice's 0.5% drop limit, which its grid meets by 0.001%.
+- Queue partition: setup -170 ps extracted in the first full pass; its input paths carry hold buffers forced by the 0% minimum input budget.
+- The slice's inputs missed hold by up to 28 ps in the first full pass, four of its clock pins saw 131 ps of slew at TT against 60, and 74 pins exceeded the slew limit; the ECO stage repairs all three and its figures are in `runs/eco_pass.rst`.
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
 - Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
 - The top's clock-tree and global-route scripts repeat the partitions' repair steps.
+- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage routes the nets of cells beside new ones afresh and retries on the named cell, which costs a whole ECO route each time (`runs/eco_pass.rst`).
 
-Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, and a stream at every level, with the slice partition's whole sign-off run.
+Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, and a stream at every level, with whole sign-off runs of the slice and the queue partition in the first full pass.
 
 ## Repository
 
