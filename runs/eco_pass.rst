@@ -55,6 +55,79 @@ changed cell in its row, and should the router still stop with DRT-1231, it
 takes the wires off every net of the named pin's cell and routes again. The
 stage database was not written, so the ECO stage ran again from the start.
 
+That second run took the wires off 4,900 nets instead of 1,733 (1,292 cells
+abut a new or changed one), left 13,433 markers after its first pass and
+2,967 after its second, and stopped on the same pin in its third pass, so the
+rule for abutting cells did not prevent it here. The retry then took the
+wires off that register's four nets and routed again from the start, which
+left 15,921 markers after its first pass and 5,450 after its second. The
+trial top below stopped the same way in the third pass of its ECO route, on
+``u_acc1_port.u_fifo.g_tail\[0\].entry_data\[71\]_reg/SI``, and its retry
+ran as well. Every pin named so far is a scan pin (SI or SE) of an unchanged
+register, and every stop came in the third pass.
+
+Its third pass ended at 2,635 markers, against 2,399 after the route stage,
+and the stage read setup +38 ps and hold +5.0 ps on placement estimates. The
+flow's own extraction of the finished slice then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route stage, estimates
+     - ECO stage, estimates
+     - finished, extracted
+   * - setup at SS
+     - +10.8 ps
+     - +38.0 ps
+     - -40.7 ps (TNS -0.27 ns)
+   * - hold at FF
+     - -5.5 ps
+     - +5.0 ps
+     - -18.9 ps
+   * - router markers
+     - 2,399
+     - 2,635
+     - 2,635
+
+The repairs read placement estimates, and the gap between them and the
+extracted wires is now 79 ps of setup, against 39 ps in the first full pass,
+where the margin of 40 ps came from. The 1,720 hold buffers and the nets
+routed again lengthened wires that the estimates do not see. The ECO stage
+must repair on extracted parasitics of the routed database instead, which it
+does not yet do.
+
+Sign-off's slack, clocks, electrical and routing checks alone
+(``signoff run signoff/adu_slice.toml --only slack,clocks,electrical,routing``,
+18:41 to 18:53, in a folder of its own) judged the finished slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first full pass
+     - pass with the ECO stage
+   * - clocks
+     - clock slew 131 ps at TT on 4 pins (at most 60)
+     - passed, clock slew 36.6 ps, port skew 34.7 ps
+   * - routing
+     - 1,893 router-rule markers
+     - 104, the largest classes M3 spacing against supply shapes (25) and
+       M2 and M4 end-of-line keep-outs (12 and 11)
+   * - slack
+     - setup -16 ps at SS on 3 endpoints, hold -28 ps at FF on 106
+     - setup -40.7 ps at SS on 26 endpoints, hold -22.8 ps at FF on 81
+       (input ``preferred_target[0]``)
+   * - electrical
+     - slew up to 0.392 ns on 74 pins at SS
+     - slew up to 0.393 ns on 73 pins at SS
+
+The clock-leaf buffers cured the clock slew, and the router's extra passes
+cut the markers that sign-off's checker finds by a factor of 18, although the
+router's own count rose from 2,399 to 2,635. Setup got worse and slew did not
+improve, both for the estimates that the repairs read. drc, lvs and the other
+checks were not run on this layout.
+
 Markers on M3
 ~~~~~~~~~~~~~
 

@@ -426,3 +426,39 @@ buffers that placement adds.
      - 3,047
      - 21,598
      - ``eco_pass.rst``
+   * - 2026-12-21 18:38
+     - adu_slice
+     - full pass with the ECO stage, rebuilt
+     - ECO
+     - +0.038
+     - 0
+     - +0.005
+     - -
+     - 2,635
+     - 6,222
+     - 43,939
+     - ``eco_pass.rst``
+   * - 2026-12-21 18:44
+     - adu_slice
+     - full pass with the ECO stage, rebuilt
+     - fill and extraction
+     - -0.041
+     - -0.27
+     - -0.019
+     - -
+     - -
+     - 6,222
+     - 43,939
+     - ``eco_pass.rst``
+   * - 2026-12-21 17:18
+     - adu_top
+     - trial on the slice's route and the queue partition's global-route views
+     - detailed route
+     - +0.014
+     - 0
+     - -0.001
+     - -
+     - 330
+     - 3,047
+     - 21,598
+     - ``eco_pass.rst``

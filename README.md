@@ -21,10 +21,10 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, queue 27 and 19, top 27 and 18 | signoff mutants |
-| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints, extracted | signoff, adu_slice whole run 07:33 |
+| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints in the first full pass; -40.7 ps on 26 endpoints with the ECO stage | signoff, adu_slice whole run 07:33; signoff slack alone, slice of the pass with the ECO stage 18:53 |
 | setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints, extracted, without repair on the global routes | signoff, adu_queue whole run 09:16 |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone; -165 ps flat, the queue partition's own miss | signoff, adu_top whole run 09:27; flat timing 09:27 |
-| hold at FF | no negative slack | slice -28 ps (input ports), queue -65 ps at SS (scan links), top -109 ps at FF and -134 ps at SS (partition pins), flat -115 ps | as above |
+| hold at FF | no negative slack | slice -28 ps (input ports), -22.8 ps with the ECO stage, queue -65 ps at SS (scan links), top -109 ps at FF and -134 ps at SS (partition pins), flat -115 ps | as above |
 | boundary registers against the top's registers | within 30 ps | slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views; +91 to +184 ps at SS against the mean of the top's port registers, on a top tree built from the slice's route views and the queue partition's global-route views | adu_top clock tree 04:37; own check `clock_skew`, trial top clock tree of the pass with the ECO stage |
 | static IR drop | 1.5% top, 0.5% partition | slice 0.499% (VDD, at a register file); queue 0.29% on VDD and 0.36% on VSS (read from its solver logs); top VDD 2.55% and VSS 18.7% with each partition's current at one node; top VDD 1.07% and VSS 0.94% with the currents spread along the partitions' pins, on the placed top with the corrected grid | signoff whole runs of the first full pass, and signoff ir of the top alone; own check `top_ir_drop`, top placement of the pass with the ECO stage |
 | DRC and LVS | clean | slice 131 deck markers and 77 shorts; queue 14 rules with at least 2,738 markers in 47 of 234 windows, and 1,743 shorts, where the capped routes left markers | signoff whole runs |
@@ -46,7 +46,7 @@ Open, in order of weight:
 - Clocks across the levels: on the trial top's tree the own measure reads the partitions' boundary registers 91 to 184 ps after the mean of the top's port registers, against 30; the top's port skew was 112 ps against 59 in the first full pass.
 - The slice's detailed route converges slowly on M3: 804 of its 2,399 markers are spacing against the via stacks from the M2 rails to the M5 straps, which stand every 1.08 um along each strap. A sparser grid has not been tried against the slice's 0.5% drop limit, which its grid meets by 0.001%.
 - Queue partition: setup -170 ps extracted in the first full pass; its input paths carry hold buffers forced by the 0% minimum input budget.
-- The slice's inputs missed hold by up to 28 ps in the first full pass, four of its clock pins saw 131 ps of slew at TT against 60, and 74 pins exceeded the slew limit; the ECO stage repairs all three and its figures are in `runs/eco_pass.rst`.
+- The slice with the ECO stage: clock slew passes (36.6 ps) and sign-off finds 104 router-rule markers against 1,893, but setup is -40.7 ps on 26 endpoints, hold -22.8 ps on an input, and 73 pins exceed the slew limit, since the stage repairs on placement estimates that read 79 ps better than the extracted wires. It must repair on extracted parasitics (`runs/eco_pass.rst`). Its drc and lvs have not run on this layout.
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
 - Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
