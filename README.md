@@ -2,7 +2,7 @@
 
 Glassfish-ADU is the accelerator dispatch unit of a packet processor's core cluster. It takes coprocessor commands from eight cores, parks each one until its source register is no longer pending, queues it to one of four accelerators (hash lookup, checksum, pattern match, crypto) and writes the 64-bit result back into the issuing core's register file. It is built in ASAP7 at 850 MHz as a top level (`adu_top`) with four copies of the thread slice partition (`adu_slice`), one accelerator queue partition (`adu_queue`), 20 register-file macros and a droop and thermal sensor as a black box.
 
-![adu_slice routed, supplies hidden](runs/adu_slice/routed.png)
+![adu_slice routed through the ECO stage](runs/adu_slice/routed.png)
 
 The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run: the slice's and the queue partition's runs ended (SIGNOFF FAIL), and the top's was stopped before drc, lvs and levels. Every miss found stands in `signoff/pending` (`runs/first_full_pass.rst`). Flat timing across the levels fails (setup -165 ps, hold -115 ps). The pass with the ECO stage (`runs/eco_pass.rst`) rebuilt the slice through its ECO stage and the top on interim partition views; the queue partition has not yet been rebuilt past its global route, so the top has no whole run on a consistent build.
 
