@@ -153,6 +153,31 @@ figure, whose reference register is clocked 38 ps before the capturing one.
 Both stages now read the constraints again on the extracted wires; neither
 has run since.
 
+The slice's ECO and finishing stages were run again with the constraints read
+after extraction (ECO 00:04 to 02:01, one DRT-1231 stop in the third router
+pass, again on ``window_data[93]_reg/SI``, routed on the second attempt;
+finishing 02:02). The finishing stage read setup +15.2 ps at SS and hold
+-14.7 ps at FF on its own extraction. Whole sign-off run (02:04 to 02:30, 4
+cores): 23 checks passed, five open::
+
+    OPEN  slack        hold -14.7 ps at FF on a scan link, 40 endpoints,
+                       both modes; setup +15.8 ps at SS
+    OPEN  electrical   slew up to 0.381 ns on 12 pins at FF (0.357 ns on
+                       10 pins at SS) against 0.32
+    OPEN  lvs          3 shorts
+    OPEN  routing      60 router-rule markers in 10 rule items and 20 shorts,
+                       signal wires against VDD and VSS on M3 and M4
+    OPEN  drc          6 markers (4 M4 bends, 2 M4 vertical spacing)
+
+The input hold miss is gone: ``preferred_target[1]`` no longer appears. The
+hold miss left is on the scan link from
+``u_pool.entry_operand[832]_reg/QN`` to ``u_pool.entry_operand[1801]_reg/SI``,
+which carries two hold buffers; its capturing register is clocked 87 ps after
+the launching one (139 against 227 ps at FF). The ECO stage read hold met
+(+5.0 ps) after its repairs, on placement estimates of the nets that it
+changed. A second round of the stage, on its own routed wires' extraction,
+was added for that reason.
+
 Queue partition
 ---------------
 

@@ -498,3 +498,27 @@ buffers that placement adds.
      - 6,217
      - 43,803
      - ``extracted_eco.rst``
+   * - 2026-12-22 02:01
+     - adu_slice
+     - ECO stage, constraints read after extraction
+     - ECO
+     - +0.020
+     - 0
+     - +0.005
+     - -
+     - 2,476
+     - 6,218
+     - 43,814
+     - ``extracted_eco.rst``
+   * - 2026-12-22 02:02
+     - adu_slice
+     - ECO stage, constraints read after extraction
+     - fill and extraction
+     - +0.015
+     - 0
+     - -0.015
+     - -
+     - -
+     - 6,218
+     - 43,814
+     - ``extracted_eco.rst``
