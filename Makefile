@@ -3,7 +3,7 @@ export FLOW_HOME
 
 LEVEL ?= adu_slice
 PARTITIONS := adu_slice adu_queue
-STAGES := synth floorplan scan pdn place cts groute route eco final
+STAGES := synth floorplan scan pdn place cts groute route eco eco2 final
 
 YOSYS := yosys -c
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
@@ -23,7 +23,7 @@ define run
 	  $(1) $(if $(filter %.tcl,$(2)),build/$*/$(3).tcl,$(2)) > build/$*/$(3).log 2>&1 || { tail -n 30 build/$*/$(3).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan scan pdn place cts groute route final model check-floorplan check-floorplan-bad early signoff
+.PHONY: all synth floorplan scan pdn place cts groute route eco eco2 final model check-floorplan check-floorplan-bad early signoff
 .PHONY: $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES) handoff early check-floorplan))
 .DELETE_ON_ERROR:
 
@@ -39,6 +39,7 @@ cts: build/$(LEVEL)/5_cts.odb
 groute: build/$(LEVEL)/5_groute.odb
 route: build/$(LEVEL)/5_route.odb
 eco: build/$(LEVEL)/5_eco.odb
+eco2: build/$(LEVEL)/5_eco2.odb
 final: build/$(LEVEL)/6_final.gds
 
 $(addsuffix -synth,$(PARTITIONS)): %-synth: build/%/1_synth.v
@@ -50,6 +51,7 @@ $(addsuffix -cts,$(PARTITIONS)): %-cts: build/%/5_cts.odb
 $(addsuffix -groute,$(PARTITIONS)): %-groute: build/%/5_groute.odb
 $(addsuffix -route,$(PARTITIONS)): %-route: build/%/5_route.odb
 $(addsuffix -eco,$(PARTITIONS)): %-eco: build/%/5_eco.odb
+$(addsuffix -eco2,$(PARTITIONS)): %-eco2: build/%/5_eco2.odb
 $(addsuffix -final,$(PARTITIONS)): %-final: build/%/6_final.gds
 
 # content signatures: each stamp is rewritten only when the content of a stage's inputs changes
@@ -80,7 +82,10 @@ $(PARTITIONS:%=build/%/5_route.sig): build/%/5_route.sig: build/%/5_groute.odb F
 $(PARTITIONS:%=build/%/5_eco.sig): build/%/5_eco.sig: build/%/5_route.odb FORCE
 	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
-$(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/5_eco.odb FORCE
+$(PARTITIONS:%=build/%/5_eco2.sig): build/%/5_eco2.sig: build/%/5_eco.odb FORCE
+	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
+
+$(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/5_eco2.odb FORCE
 	@$(SIGNATURE) $@ $< flow/finish.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
 
 # stages
@@ -108,13 +113,17 @@ $(PARTITIONS:%=build/%/5_groute.odb): build/%/5_groute.odb: build/%/5_groute.sig
 $(PARTITIONS:%=build/%/5_route.odb): build/%/5_route.odb: build/%/5_route.sig
 	$(call run,$(OPENROAD),flow/route.tcl,5_route)
 
-# repairs on the routed database, the changed nets routed again
+# repairs on the routed database, the changed nets routed again, in two rounds: the second
+# repairs what the first left on its own wires
 $(PARTITIONS:%=build/%/5_eco.odb): build/%/5_eco.odb: build/%/5_eco.sig
-	$(call run,$(OPENROAD),flow/eco.tcl,5_eco)
+	$(call run,ECO_ROUND=1 $(OPENROAD),flow/eco.tcl,5_eco)
+
+$(PARTITIONS:%=build/%/5_eco2.odb): build/%/5_eco2.odb: build/%/5_eco2.sig
+	$(call run,ECO_ROUND=2 $(OPENROAD),flow/eco.tcl,5_eco2)
 
 # filled database, DEF, netlist, parasitics, picture and the run-time layer map for the stream
 $(PARTITIONS:%=build/%/6_final.odb): build/%/6_final.odb: build/%/6_final.sig
-	$(call run,$(QT_OFFSCREEN) $(OPENROAD),flow/finish.tcl,6_final)
+	$(call run,$(QT_OFFSCREEN) FINISH_SOURCE=5_eco2 $(OPENROAD),flow/finish.tcl,6_final)
 
 # the register files have no layout, so they stay empty cells in the stream
 $(PARTITIONS:%=build/%/6_final.gds): build/%/6_final.gds: build/%/6_final.odb

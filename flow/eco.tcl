@@ -4,6 +4,15 @@ source flow/repair.tcl
 # Repairs on the routed database: slew, setup and hold on the extracted wires, each new or changed
 # cell placed without moving the others, and only the nets whose pins changed routed again, with
 # further router passes over the markers that the route left.
+#
+# The stage runs in rounds (ECO_ROUND): the first on the route stage's database, the second on the
+# first's. The first round judges the nets that it changes on placement estimates (see below), and
+# its routes differ: on the slice's layout its repairs read hold met (+5.0 ps), and the finished
+# layout's extraction read -14.7 ps on a scan link whose two hold buffers it had placed. The second
+# round reads those wires' extraction.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set source_stage [dict get {1 5_route 2 5_eco} $eco_round]
+set stage [dict get {1 5_eco 2 5_eco2} $eco_round]
 
 # the top reads its partitions' and the sensor's views as well
 define_corners slow fast
@@ -20,7 +29,7 @@ if {$level eq "adu_top"} {
   # temp_word as in the floorplan
   suppress_message STA 1554
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -45,9 +54,18 @@ set setup_margin 10
 set hold_margin 5
 set slew_margin 20
 
-# the router's threads, pinned by level as in the route stage, and its last pass
-set route_threads [dict get {adu_slice 8 adu_queue 8 adu_top 6} $level]
-set route_end_iteration [dict get {adu_slice 3 adu_queue 4 adu_top 3} $level]
+# The router's threads, pinned by level, and its last pass. The queue partition's router runs
+# alone, since it does not fit in memory beside another (see the route stage), and takes 11 of the
+# machine's 15 cores, the rest serving the other levels' repairs meanwhile.
+set route_threads [dict get {adu_slice 8 adu_queue 11 adu_top 6} $level]
+set route_end_iteration [dict get {adu_slice 3 adu_queue 3 adu_top 3} $level]
+
+# The queue partition's route stage ends after the router's first pass, which left 47,403 markers,
+# so that its repairs here read the routed wires' extraction. On those wires its ECO route stopped
+# three times with DRT-1231, each time on unchanged register pins (D and SI) in its first pass, 10
+# to 30 minutes in, as the rip-up of that pass's markers reached nets whose wires no longer met an
+# access point. Its router therefore routes every net again from the global routes.
+set route_all [expr {$eco_round == 1 && [dict get {adu_slice 0 adu_queue 1 adu_top 0} $level]}]
 
 set block [ord::get_db_block]
 proc net_pins {net} {
@@ -72,13 +90,13 @@ foreach net [$block getNets] {
 }
 
 # the routed wires' extraction at both corners, made in a session of its own (see flow/extract.tcl)
-set ::env(SOURCE) $build_dir/5_route.odb
-set ::env(SPEF) $build_dir/5_eco_route.spef
-exec openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl > $build_dir/5_eco_extract.log 2>@1
+set ::env(SOURCE) $build_dir/$source_stage.odb
+set ::env(SPEF) $build_dir/${stage}_source.spef
+exec openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl > $build_dir/${stage}_extract.log 2>@1
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_eco_route.spef
+  read_spef -corner $corner $build_dir/${stage}_source.spef
 }
-file delete $build_dir/5_eco_route.spef
+file delete $build_dir/${stage}_source.spef
 
 # the global router follows every change from here on, for the changed nets' guides
 global_route -start_incremental
@@ -157,7 +175,7 @@ foreach leaf $far_leaves {
       set sum_x [expr {$sum_x + [lindex $register 1]}]
       set sum_y [expr {$sum_y + [lindex $register 2]}]
     }
-    set name [format "clock_leaf_buffer%d" $leaf_buffers]
+    set name [format "%sclock_leaf_buffer%d" [dict get {1 {} 2 eco2_} $eco_round] $leaf_buffers]
     set buffer [odb::dbInst_create $block $clock_buffer_master $name]
     set group_net [odb::dbNet_create $block ${name}_net]
     $group_net setSigType CLOCK
@@ -282,6 +300,21 @@ dict for {name net} $changed {
 puts "[dict size $changed] nets changed, $destroyed of them lose their wires"
 global_route -end_incremental
 
+# Every other net loses its wires where the router is to route all nets again, after the global
+# router has followed the changes: with every net's wires taken off before, the incremental global
+# route took each net for a changed one and had not ended after 25 minutes on the queue partition
+# (its whole global route takes four).
+if {$route_all} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "every net is routed again: $destroyed more nets lose their wires"
+}
+
 # Should the router still stop with DRT-1231 (the slice's first ECO route did, in its third pass,
 # on the scan pins of two unchanged registers), every net on that pin's cell loses its wires, and
 # the route runs again from the start. The queue partition's route stopped so in its first pass
@@ -290,7 +323,7 @@ global_connect
 set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration} message]
+  set failed [catch {detailed_route -output_drc $build_dir/${stage}_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -319,12 +352,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 set violations 0
-if {[file exists $build_dir/5_eco_drc.rpt]} {
-  set handle [open $build_dir/5_eco_drc.rpt]
+if {[file exists $build_dir/${stage}_drc.rpt]} {
+  set handle [open $build_dir/${stage}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-check_antennas -report_file $build_dir/5_eco_antennas.txt
+check_antennas -report_file $build_dir/${stage}_antennas.txt
 
-write_note eco "- drc $violations"
-write_db $build_dir/5_eco.odb
+write_note [dict get {1 eco 2 eco2} $eco_round] "- drc $violations"
+write_db $build_dir/$stage.odb

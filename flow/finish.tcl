@@ -19,7 +19,7 @@ if {$level eq "adu_top"} {
   # temp_word as in the floorplan
   suppress_message STA 1554
 }
-read_db $build_dir/5_eco.odb
+read_db $build_dir/$::env(FINISH_SOURCE).odb
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 

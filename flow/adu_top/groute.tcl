@@ -88,15 +88,26 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_hold_rounds 0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement
+
+# The incremental routes after the repairs leave what overflow they meet: on the top's tree with the
+# boundary-register figures the first of them ended on one overflow on M6 (GRT-0116), where the
+# whole route before the repairs had none. The routes are therefore made again whole, and their
+# overflow is the stage's, which the route stage reads.
+utl::teeStringBegin
+global_route -congestion_report_file $build_dir/5_groute_congestion.rpt -congestion_iterations 100 \
+  -allow_congestion -verbose
+set log [utl::teeStringEnd]
+set overflow -
+regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $build_dir/5_groute_paths.txt

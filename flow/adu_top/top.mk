@@ -2,7 +2,7 @@ TOP_SETTINGS := flow/adu_top/settings.tcl $(SHARED)
 VIEW_CORNERS := slow typical fast
 
 .PHONY: adu_top-synth adu_top-floorplan adu_top-scan adu_top-pdn adu_top-place adu_top-cts adu_top-groute
-.PHONY: adu_top-route adu_top-eco adu_top-final
+.PHONY: adu_top-route adu_top-eco adu_top-eco2 adu_top-final
 .PHONY: adu_top-sources adu_top-early $(PARTITIONS:%=%-views)
 
 adu_top-synth: build/adu_top/1_synth.v
@@ -14,13 +14,14 @@ adu_top-cts: build/adu_top/5_cts.odb
 adu_top-groute: build/adu_top/5_groute.odb
 adu_top-route: build/adu_top/5_route.odb
 adu_top-eco: build/adu_top/5_eco.odb
+adu_top-eco2: build/adu_top/5_eco2.odb
 adu_top-final: build/adu_top/6_final.gds
 
 # Partition views from the last stage of the partition's current run, one corner a session, each
 # with the clock's arrival at the boundary registers at that corner: the latest stage whose
 # database is no older than the one before it, so that a rerun of an early stage replaces views
 # of an older placement.
-VIEW_STAGES := 2_floorplan 2_scan 3_pdn 4_place 5_cts 5_groute 5_route 5_eco 6_final
+VIEW_STAGES := 2_floorplan 2_scan 3_pdn 4_place 5_cts 5_groute 5_route 5_eco 5_eco2 6_final
 view_source = $(shell last=; for stage in $(VIEW_STAGES); do file=build/$(1)/$$stage.odb; \
   if [ -f $$file ] && { [ -z "$$last" ] || [ ! $$file -ot $$last ]; }; then last=$$file; fi; done; echo $$last)
 
@@ -85,7 +86,10 @@ build/adu_top/5_route.sig: build/adu_top/5_groute.odb $(TOP_CORNER_VIEWS) FORCE
 build/adu_top/5_eco.sig: build/adu_top/5_route.odb $(TOP_CORNER_VIEWS) FORCE
 	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(TOP_SETTINGS) constraints/adu_top.func.sdc $(TOP_CORNER_VIEWS)
 
-build/adu_top/6_final.sig: build/adu_top/5_eco.odb $(TOP_CORNER_VIEWS) FORCE
+build/adu_top/5_eco2.sig: build/adu_top/5_eco.odb $(TOP_CORNER_VIEWS) FORCE
+	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(TOP_SETTINGS) constraints/adu_top.func.sdc $(TOP_CORNER_VIEWS)
+
+build/adu_top/6_final.sig: build/adu_top/5_eco2.odb $(TOP_CORNER_VIEWS) FORCE
 	@$(SIGNATURE) $@ $< flow/finish.tcl $(TOP_SETTINGS) constraints/adu_top.func.sdc $(TOP_CORNER_VIEWS) \
 	  $(TOP_ABSTRACTS)
 
@@ -116,10 +120,13 @@ build/adu_top/5_route.odb: build/%/5_route.odb: build/%/5_route.sig
 	$(call run,$(OPENROAD),flow/route.tcl,5_route)
 
 build/adu_top/5_eco.odb: build/%/5_eco.odb: build/%/5_eco.sig
-	$(call run,$(OPENROAD),flow/eco.tcl,5_eco)
+	$(call run,ECO_ROUND=1 $(OPENROAD),flow/eco.tcl,5_eco)
+
+build/adu_top/5_eco2.odb: build/%/5_eco2.odb: build/%/5_eco2.sig
+	$(call run,ECO_ROUND=2 $(OPENROAD),flow/eco.tcl,5_eco2)
 
 build/adu_top/6_final.odb: build/%/6_final.odb: build/%/6_final.sig
-	$(call run,$(QT_OFFSCREEN) $(OPENROAD),flow/finish.tcl,6_final)
+	$(call run,$(QT_OFFSCREEN) FINISH_SOURCE=5_eco2 $(OPENROAD),flow/finish.tcl,6_final)
 
 # The partitions' streams fill in their abstracts. The sensor is a black box with no layout, so it
 # stays an empty cell, as do the register files inside the partitions.
