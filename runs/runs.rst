@@ -522,3 +522,27 @@ buffers that placement adds.
      - 6,218
      - 43,814
      - ``extracted_eco.rst``
+   * - 2026-12-22 03:30
+     - adu_slice
+     - ECO stage in two rounds
+     - ECO, second round
+     - +0.015
+     - 0
+     - +0.005
+     - -
+     - 79
+     - 6,236
+     - 44,052
+     - ``eco_rounds.rst``
+   * - 2026-12-22 03:32
+     - adu_slice
+     - ECO stage in two rounds
+     - fill and extraction
+     - +0.015
+     - 0
+     - +0.003
+     - -
+     - -
+     - 6,236
+     - 44,052
+     - ``eco_rounds.rst``

@@ -37,15 +37,15 @@ adu_slice,bench_ready_drop_writeback_per_kcycle,3309
 adu_slice,bench_result_latency_cycles,6
 adu_slice,bench_wakeup_to_port_cycles,10
 adu_slice,bench_writeback_per_kcycle,3991
-adu_slice,cell_area_um2,6218.22
+adu_slice,cell_area_um2,6235.95
 adu_slice,core_area_um2,10753.3
 adu_slice,die_area_um2,11167.6
 adu_slice,excepted_endpoints,0
 adu_slice,exceptions,4
-adu_slice,hold_slack_ns,-0.014699
+adu_slice,hold_slack_ns,0.003137
 adu_slice,period_ns,1.176
-adu_slice,power_mw,32.2296
-adu_slice,setup_slack_ns,0.015766
+adu_slice,power_mw,32.2353
+adu_slice,setup_slack_ns,0.015926
 adu_slice,synth_cells,37725
 adu_slice,timed_endpoints,29024
-adu_slice,wire_length_um,278878
+adu_slice,wire_length_um,279035
