@@ -15,7 +15,7 @@ Before the change, the slice's whole run (02:04, ``extracted_eco.rst``) left
 hold -14.7 ps at FF on a scan link that the first round had given two hold
 buffers, where that round had read +5.0 ps after its repairs.
 
-Second round (03:10 to 03:30, 8 router threads). On its extraction of the
+Second round (02:42 to 03:30, 8 router threads). On its extraction of the
 first round's routes it read hold -14.7 ps and setup +15.2 ps, once the
 constraints had been read again (-26.5 ps before, with the port budgets'
 reference register of the first read). Repairs: 22 slew violations, 2
