@@ -85,7 +85,13 @@ $(PARTITIONS:%=build/%/5_eco.sig): build/%/5_eco.sig: build/%/5_route.odb FORCE
 $(PARTITIONS:%=build/%/5_eco2.sig): build/%/5_eco2.sig: build/%/5_eco.odb FORCE
 	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
-$(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/5_eco2.odb FORCE
+# The finishing stage reads the ECO stage's last round, by level. The queue partition's router
+# takes two and a half hours and the whole machine's memory, so it has one round for now.
+ECO_LAST_adu_slice := 5_eco2
+ECO_LAST_adu_queue := 5_eco
+
+.SECONDEXPANSION:
+$(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/$$(ECO_LAST_$$*).odb FORCE
 	@$(SIGNATURE) $@ $< flow/finish.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc constraints/$*.shift.sdc
 
 # stages
@@ -123,7 +129,7 @@ $(PARTITIONS:%=build/%/5_eco2.odb): build/%/5_eco2.odb: build/%/5_eco2.sig
 
 # filled database, DEF, netlist, parasitics, picture and the run-time layer map for the stream
 $(PARTITIONS:%=build/%/6_final.odb): build/%/6_final.odb: build/%/6_final.sig
-	$(call run,$(QT_OFFSCREEN) FINISH_SOURCE=5_eco2 $(OPENROAD),flow/finish.tcl,6_final)
+	$(call run,$(QT_OFFSCREEN) FINISH_SOURCE=$(ECO_LAST_$*) $(OPENROAD),flow/finish.tcl,6_final)
 
 # the register files have no layout, so they stay empty cells in the stream
 $(PARTITIONS:%=build/%/6_final.gds): build/%/6_final.gds: build/%/6_final.odb
