@@ -42,3 +42,35 @@ markers and shorts are signal wires against the VDD and VSS via stacks from
 the M2 rails to the M5 straps, on M3 and M4.
 
 The layout picture is ``adu_slice/routed.png``.
+
+Top
+---
+
+The top was rebuilt from its clock tree on the trial placement (its
+partition abstracts had not changed), with the slice's views of its first ECO
+round for the clock tree, global and detailed route, the slice's views of its
+second round for the two ECO rounds and the finishing stage, and the queue
+partition's views of its route stage throughout (its ECO stage had not ended).
+A rebuild by make from the committed files balances the top's tree on both
+partitions' finished views instead.
+
+- Clock tree (02:41): the boundary-register figures put the partitions'
+  boundary registers 3.5 to 13.4 ps after the top's registers beside them at
+  SS, and -0.5 to +17.2 ps at FF.
+- Global route: the first run stopped (02:47) with GRT-0116 in the
+  incremental route after ``repair_design`` (3 buffers, 7 cells resized), on
+  one overflow on M6, where the whole route before the repairs had none. The
+  stage now routes whole again after its repairs; the second run (02:55) had
+  no overflow.
+- Detailed route (02:56 to 03:28, 6 threads): 2,788, 326 and 237 markers
+  after passes 0 to 2 (380 in its report).
+- ECO, first round (03:35 to 04:07): 14 clock leaves reached over 25 um, 33
+  clock buffers added; on the extraction setup +7.3 ps and hold -92.8 ps;
+  2,153 hold endpoints, 257 hold buffers; 7,863 nets changed; 34 markers
+  after four passes, no DRT-1231 stop.
+- ECO, second round (04:08 to 04:36): on its extraction setup +36.9 ps and
+  hold -31.8 ps; 112 hold endpoints repaired; 432 nets changed; 34 markers.
+- Finishing stage (04:38): setup +13.5 ps at SS, hold +0.3 ps at FF, scan
+  links +0.3 ps, on the views named above.
+
+The layout picture is ``adu_top/routed.png``.

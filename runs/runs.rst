@@ -546,3 +546,75 @@ buffers that placement adds.
      - 6,236
      - 44,052
      - ``eco_rounds.rst``
+   * - 2026-12-22 02:41
+     - adu_top
+     - ECO stage in two rounds, on the queue partition's route-stage views
+     - clock tree
+     - +0.010
+     - 0
+     - -0.002
+     - -
+     - -
+     - 2,883
+     - 19,428
+     - ``eco_rounds.rst``
+   * - 2026-12-22 02:55
+     - adu_top
+     - ECO stage in two rounds, on the queue partition's route-stage views
+     - global route
+     - +0.015
+     - 0
+     - -0.023
+     - 0
+     - -
+     - 2,936
+     - 20,145
+     - ``eco_rounds.rst``
+   * - 2026-12-22 03:28
+     - adu_top
+     - ECO stage in two rounds, on the queue partition's route-stage views
+     - detailed route
+     - +0.015
+     - 0
+     - -0.023
+     - -
+     - 380
+     - 2,936
+     - 20,145
+     - ``eco_rounds.rst``
+   * - 2026-12-22 04:07
+     - adu_top
+     - ECO stage in two rounds, on the queue partition's route-stage views
+     - ECO, first round
+     - +0.025
+     - 0
+     - +0.005
+     - -
+     - 34
+     - 3,164
+     - 23,173
+     - ``eco_rounds.rst``
+   * - 2026-12-22 04:36
+     - adu_top
+     - ECO stage in two rounds, on the queue partition's route-stage views
+     - ECO, second round
+     - +0.009
+     - 0
+     - +0.005
+     - -
+     - 34
+     - 3,172
+     - 23,279
+     - ``eco_rounds.rst``
+   * - 2026-12-22 04:38
+     - adu_top
+     - ECO stage in two rounds, on the queue partition's route-stage views
+     - fill and extraction
+     - +0.014
+     - 0
+     - +0.000
+     - -
+     - -
+     - 3,172
+     - 23,279
+     - ``eco_rounds.rst``
