@@ -96,7 +96,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # at the top, each partition's chains pass between its own scan pins and the top's, in the order
-# of the integration notes: slice S on bits 4S+4 to 4S+7, the queue partition on 20 to 23
+# of the integration notes: slice S on bits 4S+4 to 4S+7, the queue partition on 20 to 23; the way
+# back from a partition's scan input to the top's port passes buffers and the ECO stage's hold
+# delay cells (HB), as the way forward in chain_loads does
 proc driving_port {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -106,7 +108,7 @@ proc driving_port {net} {
     }
     set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         foreach input [[$iterm getInst] getITerms] {
           if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
             set next [$input getNet]
