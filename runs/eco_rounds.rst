@@ -74,3 +74,77 @@ partitions' finished views instead.
   links +0.3 ps, on the views named above.
 
 The layout picture is ``adu_top/routed.png``.
+
+Queue partition
+---------------
+
+Its ECO stage's first round (``runs/extracted_eco.rst`` for the session that
+stopped on DRT-1231) now routes every net again from the global routes, since
+its route stage ends after one router pass. Two attempts were stopped by hand
+before the one that ended, and the flow was changed after each:
+
+- The first (02:40) had the router's threads at 8; it was stopped at 03:00,
+  before its router had started, to run the router on 11 threads while it
+  runs alone.
+- The second (03:00) took every net's wires off before the incremental global
+  route. That route then rerouted every net as a changed one
+  (``GlobalRouter::updateDirtyRoutes`` in ``mazeRouteMSMD``, read with gdb),
+  and had not ended 25 minutes later (the partition's whole global route takes
+  four). It was stopped at 03:39, and the stage now takes the other nets'
+  wires off after the incremental global route.
+
+The third (03:40 to 06:33): on the extraction of the one-pass route, setup
+-201.0 ps (TNS -51.9 ns) and hold -26.3 ps. 246 clock leaves reached over 25
+um and took 329 clock buffers. Repairs: 200 slew violations, 175 buffers
+(84 pins kept up to 0.50 ns, their repair judged on placement estimates);
+1,391 setup endpoints, 438 cells resized, setup +10.1 ps; 3,112 hold
+endpoints, hold left at -22.5 ps on 39 endpoints (RSZ-0064) with setup +0.4
+ps. 14,945 nets changed; the incremental global route took about 30 minutes;
+then 58,902 more nets lost their wires. The router (04:36 to 06:33, 11
+threads, 33 GB at its peak) left 74,230, 33,959, 30,332 and 9,066 markers
+after passes 0 to 3, with no DRT-1231 stop. It was held stopped from 04:30 to
+04:36 while the top's router ran.
+
+The finishing stage (06:38) read setup -433.8 ps at SS (TNS -51.5 ns) and
+hold -121.5 ps, where the repairs had read +0.4 ps and -22.5 ps on the old
+wires. The worst path, ``pin_word[366]_reg`` to ``acc2_cmd_data[24]_reg``,
+has an INVx1 of 457 ps and a BUFx2 of 81 ps on rerouted wires, and its
+capturing register is clocked 50 ps before the launching one; the worst hold
+is on scan links between input-buffer registers whose clocks differ by 205
+ps (327 and 532 ps at FF). The routes of a congested partition after four passes, not the
+repairs, set these figures; the stage's second round would repair on them
+and has not run on this partition.
+
+Whole sign-off run (06:42 to 07:19, 4 cores)::
+
+    OPEN  slack        28 of 36 items passed  setup -433.8 ps at SS (1,122 endpoints),
+                                              -101.6 ps at TT; hold -121.5 ps (both modes)
+    OPEN  electrical   1 of 13 items passed   slew up to 1.478 ns on 298 pins at SS,
+                                              capacitance up to 51.5 fF on 3 pins
+    OPEN  clocks       5 of 10 items passed   port skew 92.9 ps at SS against 58.8,
+                                              clock slew 188 ps at TT on 8 pins
+    OPEN  routing      4 of 33 items passed   8,512 router-rule markers, 1,896 shorts
+    OPEN  drc          3 of 13 items passed   220 markers in 10 judged rules
+    OPEN  lvs          6 of 7 items passed    385 shorts
+
+22 checks passed, among them equiv, rtl, gatesim (24 of 24), ir, power
+(88.0 mW), crossings, mutants and coverage.
+
+Flat timing
+-----------
+
+``make check-flat-timing FLAT_SOURCE=final`` (06:52 to 07:03) on the three
+finished netlists and the flow's own extractions, the top on the queue
+partition's finished layout::
+
+    mode   corner check     flat ps   top alone ps   gap ps
+    func   slow  setup      -429.7            9.9   -439.6
+    func   fast  hold       -120.3          -27.5    -92.8
+    shift  slow  setup       601.8          601.8      0.0
+    shift  fast  hold        -44.5           10.6    -55.1
+
+Every flat miss read lies inside the queue partition: its own setup and scan
+link hold, and in shift mode hold at a register file's address pins in
+``u_command_queue0``. The top alone reads its hold against the queue
+partition's finished views, which differ from the route-stage views that its
+repairs read.

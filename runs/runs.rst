@@ -618,3 +618,27 @@ buffers that placement adds.
      - 3,172
      - 23,279
      - ``eco_rounds.rst``
+   * - 2026-12-22 06:33
+     - adu_queue
+     - ECO stage in two rounds, one run on this partition
+     - ECO, first round, every net routed again
+     - +0.000
+     - 0
+     - -0.023
+     - -
+     - 9,066
+     - 10,790
+     - 74,652
+     - ``eco_rounds.rst``
+   * - 2026-12-22 06:38
+     - adu_queue
+     - ECO stage in two rounds, one run on this partition
+     - fill and extraction
+     - -0.434
+     - -51.49
+     - -0.122
+     - -
+     - -
+     - 10,790
+     - 74,652
+     - ``eco_rounds.rst``

@@ -80,10 +80,10 @@ Each stage keeps its database in `build/<level>/` and runs again only when the c
 | command | result |
 |---|---|
 | `make adu_slice-place`, `make adu_queue-place` | a partition through synthesis, floorplan, scan, grid and placement |
-| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route, detailed route, fill and GDS |
+| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route, detailed route, the ECO stage's rounds (two for the slice, one for the queue partition for now), fill and GDS |
 | `make adu_slice-views`, `make adu_queue-views` | a partition's abstract and timing views, from its latest stage |
 | `make adu_top-groute` | partition views, then the top through clock tree and global route |
-| `make adu_top-final` | the top through detailed route and fill, and its GDS with both partitions' |
+| `make adu_top-final` | the top through detailed route, two ECO rounds and fill, and its GDS with both partitions' |
 | `make model` | both Murphi models |
 | `make signoff` | every level to GDS, each level's whole sign-off run with `--record`, then the own checks on the finished layouts; it takes hours and runs outside CI |
 | `make own-checks` | scan shift, four-state reset, flat timing and the measurements of `tests/` (`FLAT_SOURCE=final` times the flow's own routed netlists) |
