@@ -2,9 +2,9 @@
 
 Glassfish-ADU is the accelerator dispatch unit of a packet processor's core cluster. It takes coprocessor commands from eight cores, parks each one until its source register is no longer pending, queues it to one of four accelerators (hash lookup, checksum, pattern match, crypto) and writes the 64-bit result back into the issuing core's register file. It is built in ASAP7 at 850 MHz as a top level (`adu_top`) with four copies of the thread slice partition (`adu_slice`), one accelerator queue partition (`adu_queue`), 20 register-file macros and a droop and thermal sensor as a black box.
 
-![adu_slice routed through the ECO stage on extracted wires](runs/adu_slice/routed.png)
+![adu_slice routed through both rounds of the ECO stage](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run: the slice's and the queue partition's runs ended (SIGNOFF FAIL), and the top's was stopped before drc, lvs and levels. Every miss found stands in `signoff/pending` (`runs/first_full_pass.rst`). Flat timing across the levels fails (setup -165 ps, hold -115 ps). The pass with the ECO stage (`runs/eco_pass.rst`) rebuilt the slice through its ECO stage and the top on interim partition views; the queue partition has not yet been rebuilt past its global route, so the top has no whole run on a consistent build. With the ECO stage repairing on the extracted wires (`runs/extracted_eco.rst`), the slice's whole run passes setup at every corner and leaves hold on one input (-25.4 ps), slew on 7 pins by 5.5 ps, 13 shorts, 10 deck markers and 127 router markers; the queue partition's ECO stage stopped after three router attempts, each on DRT-1231 at a register pin in its first pass.
+The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`). The ECO stage now repairs on the routed wires' extraction in two rounds, the second on the first's own wires (`runs/eco_rounds.rst`). With it the slice's whole run (03:34) meets setup and hold in both modes at every corner (+15.9 ps and +3.1 ps) and leaves slew on 12 pins, 3 shorts, 6 deck markers and 52 router markers. The queue partition's first ECO round routed every net again from the global routes and left 9,066 router markers after four passes; on those routes its whole run (06:42) reads setup -433.8 ps and hold -121.5 ps, since its repairs were judged on the earlier wires and its second round has not run. The top was rebuilt through both rounds on the queue partition's route-stage views. Flat timing on the finished layouts reads setup -429.7 ps and hold -120.3 ps, every miss inside the queue partition. Every miss stands in `signoff/pending` by class with its figure.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
@@ -21,13 +21,13 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, queue 27 and 19, top 27 and 18 | signoff mutants |
-| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints in the first full pass; -40.7 ps on 26 endpoints with the ECO stage; +15.9 ps with the ECO stage on extracted wires | signoff, adu_slice whole run 07:33; signoff slack alone, slice of the pass with the ECO stage 18:53; signoff, adu_slice whole run 22:31 |
-| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints, extracted, without repair on the global routes | signoff, adu_queue whole run 09:16 |
-| setup at SS, 850 MHz, top | no negative slack | met at the top alone; -165 ps flat, the queue partition's own miss | signoff, adu_top whole run 09:27; flat timing 09:27 |
-| hold at FF | no negative slack | slice -28 ps (input ports), -22.8 ps with the ECO stage, -25.4 ps on the input preferred_target[1] with the ECO stage on extracted wires, queue -65 ps at SS (scan links), top -109 ps at FF and -134 ps at SS (partition pins), flat -115 ps | as above |
+| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints in the first full pass; +15.9 ps with the ECO stage on extracted wires; +15.9 ps with its second round | signoff, adu_slice whole runs 07:33 (first full pass), 22:31 and 03:34 |
+| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps on 1,122 endpoints after one ECO round that routed every net again (its repairs read +0.4 ps on the earlier wires) | signoff, adu_queue whole runs 09:16 (first full pass) and 06:42 |
+| setup at SS, 850 MHz, top | no negative slack | met at the top alone (+13.5 ps at its finishing stage); flat -429.7 ps, the queue partition's own miss | adu_top finishing stage 04:38; flat timing 07:03 |
+| hold at FF | no negative slack | slice +3.1 ps with the ECO stage's second round (was -14.7 ps on a scan link after one round); queue -120.3 ps at FF (-121.5 ps at SS) on scan links in its input buffers; top -27.5 ps at FF on 61 endpoints at the queue partition's pins, read against that partition's finished views; flat -120.3 ps | signoff, adu_slice whole run 03:34, adu_queue whole run 06:42, adu_top whole run 06:43 (stopped at drc); flat timing 07:03 |
 | boundary registers against the top's registers | within 30 ps | worst 65.2 ps at SS and 49.8 ps at FF on a scratch clock tree of the trial top's placement with the boundary-register figures (`runs/extracted_eco.rst`); before them, slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views; +91 to +184 ps at SS against the mean of the top's port registers, on a top tree built from the slice's route views and the queue partition's global-route views | adu_top clock tree 04:37; own check `clock_skew`, trial top clock tree of the pass with the ECO stage |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (VDD, at a register file); queue 0.29% on VDD and 0.36% on VSS (read from its solver logs); top VDD 2.55% and VSS 18.7% with each partition's current at one node; top VDD 1.07% and VSS 0.94% with the currents spread along the partitions' pins, on the placed top with the corrected grid | signoff whole runs of the first full pass, and signoff ir of the top alone; own check `top_ir_drop`, top placement of the pass with the ECO stage |
-| DRC and LVS | clean | slice 131 deck markers and 77 shorts in the first full pass, 10 deck markers and 13 shorts with the ECO stage on extracted wires; queue 14 rules with at least 2,738 markers in 47 of 234 windows, and 1,743 shorts, where the capped routes left markers | signoff whole runs |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (at a register file); queue 0.33%; top VDD 2.55% and VSS 4.22% with each partition's current at one node (VSS 18.7% before the grid fix); top VDD 1.07% and VSS 0.94% with the currents spread along the partitions' pins, on the placed top | signoff, adu_slice whole run 03:34, adu_queue 06:42, adu_top 06:43 (stopped at drc); own check `top_ir_drop`, top placement of the pass with the ECO stage |
+| DRC and LVS | clean | slice 6 deck markers and 3 shorts; queue 220 deck markers in 10 rules and 385 shorts where its router left 9,066 markers | signoff whole runs 03:34 and 06:42 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
@@ -39,22 +39,21 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- Every level's whole run of the first full pass fails; the misses stand in `signoff/pending` by class with their figures. Most come from the capped detailed routes: the slice left 2,399 router markers after pass 2, the queue partition 72,310 after its one pass (most on M2, where it keeps the platform's 0.25 in global routing), the top 315 (`runs/detailed_route.rst`, `runs/first_full_pass.rst`).
-- The top has no whole run on a consistent build. Its scan tie net, the buffer on `test_mode` and its hold repair in rounds are in the flow since the first full pass but have not been judged by a whole run, and its first run did not reach drc, lvs and levels.
-- The queue partition and the slice do not fit in memory as two detailed routers at once (26.7 GB and 16 GB of 47), so their routes and ECO stages run one after the other (in this pass the queue partition's ECO router was held stopped while the slice's ran). The queue partition's route stage runs one router pass (47,403 markers) and leaves the rest to the ECO stage.
-- The top's static drop: the first full pass read VDD 2.55% and VSS 18.7% against 1.5%. The ground fault is fixed in the grid stage (the own check on the placed top reads VDD 1.07% and VSS 0.94%) and not yet in a finished layout. Sign-off's drop analysis draws each partition's whole current at one node; the own check `top_ir_drop` spreads it along the partition's supply pins (`runs/eco_pass.rst`).
-- Clocks across the levels: on the trial top's tree the own measure read the partitions' boundary registers 91 to 184 ps after the mean of the top's port registers, against 30. The causes found (the timing view's clock tree path figures, views estimated before the clock was propagated, and the measure's port driver on a partition's clock) are fixed, and the top's tree now balances on the clock's arrival at each partition's boundary registers, written with each view; no top has yet been routed with it. On the trial top's placement the tree built with it reads the own measure's worst at 65.2 ps at SS (was 183.5 ps); what is left is spread, since the top's port registers span 77 ps and the queue partition's boundary registers 65 ps, each over the 30 ps limit alone (`runs/extracted_eco.rst`). The top's port skew was 112 ps against 59 in the first full pass.
-- The slice's detailed route converges slowly on M3: 804 of its 2,399 markers are spacing against the via stacks from the M2 rails to the M5 straps, which stand every 1.08 um along each strap. A sparser grid has not been tried against the slice's 0.5% drop limit, which its grid meets by 0.001%.
-- Queue partition: setup -170 ps extracted in the first full pass. Its routed database of this pass read -201 ps extracted (TNS -51.9 ns) before the ECO stage's repairs and +0.4 ps after them (385 cells swapped to a faster flavour, 36 sized up), with 51 endpoints left at -26.3 ps of hold (RSZ-0064); its ECO route then stopped three times on DRT-1231 at register pins in its first pass, and the stage ended (it now allows ten attempts). Its input paths carry hold buffers forced by the 0% minimum input budget.
-- The slice with the ECO stage on extracted wires (whole run 22:31): setup passes at every corner; hold -25.4 ps on the input preferred_target[1] (31 endpoints at FF), since the stage read its port budgets against a reference register chosen before any parasitics, which is fixed in the stage and the finishing stage but not yet run; slew 0.3255 ns on 7 pins at FF against 0.32; 13 shorts, 10 deck markers and 127 router markers, most of them against the supply shapes near x 32 um, y 108 to 124 um.
-- The ECO stage's repairs read the extraction, but a net that they change is estimated on placement, since the detailed-routing source that OpenROAD picks on a routed database stopped them with RSZ-0074; slew repair therefore judges the nets it would buffer on their estimates. On the queue partition's routed database 84 pins kept up to 0.50 ns of slew at SS after the repair; the four worst are loads of one 41-load net.
+- The queue partition's routes. Its ECO stage's first round routed every net again from the global routes (its route stage ends after one pass) and left 9,066 router markers after four passes (74,230 after the first); its whole run (06:42) has 8,512 router-rule markers, 1,896 shorts, 385 LVS shorts and 220 deck markers. On those routes setup reads -433.8 ps and hold -121.5 ps: the repairs had read +0.4 ps and -22.5 ps on the earlier wires, and the rerouted nets' detours (one INVx1 at 457 ps) and the clock tree's new skew (205 ps between input-buffer registers) came after them. Its second ECO round, which repairs on its own wires, is in the flow and has not run on this partition (`runs/eco_rounds.rst`); its congestion at placement is the likely cause to work on.
+- The top has no complete whole run on this build. Its run of 06:43 was killed by the kernel for memory at its drc step (35 GB in signoff's process, beside the queue partition's run); up to there it passed structure, equiv, rtl, electrical and macros (whose pending rows from the first full pass no longer apply), and read hold -27.5 ps at FF on 61 endpoints at the queue partition's pins, port skew 69.9 ps at SS against 58.8, 33 router markers and 3 shorts, and drop VDD 2.55% and VSS 4.22% against 1.5%. Its layout was repaired on the queue partition's route-stage views, and a rebuild by make balances it on the finished ones.
+- The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's drop analysis, which draws each partition's whole current at one node (VSS was 18.7% before the grid fix); the own check `top_ir_drop` spreads it along the partition's supply pins and read VDD 1.07% and VSS 0.94% on the placed top (`runs/eco_pass.rst`).
+- Clocks across the levels: the top's tree balances on the clock's arrival at each partition's boundary registers (3.5 to 13.4 ps after the top's registers beside them at SS in this build); the own measure's worst was 65.2 ps at SS on a trial tree, against 30, since the top's port registers span 77 ps and the queue partition's boundary registers 65 ps (`runs/extracted_eco.rst`). Port skew: top 69.9 ps and queue partition 92.9 ps at SS against 58.8.
+- Slew: the slice keeps 12 pins up to 0.382 ns against 0.32 on one 29-load net that a BUFx24 drives over about 160 um of wire; the queue partition 298 pins up to 1.478 ns. The ECO stage's slew repair judges a net on its placement estimate (the detailed-routing source stopped its repairs with RSZ-0074), which reads such nets as met.
+- The slice's router markers and shorts lie mostly against the via stacks from the M2 rails to the M5 straps on M3 and M4 (52 markers, 23 shorts). A sparser grid has not been tried against the slice's 0.5% drop limit, which its grid meets by 0.001%.
+- Memory: the queue partition's router takes 33 GB of 47, so it runs alone, and the top's whole run took 35 GB at its drc step; a router that would not fit beside another is held stopped (SIGSTOP) outside the flow until the other ends; the flow itself does not schedule them.
+- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage retries after taking the named cell's nets' wires off. No stop occurred in the four ECO routes of 2026-12-22; the queue partition's three stops were on the one-pass route's wires (`runs/extracted_eco.rst`), and its router now routes every net again.
+- The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk (its bad case adds an inverter on a chain).
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
 - Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
 - The top's clock-tree and global-route scripts repeat the partitions' repair steps.
-- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage routes the nets of cells beside new ones afresh and retries on the named cell, which costs a whole ECO route each time (`runs/eco_pass.rst`). The slice stopped on the same scan pin (window_data[93]_reg/SI) in its third pass in two rebuilds; the queue partition's route stopped in its first pass on five registers in three attempts, which ended the stage, and the stage now makes up to ten (`runs/extracted_eco.rst`).
 
-Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, and a stream at every level, with whole sign-off runs of the slice and the queue partition in the first full pass.
+Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, whole sign-off runs of the slice and the queue partition, the slice's timing in both modes at every corner, and flat timing across the levels on the finished layouts.
 
 ## Repository
 
