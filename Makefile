@@ -85,10 +85,9 @@ $(PARTITIONS:%=build/%/5_eco.sig): build/%/5_eco.sig: build/%/5_route.odb FORCE
 $(PARTITIONS:%=build/%/5_eco2.sig): build/%/5_eco2.sig: build/%/5_eco.odb FORCE
 	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
-# The finishing stage reads the ECO stage's last round, by level. The queue partition's router
-# takes two and a half hours and the whole machine's memory, so it has one round for now.
+# The finishing stage reads the ECO stage's last round, by level (both rounds at each partition).
 ECO_LAST_adu_slice := 5_eco2
-ECO_LAST_adu_queue := 5_eco
+ECO_LAST_adu_queue := 5_eco2
 
 .SECONDEXPANSION:
 $(PARTITIONS:%=build/%/6_final.sig): build/%/6_final.sig: build/%/$$(ECO_LAST_$$*).odb FORCE

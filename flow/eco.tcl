@@ -60,12 +60,12 @@ set slew_margin 20
 set route_threads [dict get {adu_slice 8 adu_queue 11 adu_top 6} $level]
 set route_end_iteration [dict get {adu_slice 3 adu_queue 3 adu_top 3} $level]
 
-# The queue partition's route stage ends after the router's first pass, which left 47,403 markers,
-# so that its repairs here read the routed wires' extraction. On those wires its ECO route stopped
-# three times with DRT-1231, each time on unchanged register pins (D and SI) in its first pass, 10
-# to 30 minutes in, as the rip-up of that pass's markers reached nets whose wires no longer met an
-# access point. Its router therefore routes every net again from the global routes.
-set route_all [expr {$eco_round == 1 && [dict get {adu_slice 0 adu_queue 1 adu_top 0} $level]}]
+# The queue partition's route stage ended after the router's first pass in the first full pass
+# (47,403 markers). On those wires its ECO route stopped three times with DRT-1231, each time on
+# unchanged register pins (D and SI) in its first pass, 10 to 30 minutes in, as the rip-up of that
+# pass's markers reached nets whose wires no longer met an access point, and its router then routed
+# every net again from the global routes, which replaced the wires that its repairs had read. Its
+# route stage now runs ten passes, and this stage reroutes only the changed nets at every level.
 
 set block [ord::get_db_block]
 proc net_pins {net} {
@@ -193,6 +193,96 @@ foreach leaf $far_leaves {
 }
 puts "[llength $far_leaves] clock leaves reach over [expr {$leaf_reach / 1000}] um: $leaf_buffers clock buffers added"
 
+# Signal nets whose slew misses its limit on the extracted wires. repair_design below judges every
+# net on its placement estimate, which read the slice's 29-load net9131 (a BUFx24 over about 160 um
+# of wire) as met, where sign-off read 0.382 ns at FF against 0.32. Such a net's loads more than
+# 20 um from its driver are gathered in groups of at most 12 um around the farthest, and each group
+# gets a buffer of its own at its centre, fed from the net; the repairs below then size them.
+set split_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary_suffix]
+set load_reach 20000
+set split_groups 0
+set split_nets 0
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slow_nets [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+}
+dict for {net_name net} $slow_nets {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach load $loads {
+    lassign $load iterm x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $load_reach} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr split_nets
+  set far [lsort -real -decreasing -index 3 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set name [format "%sslew_split_buffer%d" [dict get {1 {} 2 eco2_} $eco_round] $split_groups]
+    set buffer [odb::dbInst_create $block $split_buffer_master $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr split_groups
+  }
+}
+puts "[dict size $slow_nets] signal nets miss their slew limit on the extracted wires; $split_nets of\
+  them have loads over [expr {$load_reach / 1000}] um from their driver: $split_groups buffers added"
+
 # timing before the repairs, on the extracted wires
 puts "before the repairs, on the extracted wires:"
 report_worst_slack -max -digits 3
@@ -299,21 +389,6 @@ dict for {name net} $changed {
 }
 puts "[dict size $changed] nets changed, $destroyed of them lose their wires"
 global_route -end_incremental
-
-# Every other net loses its wires where the router is to route all nets again, after the global
-# router has followed the changes: with every net's wires taken off before, the incremental global
-# route took each net for a changed one and had not ended after 25 minutes on the queue partition
-# (its whole global route takes four).
-if {$route_all} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "every net is routed again: $destroyed more nets lose their wires"
-}
 
 # Should the router still stop with DRT-1231 (the slice's first ECO route did, in its third pass,
 # on the scan pins of two unchanged registers), every net on that pin's cell loses its wires, and

@@ -45,11 +45,14 @@ if {$setup_slack < $setup_floor} {
 # The router's thread count is pinned by level, since its result depends on it. Its last pass,
 # counted from 0, is capped so that every level reaches a stream in one working day: the slice's
 # first route took about 45 minutes a pass on 8 threads and still had 2,863 markers after three,
-# and the top's first pass took 50 minutes on 4 threads. Two routers at a time fit in memory (the
-# slice takes 17 GB, the top 14 and the queue partition about 25): the top beside the slice, then
-# beside the queue partition, which has one pass in this first run.
-set route_threads [dict get {adu_slice 8 adu_queue 8 adu_top 6} $level]
-set route_end_iteration [dict get {adu_slice 2 adu_queue 0 adu_top 2} $level]
+# and the top's first pass took 50 minutes on 4 threads. The queue partition's route ran one pass in
+# the first full pass (72,310 markers), and its ECO stage then routed every net again, which left
+# 74,230, 33,959, 30,332 and 9,066 markers after passes 0 to 3 (runs/eco_rounds.rst): its repairs
+# had been judged on the one-pass wires, which the new routes replaced. Its route now runs ten
+# passes here, on 11 threads while it runs alone (about 31 GB), so that the ECO stage repairs on
+# routes that stay and reroutes only what it changes.
+set route_threads [dict get {adu_slice 8 adu_queue 11 adu_top 6} $level]
+set route_end_iteration [dict get {adu_slice 2 adu_queue 9 adu_top 2} $level]
 
 # antennas by the technology's rules, diodes if any are needed
 repair_antennas -iterations 5 -ratio_margin 20
