@@ -113,74 +113,56 @@ proc design_is_routed {args} {
   return 0
 }
 
-# Clock leaves that reach far. The first full pass left 131 ps of clock slew at the typical corner
-# in the slice, on a gated leaf whose registers lay up to 33 um from its driver, and 157 ps at the
-# top, on leaves of 60 to 160 um, against 60 ps. Registers more than 25 um from their leaf's driver
-# are gathered in groups of at most 12 um around the farthest, and each group gets a clock buffer
-# of its own at its centre, fed from the leaf.
-set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix]
-set leaf_reach 25000
-set group_reach 12000
-set far_leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
+# Loads of a net that lie more than reach (in DBU) from its driver, gathered in groups of at most
+# 12 um around the farthest; each group gets a buffer of its own at its centre, fed from the net.
+# Returns the number of buffers added, named with the prefix and a count that goes on from start.
+proc buffer_far_loads {net loads reach master prefix start} {
+  global block eco_round
   set driver NULL
-  set registers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend registers [list $iterm $x $y]
     }
   }
-  if {$driver eq "NULL" || ![llength $registers]} {
-    continue
+  if {$driver eq "NULL"} {
+    return 0
   }
   lassign [$driver getAvgXY] found driver_x driver_y
   set far {}
-  foreach register $registers {
-    lassign $register iterm x y
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $leaf_reach} {
+    if {$distance > $reach} {
       lappend far [list $iterm $x $y $distance]
     }
   }
-  if {[llength $far]} {
-    lappend far_leaves [list $net $far]
-  }
-}
-set leaf_buffers 0
-foreach leaf $far_leaves {
-  lassign $leaf net far
   set far [lsort -real -decreasing -index 3 $far]
+  set added 0
   while {[llength $far]} {
     lassign [lindex $far 0] seed seed_x seed_y
     set group {}
     set rest {}
-    foreach register $far {
-      lassign $register iterm x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
-        lappend group $register
+    foreach load $far {
+      lassign $load iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 12000} {
+        lappend group $load
       } else {
-        lappend rest $register
+        lappend rest $load
       }
     }
     set far $rest
     set sum_x 0
     set sum_y 0
-    foreach register $group {
-      set sum_x [expr {$sum_x + [lindex $register 1]}]
-      set sum_y [expr {$sum_y + [lindex $register 2]}]
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
     }
-    set name [format "%sclock_leaf_buffer%d" [dict get {1 {} 2 eco2_} $eco_round] $leaf_buffers]
-    set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+    set name [format "%s%s%d" [dict get {1 {} 2 eco2_} $eco_round] $prefix [expr {$start + $added}]]
+    set buffer [odb::dbInst_create $block $master $name]
     set group_net [odb::dbNet_create $block ${name}_net]
-    $group_net setSigType CLOCK
-    foreach register $group {
-      set iterm [lindex $register 0]
+    $group_net setSigType [$net getSigType]
+    foreach load $group {
+      set iterm [lindex $load 0]
       $iterm disconnect
       $iterm connect $group_net
     }
@@ -188,20 +170,44 @@ foreach leaf $far_leaves {
     [$buffer findITerm Y] connect $group_net
     $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
     $buffer setPlacementStatus PLACED
-    incr leaf_buffers
+    incr added
+  }
+  return $added
+}
+
+# Clock leaves that reach far. The first full pass left 131 ps of clock slew at the typical corner
+# in the slice, on a gated leaf whose registers lay up to 33 um from its driver, and 157 ps at the
+# top, on leaves of 60 to 160 um, against 60 ps. Registers more than 25 um from their leaf's driver
+# get clock buffers by group.
+set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix]
+set far_leaves {}
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set registers [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set iterm
+    }]
+    if {[llength $registers]} {
+      lappend far_leaves $net $registers
+    }
   }
 }
-puts "[llength $far_leaves] clock leaves reach over [expr {$leaf_reach / 1000}] um: $leaf_buffers clock buffers added"
+set reached 0
+foreach {net registers} $far_leaves {
+  set added [buffer_far_loads $net $registers 25000 $clock_buffer_master clock_leaf_buffer $leaf_buffers]
+  incr leaf_buffers $added
+  incr reached [expr {$added > 0}]
+}
+puts "$reached clock leaves reach over 25 um: $leaf_buffers clock buffers added"
 
 # Signal nets whose slew misses its limit on the extracted wires. repair_design below judges every
 # net on its placement estimate, which read the slice's 29-load net9131 (a BUFx24 over about 160 um
 # of wire) as met, where sign-off read 0.382 ns at FF against 0.32. Such a net's loads more than
-# 20 um from its driver are gathered in groups of at most 12 um around the farthest, and each group
-# gets a buffer of its own at its centre, fed from the net; the repairs below then size them.
+# 20 um from its driver get buffers by group; the repairs below then size them.
 set split_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary_suffix]
-set load_reach 20000
-set split_groups 0
-set split_nets 0
 utl::teeStringBegin
 report_check_types -max_slew -violators
 set slew_report [utl::teeStringEnd]
@@ -218,70 +224,21 @@ foreach line [split $slew_report \n] {
     }
   }
 }
+set split_groups 0
+set split_nets 0
 dict for {net_name net} $slow_nets {
-  set driver NULL
-  set loads {}
-  foreach iterm [$net getITerms] {
+  set loads [lmap iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
+      continue
     }
-  }
-  if {$driver eq "NULL"} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  foreach load $loads {
-    lassign $load iterm x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $load_reach} {
-      lappend far [list $iterm $x $y $distance]
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  incr split_nets
-  set far [lsort -real -decreasing -index 3 $far]
-  while {[llength $far]} {
-    lassign [lindex $far 0] seed seed_x seed_y
-    set group {}
-    set rest {}
-    foreach load $far {
-      lassign $load iterm x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
-        lappend group $load
-      } else {
-        lappend rest $load
-      }
-    }
-    set far $rest
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    set name [format "%sslew_split_buffer%d" [dict get {1 {} 2 eco2_} $eco_round] $split_groups]
-    set buffer [odb::dbInst_create $block $split_buffer_master $name]
-    set group_net [odb::dbNet_create $block ${name}_net]
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $group_net
-    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
-    $buffer setPlacementStatus PLACED
-    incr split_groups
-  }
+    set iterm
+  }]
+  set added [buffer_far_loads $net $loads 20000 $split_buffer_master slew_split_buffer $split_groups]
+  incr split_groups $added
+  incr split_nets [expr {$added > 0}]
 }
 puts "[dict size $slow_nets] signal nets miss their slew limit on the extracted wires; $split_nets of\
-  them have loads over [expr {$load_reach / 1000}] um from their driver: $split_groups buffers added"
+  them have loads over 20 um from their driver: $split_groups buffers added"
 
 # timing before the repairs, on the extracted wires
 puts "before the repairs, on the extracted wires:"

@@ -79,7 +79,7 @@ Each stage keeps its database in `build/<level>/` and runs again only when the c
 | command | result |
 |---|---|
 | `make adu_slice-place`, `make adu_queue-place` | a partition through synthesis, floorplan, scan, grid and placement |
-| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route, detailed route, the ECO stage's rounds (two for the slice, one for the queue partition for now), fill and GDS |
+| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route, detailed route (three router passes in the slice, ten in the queue partition), the ECO stage's two rounds, fill and GDS |
 | `make adu_slice-views`, `make adu_queue-views` | a partition's abstract and timing views, from its latest stage |
 | `make adu_top-groute` | partition views, then the top through clock tree and global route |
 | `make adu_top-final` | the top through detailed route, two ECO rounds and fill, and its GDS with both partitions' |
