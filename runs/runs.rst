@@ -642,3 +642,15 @@ buffers that placement adds.
      - 10,790
      - 74,652
      - ``eco_rounds.rst``
+   * - 2026-12-22 16:24
+     - adu_queue
+     - ten router passes, new machine
+     - detailed route
+     - -0.093
+     - -13.02
+     - -0.074
+     - -
+     - 179
+     - 10,451
+     - 71,078
+     - ``route_passes.rst``

@@ -4,7 +4,7 @@ Glassfish-ADU is the accelerator dispatch unit of a packet processor's core clus
 
 ![adu_slice routed through both rounds of the ECO stage](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`). The ECO stage now repairs on the routed wires' extraction in two rounds, the second on the first's own wires (`runs/eco_rounds.rst`). With it the slice's whole run (03:34) meets setup and hold in both modes at every corner (+15.9 ps and +3.1 ps) and leaves slew on 12 pins, 3 shorts, 6 deck markers and 52 router markers. The queue partition's first ECO round routed every net again from the global routes and left 9,066 router markers after four passes; on those routes its whole run (06:42) reads setup -433.8 ps and hold -121.5 ps, since its repairs were judged on the earlier wires and its second round has not run. The top was rebuilt through both rounds on the queue partition's route-stage views. Flat timing on the finished layouts reads setup -429.7 ps and hold -120.3 ps, every miss inside the queue partition. Every miss stands in `signoff/pending` by class with its figure.
+The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`). The ECO stage now repairs on the routed wires' extraction in two rounds, the second on the first's own wires (`runs/eco_rounds.rst`). With it the slice's whole run (03:34) meets setup and hold in both modes at every corner (+15.9 ps and +3.1 ps) and leaves slew on 12 pins, 3 shorts, 6 deck markers and 52 router markers. The queue partition's first ECO round routed every net again from the global routes and left 9,066 router markers after four passes; on those routes its whole run (06:42) reads setup -433.8 ps and hold -121.5 ps, since its repairs were judged on the earlier wires and its second round has not run. The top was rebuilt through both rounds on the queue partition's route-stage views. Flat timing on the finished layouts reads setup -429.7 ps and hold -120.3 ps, every miss inside the queue partition. On a new machine both partitions were then rebuilt from synthesis (2026-12-22, from 12:37): the queue partition's route stage now runs ten router passes and left 179 markers, against 9,066 after the full reroute above, and the ECO rounds on those routes, the slice's finished layout with the new slew split and the top's stages after placement had not ended when this record was written (`runs/route_passes.rst`). The figures below that name earlier runs come from the earlier machine's layouts. Every miss stands in `signoff/pending` by class with its figure.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
@@ -39,14 +39,14 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- The queue partition's routes. Its ECO stage's first round routed every net again from the global routes (its route stage ends after one pass) and left 9,066 router markers after four passes (74,230 after the first); its whole run (06:42) has 8,512 router-rule markers, 1,896 shorts, 385 LVS shorts and 220 deck markers. On those routes setup reads -433.8 ps and hold -121.5 ps: the repairs had read +0.4 ps and -22.5 ps on the earlier wires, and the rerouted nets' detours (one INVx1 at 457 ps) and the clock tree's new skew (205 ps between input-buffer registers) came after them. Its second ECO round, which repairs on its own wires, is in the flow and has not run on this partition (`runs/eco_rounds.rst`); its congestion at placement is the likely cause to work on.
-- The top has no complete whole run on this build. Its run of 06:43 was killed by the kernel for memory at its drc step (35 GB in signoff's process, beside the queue partition's run); up to there it passed structure, equiv, rtl, electrical and macros (whose pending rows from the first full pass no longer apply), and read hold -27.5 ps at FF on 61 endpoints at the queue partition's pins, port skew 69.9 ps at SS against 58.8, 33 router markers and 3 shorts, and drop VDD 2.55% and VSS 4.22% against 1.5%. Its layout was repaired on the queue partition's route-stage views, and a rebuild by make balances it on the finished ones.
+- The queue partition's layout. Its route stage now runs ten router passes and left 179 markers (72,310 after the first pass; `runs/route_passes.rst`), and its ECO stage now reroutes only the nets that it changes, in two rounds. Those rounds had not ended when this record was written, so the partition has no finished layout on the new routes. Its last finished layout, from an ECO round that routed every net again (`runs/eco_rounds.rst`), read setup -433.8 ps, hold -121.5 ps, 8,512 router-rule markers, 1,896 shorts, 385 LVS shorts and 220 deck markers in its whole run (06:42).
+- The top has no complete whole run. Its run of 2026-12-22 06:43 was killed by the kernel for memory at its drc step (35 GB in signoff's process, beside the queue partition's run); up to there it passed structure, equiv, rtl, electrical and macros, and read hold -27.5 ps at FF on 61 endpoints at the queue partition's pins, port skew 69.9 ps at SS against 58.8, 33 router markers and 3 shorts, and drop VDD 2.55% and VSS 4.22% against 1.5%; the drc, lvs and levels items stand as not judged in `signoff/pending`. That layout's machine is gone; the top has been rebuilt through placement since (14:14), and its clock tree and later stages wait for both partitions' finished views.
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's drop analysis, which draws each partition's whole current at one node (VSS was 18.7% before the grid fix); the own check `top_ir_drop` spreads it along the partition's supply pins and read VDD 1.07% and VSS 0.94% on the placed top (`runs/eco_pass.rst`).
 - Clocks across the levels: the top's tree balances on the clock's arrival at each partition's boundary registers (3.5 to 13.4 ps after the top's registers beside them at SS in this build); the own measure's worst was 65.2 ps at SS on a trial tree, against 30, since the top's port registers span 77 ps and the queue partition's boundary registers 65 ps (`runs/extracted_eco.rst`). Port skew: top 69.9 ps and queue partition 92.9 ps at SS against 58.8.
-- Slew: the slice keeps 12 pins up to 0.382 ns against 0.32 on one 29-load net that a BUFx24 drives over about 160 um of wire; the queue partition 298 pins up to 1.478 ns. The ECO stage's slew repair judges a net on its placement estimate (the detailed-routing source stopped its repairs with RSZ-0074), which reads such nets as met.
-- The slice's router markers and shorts lie mostly against the via stacks from the M2 rails to the M5 straps on M3 and M4 (52 markers, 23 shorts). A sparser grid has not been tried against the slice's 0.5% drop limit, which its grid meets by 0.001%.
-- Memory: the queue partition's router takes 33 GB of 47, so it runs alone, and the top's whole run took 35 GB at its drc step; a router that would not fit beside another is held stopped (SIGSTOP) outside the flow until the other ends; the flow itself does not schedule them.
-- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage retries after taking the named cell's nets' wires off. No stop occurred in the four ECO routes of 2026-12-22; the queue partition's three stops were on the one-pass route's wires (`runs/extracted_eco.rst`), and its router now routes every net again.
+- Slew: the slice keeps 12 pins up to 0.382 ns against 0.32 on one 29-load net that a BUFx24 drives over about 160 um of wire; the queue partition 298 pins up to 1.478 ns. The ECO stage's slew repair judges a net on its placement estimate (the detailed-routing source stopped its repairs with RSZ-0074), which reads such nets as met. The stage now also splits each net whose slew misses on the extracted wires, with a buffer for each group of loads over 20 um from the driver (the slice's first round on the new machine: 15 nets, 20 buffers; the queue partition's: 53 nets, 122 buffers). No finished layout has been judged with it yet.
+- Supply via stacks. Many of the slice's router markers and shorts lie against the via stacks from the M2 rails to the M5 straps on M3 and M4 (972 of the route's 2,399 markers have VDD or VSS among their sources; 52 markers and 23 shorts at sign-off). Each stack takes four M3 tracks, and they stand every 1.08 um along straps 2.16 um apart. A sparser core grid halves the stacks: OpenROAD's drop of the placed slice then reads 0.167% at the cells (0.148% now) and 0.733% at the memories (0.376%), so the memories need straps of their own, and no such grid has been routed (`runs/route_passes.rst`).
+- Memory: the queue partition's router takes 33 GB of 47 at its peak, so it runs alone, and the top's whole run took 35 GB at its drc step; a router that would not fit beside another is held stopped (SIGSTOP) outside the flow until the other ends; the flow itself does not schedule them.
+- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage then takes the named cell's nets' wires off and routes again from the start. The slice's first round on the new machine stopped so in its third pass, 40 minutes in, on a register's scan input (`runs/route_passes.rst`); the queue partition's three earlier stops were on the one-pass route's wires (`runs/extracted_eco.rst`).
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk (its bad case adds an inverter on a chain).
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
 - Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
