@@ -80,7 +80,7 @@ With half the stacks, the slice's standard cells read 0.02 points more
 drop, while its memories lose half their M4-to-M5 joins and their drop doubles. A
 sparser core grid therefore needs straps of its own over the memories. A
 first try with M5 stripes in the memories' macro grid left those stripes
-unconnected (PSM-0069) and was not pursued in this session. In the queue
+unconnected (PSM-0069) and was not pursued further. In the queue
 partition the drop of the cells doubles as well. Neither grid has been
 routed; the next trial routes the slice with a 4.32 um core pitch and 2.16 um
 straps over its memories, and compares the router's markers with 16,180,
@@ -121,6 +121,6 @@ nets changed, 12,819 of them with wires. Its incremental global route was
 still running an hour later, and its router is held until the slice's rounds
 end.
 
-Neither partition reached its finishing stage in this session, so no whole
+Neither partition reached its finishing stage in these runs, so no whole
 sign-off run judged the new routes or the slew split, and the top went no
 further than placement (14:14) on the partitions' route-stage abstracts.
