@@ -124,3 +124,36 @@ end.
 Neither partition reached its finishing stage in these runs, so no whole
 sign-off run judged the new routes or the slew split, and the top went no
 further than placement (14:14) on the partitions' route-stage abstracts.
+
+The queue partition's incremental global route
+-----------------------------------------------
+
+The queue partition's first ECO round (above) stayed in the global router's
+maze stage for more than 90 minutes, and so did both earlier repairs on its
+global routes (``flow/groute.tcl``). A probe on its route-stage database
+(outside the flow, OpenROAD on 2 threads) moved 4,776 cells by one site, took
+the wires off their nets and ended the incremental global route, which then
+rerouted 1,699 nets:
+
+- with the default 50 congestion iterations, it had not ended after 24
+  minutes (stopped there), with and without the route stage's layer
+  adjustments;
+- with ``-congestion_iterations 3 -allow_congestion`` it ended in 196 s and
+  reported 665 overflow across M2 to M6 at 10.4% usage, so the overflow sits
+  in a few cells that the iterations cannot clear, and the router spends its
+  time on them.
+
+The demand that it reports (112,336 gcell edges) is of the order of the
+rerouted nets' own wire (86,739 um on gcells of about 0.57 um), which
+suggests that the session does not load the unchanged nets' routes, and that
+the overflow lies where capacity is blocked.
+
+The ECO stage's first round on the queue partition was then run again
+(20:57, 3 threads, outside the flow and stopped after its global route) with
+``-congestion_iterations 3 -allow_congestion`` on its incremental route. Its
+repairs gave the same figures as before (246 clock leaves, 329 clock buffers,
+53 slew nets, 122 split buffers; setup +0.5 ps and hold -35.9 ps after the
+repairs; 16,988 nets changed, 12,819 with wires) in 19 minutes, and the
+incremental route rerouted 8,170 nets in 193 s, leaving 2,425 overflow at
+11.6% usage. The ECO stage now bounds the queue partition's incremental
+route so (``flow/eco.tcl``); no detailed route has followed it yet.

@@ -12,18 +12,18 @@ adu_queue,bench_ready_drop_writeback_per_kcycle,3309
 adu_queue,bench_result_latency_cycles,6
 adu_queue,bench_wakeup_to_port_cycles,10
 adu_queue,bench_writeback_per_kcycle,3991
-adu_queue,cell_area_um2,10790.4
+adu_queue,cell_area_um2,10451.4
 adu_queue,core_area_um2,21801.4
 adu_queue,die_area_um2,22394.9
 adu_queue,excepted_endpoints,0
 adu_queue,exceptions,4
-adu_queue,hold_slack_ns,-0.121515
+adu_queue,hold_slack_ns,-0.065565
 adu_queue,period_ns,1.176
-adu_queue,power_mw,87.965
-adu_queue,setup_slack_ns,-0.433846
+adu_queue,power_mw,87.3779
+adu_queue,setup_slack_ns,-0.164545
 adu_queue,synth_cells,59472
 adu_queue,timed_endpoints,49158
-adu_queue,wire_length_um,819040
+adu_queue,wire_length_um,805119
 adu_slice,bench_alarm_throttle_cycles,4
 adu_slice,bench_cmd_latency_cycles,9
 adu_slice,bench_four_core_issue_per_kcycle,4000
@@ -37,15 +37,15 @@ adu_slice,bench_ready_drop_writeback_per_kcycle,3309
 adu_slice,bench_result_latency_cycles,6
 adu_slice,bench_wakeup_to_port_cycles,10
 adu_slice,bench_writeback_per_kcycle,3991
-adu_slice,cell_area_um2,6235.95
+adu_slice,cell_area_um2,6219.54
 adu_slice,core_area_um2,10753.3
 adu_slice,die_area_um2,11167.6
 adu_slice,excepted_endpoints,0
 adu_slice,exceptions,4
-adu_slice,hold_slack_ns,0.003137
+adu_slice,hold_slack_ns,-0.015009
 adu_slice,period_ns,1.176
-adu_slice,power_mw,32.2353
-adu_slice,setup_slack_ns,0.015926
+adu_slice,power_mw,32.2224
+adu_slice,setup_slack_ns,0.011685
 adu_slice,synth_cells,37725
 adu_slice,timed_endpoints,29024
-adu_slice,wire_length_um,279035
+adu_slice,wire_length_um,278365

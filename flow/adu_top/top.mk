@@ -89,7 +89,9 @@ build/adu_top/5_eco.sig: build/adu_top/5_route.odb $(TOP_CORNER_VIEWS) FORCE
 build/adu_top/5_eco2.sig: build/adu_top/5_eco.odb $(TOP_CORNER_VIEWS) FORCE
 	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(TOP_SETTINGS) constraints/adu_top.func.sdc $(TOP_CORNER_VIEWS)
 
-build/adu_top/6_final.sig: build/adu_top/5_eco2.odb $(TOP_CORNER_VIEWS) FORCE
+# the finishing stage reads the ECO stage's last round, as at the partitions
+ECO_LAST_adu_top := 5_eco2
+build/adu_top/6_final.sig: build/adu_top/$(ECO_LAST_adu_top).odb $(TOP_CORNER_VIEWS) FORCE
 	@$(SIGNATURE) $@ $< flow/finish.tcl $(TOP_SETTINGS) constraints/adu_top.func.sdc $(TOP_CORNER_VIEWS) \
 	  $(TOP_ABSTRACTS)
 
@@ -126,7 +128,7 @@ build/adu_top/5_eco2.odb: build/%/5_eco2.odb: build/%/5_eco2.sig
 	$(call run,ECO_ROUND=2 $(OPENROAD),flow/eco.tcl,5_eco2)
 
 build/adu_top/6_final.odb: build/%/6_final.odb: build/%/6_final.sig
-	$(call run,$(QT_OFFSCREEN) FINISH_SOURCE=5_eco2 $(OPENROAD),flow/finish.tcl,6_final)
+	$(call run,$(QT_OFFSCREEN) FINISH_SOURCE=$(ECO_LAST_adu_top) $(OPENROAD),flow/finish.tcl,6_final)
 
 # The partitions' streams fill in their abstracts. The sensor is a black box with no layout, so it
 # stays an empty cell, as do the register files inside the partitions.
