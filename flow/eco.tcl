@@ -345,7 +345,14 @@ dict for {name net} $changed {
   }
 }
 puts "[dict size $changed] nets changed, $destroyed of them lose their wires"
-global_route -end_incremental
+
+# The queue partition's incremental route stayed in its congestion iterations for over 90 minutes.
+# Its demand is about the changed nets' own wire, so it appears to load no other route, and the
+# overflow that those nets meet where capacity is blocked does not clear. With three iterations
+# its 8,170 rerouted nets took 193 s and kept 2,425 overflow, which is left to the detailed router;
+# no detailed route has followed such a global route yet (runs/route_passes.rst). The other
+# levels' incremental routes end in minutes with the default.
+global_route -end_incremental {*}[dict get {adu_slice {} adu_queue {-congestion_iterations 3 -allow_congestion} adu_top {}} $level]
 
 # Should the router still stop with DRT-1231 (the slice's first ECO route did, in its third pass,
 # on the scan pins of two unchanged registers), every net on that pin's cell loses its wires, and
