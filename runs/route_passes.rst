@@ -109,21 +109,118 @@ DRT-1231::
     [ERROR DRT-1231] Pin g_channel\[1\].u_input.window_data\[93\]_reg/SI does not have access point
 
 The stage took the wires off that register's four nets and routed again from
-the first pass (17:26). That route had not ended when this record was
-written.
+the first pass (17:26). That route ended with the working session, unfinished.
+Run again from the route stage's database (18:20), the round repaired to the
+same figures and stopped with the same DRT-1231 on the same pin in its third
+pass (after 14,934 and 2,801 markers, as before); routed again from the
+first pass it left 17,360, 5,207, 4,824 and 2,562 markers after passes 0 to 3
+and ended at 20:21, two hours in.
 
 Queue partition, first round (from 16:25): on the extraction of the ten-pass
 route, setup -164.5 ps (TNS -68.8 ns) and hold -46.5 ps, against -93 ps and
 -74 ps on the global routes' estimates. 246 clock leaves took 329 clock
 buffers and 53 signal nets took 122 split buffers. After the repairs: setup
 +0.5 ps, hold -35.9 ps (TNS -0.46 ns, RSZ-0064 in both hold rounds); 16,988
-nets changed, 12,819 of them with wires. Its incremental global route was
-still running an hour later, and its router is held until the slice's rounds
-end.
+nets changed, 12,819 of them with wires. Its incremental global route had
+not ended after more than 90 minutes, when the working session ended (see
+below for the cause).
 
-Neither partition reached its finishing stage in these runs, so no whole
-sign-off run judged the new routes or the slew split, and the top went no
-further than placement (14:14) on the partitions' route-stage abstracts.
+Finished layouts and whole runs
+-------------------------------
+
+For this pass each level was finished from the last round that could end in
+the time left, named on make's command line (``ECO_LAST_adu_queue=5_route
+ECO_LAST_adu_slice=5_eco ECO_LAST_adu_top=5_eco``); the committed flow still
+finishes every level from the ECO stage's second round, which none of these
+layouts had.
+
+Queue partition, finished from its route stage (18:21), with no ECO round;
+whole run 18:55 (25 minutes)::
+
+    setup at SS        -164.5 ps on 1,565 endpoints (TNS -72.55 ns); met at TT and FF
+    output setup       -5.5 ps at SS on cfg_req_valid
+    hold               -57.7 ps at SS, -62.6 ps at TT, -65.6 ps at FF (1,144 endpoints),
+                       scan links in the input buffers, both modes
+    slew               313 pins at SS up to 0.495 ns against 0.32
+    clock slew         216.6 ps at TT against 60 on 24 input-buffer clock pins
+    port skew          45.8 ps at SS against 58.8 (passes)
+    router markers     146 in 18 rule items, 52 shorts
+    deck               6 markers in 3 M4 rules
+    LVS                31 shorts
+    static drop        0.367% against 0.5 (passes)
+
+Against the earlier layout (an ECO round that routed every net again: 9,066
+router markers, 220 deck markers, 385 LVS shorts, setup -433.8 ps), the ten
+router passes took the wiring close to clean. The timing misses are those of
+the route before any repair. The worst path is clocked 96 ps later at its
+launch register (``u_input_fifo3.offer_entry[9]_reg``, 388 ps) than at its
+capture register (``acc2_cmd_data[11]_reg``, 292 ps) and has a 219 ps stage
+through an AO221x1 behind two placement buffers.
+
+Slice, finished from its first ECO round (20:24); whole run 20:27 (24
+minutes)::
+
+    setup              +11.7 ps at SS, met in both modes at every corner
+    hold               -15.0 ps at FF on 46 endpoints (scan links in the operand pool)
+    slew and load      met (12 pins up to 0.382 ns on the earlier machine's layout)
+    clock slew         37.5 ps; port skew 35.1 ps (both pass)
+    router markers     110 in 16 rule items, 30 shorts
+    deck               13 markers in 4 rules (M4 bends and spacing, V4 spacing)
+    LVS                10 shorts
+    static drop        0.499% against 0.5 (passes)
+
+The slew split mended the slew misses that the earlier layouts kept. The hold
+miss is the one that the second round repaired on the earlier machine's
+layout (-14.7 ps after one round, +3.1 ps after two). Hold read -6.7 ps on
+the route's extraction and -40.1 ps at a memory's write-data input once the
+clock-leaf buffers, the slew split and the slew repair were in, and the hold
+repair then added 1,563 buffers; which of the three moved that memory's clock
+was not traced.
+
+Top, on the slice's first-round views and the queue partition's route-stage
+views (its stages up to placement kept from 14:14, since both abstracts were
+unchanged): clock tree 20:26 (setup -14 ps, hold -1 ps), global route 20:37
+(no overflow; setup +6.4 ps, hold -37.3 ps), detailed route 21:10 (5,227, 514
+and 240 markers after passes 0 to 2, the first in 13 minutes on 6 threads).
+Its first ECO round read setup +25.7 ps and hold -61.6 ps on the route's
+extraction; 14 clock leaves took 36 clock buffers and 40 slew nets 40 split
+buffers; after the repairs setup +14.7 ps and hold +5.0 ps, with 9,101 nets
+changed, 5,551 of them with wires. Its router stopped with DRT-1231 in pass 2
+on ``core2_wb_data[14]_reg/SI`` (after 6,311 and 571 markers) and, routed
+again from the first pass, left 6,885, 1,139, 1,080 and 590 markers (22:15).
+Finished from that round (22:18): setup +8.6 ps, hold -26.4 ps on scan links.
+
+Whole run 22:18 to 22:49, alone on the machine (the run of 06:43 on the
+earlier machine was stopped by memory at drc beside another level's run)::
+
+    setup              met in both modes at every corner
+    hold               -26.4 ps at FF on 40 endpoints, -13.1 ps at TT on 6 (scan links
+                       between the top's registers)
+    port skew          92.2 ps at SS against 58.8 on 29 of 2,513 port registers
+    router markers     13 (9 M6 spacing against VDD straps, 3 M2 shorts, 1 M6 short), 4 shorts
+    deck               23 markers in 6 rules on 195 of 972 windows
+    LVS                10 shorts, among them groups of four neighbouring partition pins
+                       (cfg_req_data[112] to [115], slice0_iss_data[112] to [115]), cause not traced
+    static drop        VDD 2.55%, VSS 4.22% against 1.5 (each partition's current at one node)
+    levels             fails while the partitions' own runs are not signed off
+    structure, equiv, rtl, gatesim, electrical, macros, power, grid, crossings,
+    mutants and coverage passed
+
+Every level now has a GDS and a complete whole run; none is signed off.
+
+Flat timing (``make check-flat-timing``, 2026-12-22 22:51, on signoff's
+netlists and extractions of these three runs)::
+
+    mode   corner check     flat ps   top alone ps   gap ps
+    func   slow  setup      -159.4            9.1   -168.5
+    func   fast  hold        -65.6          -26.4    -39.2
+    shift  slow  setup       601.6          601.6      0.0
+    shift  fast  hold        -14.7           -9.2     -5.5
+
+The worst flat setup path is the queue partition's own
+(``u_input_fifo3.offer_entry[9]_reg``), and so are the worst flat hold paths
+(``u_input_fifo2.entry_data[870]_reg`` to a scan input in functional mode,
+``u_result_buffer3.pin_data[27]_reg`` in shift mode).
 
 The queue partition's incremental global route
 -----------------------------------------------

@@ -654,3 +654,99 @@ buffers that placement adds.
      - 10,451
      - 71,078
      - ``route_passes.rst``
+   * - 2026-12-22 18:21
+     - adu_queue
+     - finished from the ten-pass route, no ECO round
+     - fill and extraction
+     - -0.165
+     - -72.51
+     - -0.066
+     - -
+     - 179
+     - 10,451
+     - 71,078
+     - ``route_passes.rst``
+   * - 2026-12-22 20:21
+     - adu_slice
+     - ECO stage's first round with the slew split, routed twice (DRT-1231)
+     - ECO round 1
+     - 0 (+0.020)
+     - 0
+     - +0.005
+     - -
+     - 2,562
+     - 6,220
+     - 43,831
+     - ``route_passes.rst``
+   * - 2026-12-22 20:24
+     - adu_slice
+     - finished from the first ECO round
+     - fill and extraction
+     - 0 (+0.012)
+     - 0
+     - -0.015
+     - -
+     - 2,562
+     - 6,220
+     - 43,831
+     - ``route_passes.rst``
+   * - 2026-12-22 20:26
+     - adu_top
+     - on the slice's first-round and the queue partition's route-stage views
+     - clock tree
+     - -0.014
+     - -0.04
+     - -0.001
+     - -
+     - -
+     - 2,902
+     - 19,676
+     - ``route_passes.rst``
+   * - 2026-12-22 20:37
+     - adu_top
+     - as above
+     - global route
+     - 0 (+0.006)
+     - 0
+     - -0.037
+     - 0
+     - -
+     - 2,971
+     - 20,612
+     - ``route_passes.rst``
+   * - 2026-12-22 21:10
+     - adu_top
+     - as above, 6 threads, passes 0 to 2
+     - detailed route
+     - 0 (+0.006)
+     - 0
+     - -0.037
+     - -
+     - 240
+     - 2,971
+     - 20,612
+     - ``route_passes.rst``
+   * - 2026-12-22 22:15
+     - adu_top
+     - ECO stage's first round, routed twice (DRT-1231)
+     - ECO round 1
+     - 0 (+0.015)
+     - 0
+     - +0.005
+     - -
+     - 590
+     - 3,247
+     - 24,162
+     - ``route_passes.rst``
+   * - 2026-12-22 22:18
+     - adu_top
+     - finished from the first ECO round
+     - fill and extraction
+     - 0 (+0.009)
+     - 0
+     - -0.026
+     - -
+     - 590
+     - 3,247
+     - 24,162
+     - ``route_passes.rst``

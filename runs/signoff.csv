@@ -49,3 +49,29 @@ adu_slice,setup_slack_ns,0.011685
 adu_slice,synth_cells,37725
 adu_slice,timed_endpoints,29024
 adu_slice,wire_length_um,278365
+adu_top,bench_alarm_throttle_cycles,4
+adu_top,bench_cmd_latency_cycles,9
+adu_top,bench_four_core_issue_per_kcycle,4000
+adu_top,bench_four_core_writeback_per_kcycle,4000
+adu_top,bench_issue_per_kcycle,3991
+adu_top,bench_one_acc_issue_per_kcycle,4000
+adu_top,bench_one_acc_writeback_per_kcycle,4000
+adu_top,bench_ready_drop_issue_per_kcycle,3310
+adu_top,bench_ready_drop_port_use_per_kcycle,950
+adu_top,bench_ready_drop_writeback_per_kcycle,3309
+adu_top,bench_result_latency_cycles,6
+adu_top,bench_wakeup_to_port_cycles,10
+adu_top,bench_writeback_per_kcycle,3991
+adu_top,cell_area_um2,3246.97
+adu_top,core_area_um2,90450.1
+adu_top,die_area_um2,91893.7
+adu_top,excepted_endpoints,48
+adu_top,exceptions,14
+adu_top,hold_slack_ns,-0.026404
+adu_top,max_delays_ns,1.776
+adu_top,period_ns,1.176
+adu_top,power_mw,228.802
+adu_top,setup_slack_ns,0.007293
+adu_top,synth_cells,10625
+adu_top,timed_endpoints,25036
+adu_top,wire_length_um,341315

@@ -2,9 +2,9 @@
 
 Glassfish-ADU is the accelerator dispatch unit of a packet processor's core cluster. It takes coprocessor commands from eight cores, parks each one until its source register is no longer pending, queues it to one of four accelerators (hash lookup, checksum, pattern match, crypto) and writes the 64-bit result back into the issuing core's register file. It is built in ASAP7 at 850 MHz as a top level (`adu_top`) with four copies of the thread slice partition (`adu_slice`), one accelerator queue partition (`adu_queue`), 20 register-file macros and a droop and thermal sensor as a black box.
 
-![adu_slice routed through both rounds of the ECO stage](runs/adu_slice/routed.png)
+![adu_slice routed and finished from the ECO stage's first round, 2026-12-22 20:24](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`). The ECO stage now repairs on the routed wires' extraction in two rounds, the second on the first's own wires (`runs/eco_rounds.rst`). With it the slice's whole run (03:34) meets setup and hold in both modes at every corner (+15.9 ps and +3.1 ps) and leaves slew on 12 pins, 3 shorts, 6 deck markers and 52 router markers. The queue partition's first ECO round routed every net again from the global routes and left 9,066 router markers after four passes; on those routes its whole run (06:42) reads setup -433.8 ps and hold -121.5 ps, since its repairs were judged on the earlier wires and its second round has not run. The top was rebuilt through both rounds on the queue partition's route-stage views. Flat timing on the finished layouts reads setup -429.7 ps and hold -120.3 ps, every miss inside the queue partition. On a new machine both partitions were then rebuilt from synthesis (2026-12-22, from 12:37): the queue partition's route stage now runs ten router passes and left 179 markers, against 9,066 after the full reroute above, and the ECO rounds on those routes, the slice's finished layout with the new slew split and the top's stages after placement had not ended when this record was written (`runs/route_passes.rst`). The figures below that name earlier runs come from the earlier machine's layouts. Every miss stands in `signoff/pending` by class with its figure.
+The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`). The ECO stage repairs on the routed wires' extraction in two rounds, the second on the first's own wires (`runs/eco_rounds.rst`). On a new machine (2026-12-22) every level was built again from synthesis: the queue partition's route stage now runs ten router passes (179 markers, against 9,066 after an earlier ECO round that routed every net again), and the ECO stage reroutes only the nets that it changes and splits nets whose slew misses on the extracted wires (`runs/route_passes.rst`). For time, that pass finished the queue partition from its route stage (its ECO round's incremental global route did not end) and the slice and the top from their ECO stage's first round. Every level then had a complete whole run: the slice (20:27) meets setup and slew and misses hold by 15.0 ps; the queue partition (18:55) misses setup by 164.5 ps and hold by 65.6 ps, with 146 router markers and 31 LVS shorts; the top (22:18) meets setup and misses hold by 26.4 ps, port skew by 33 ps and static drop. Every miss stands in `signoff/pending` by class with its figure.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
 
@@ -21,13 +21,13 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, queue 27 and 19, top 27 and 18 | signoff mutants |
-| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints in the first full pass; +15.9 ps with the ECO stage on extracted wires; +15.9 ps with its second round | signoff, adu_slice whole runs 07:33 (first full pass), 22:31 and 03:34 |
-| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps on 1,122 endpoints after one ECO round that routed every net again (its repairs read +0.4 ps on the earlier wires) | signoff, adu_queue whole runs 09:16 (first full pass) and 06:42 |
-| setup at SS, 850 MHz, top | no negative slack | met at the top alone (+13.5 ps at its finishing stage); flat -429.7 ps, the queue partition's own miss | adu_top finishing stage 04:38; flat timing 07:03 |
-| hold at FF | no negative slack | slice +3.1 ps with the ECO stage's second round (was -14.7 ps on a scan link after one round); queue -120.3 ps at FF (-121.5 ps at SS) on scan links in its input buffers; top -27.5 ps at FF on 61 endpoints at the queue partition's pins, read against that partition's finished views; flat -120.3 ps | signoff, adu_slice whole run 03:34, adu_queue whole run 06:42, adu_top whole run 06:43 (stopped at drc); flat timing 07:03 |
+| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints in the first full pass; +15.9 ps with both ECO rounds on the earlier machine; +11.7 ps after the first ECO round on the new machine | signoff, adu_slice whole runs 07:33 (first full pass), 03:34 and 2026-12-22 20:27 |
+| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps after an ECO round that routed every net again; -164.5 ps on 1,565 endpoints (TNS -72.55 ns) on the ten-pass route with no ECO round | signoff, adu_queue whole runs 09:16 (first full pass), 06:42 and 2026-12-22 18:55 |
+| setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
+| hold at FF | no negative slack | slice -15.0 ps on 46 endpoints after the first ECO round (+3.1 ps after both rounds on the earlier machine); queue -65.6 ps on 1,144 endpoints, scan links in its input buffers, with no ECO round; top -26.4 ps on 40 endpoints, scan links between its own registers; flat -65.6 ps in functional mode and -14.7 ps in shift mode, both inside the queue partition | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
 | boundary registers against the top's registers | within 30 ps | worst 65.2 ps at SS and 49.8 ps at FF on a scratch clock tree of the trial top's placement with the boundary-register figures (`runs/extracted_eco.rst`); before them, slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views; +91 to +184 ps at SS against the mean of the top's port registers, on a top tree built from the slice's route views and the queue partition's global-route views | adu_top clock tree 04:37; own check `clock_skew`, trial top clock tree of the pass with the ECO stage |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (at a register file); queue 0.33%; top VDD 2.55% and VSS 4.22% with each partition's current at one node (VSS 18.7% before the grid fix); top VDD 1.07% and VSS 0.94% with the currents spread along the partitions' pins, on the placed top | signoff, adu_slice whole run 03:34, adu_queue 06:42, adu_top 06:43 (stopped at drc); own check `top_ir_drop`, top placement of the pass with the ECO stage |
-| DRC and LVS | clean | slice 6 deck markers and 3 shorts; queue 220 deck markers in 10 rules and 385 shorts where its router left 9,066 markers | signoff whole runs 03:34 and 06:42 |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (at a register file); queue 0.367%; top VDD 2.55% and VSS 4.22% with each partition's current at one node (VSS 18.7% before the grid fix); top VDD 1.07% and VSS 0.94% with the currents spread along the partitions' pins, on the placed top | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18; own check `top_ir_drop`, top placement of the pass with the ECO stage |
+| DRC and LVS | clean | slice 13 deck markers in 4 rules and 10 shorts; queue 6 deck markers in 3 rules and 31 shorts; top 23 deck markers in 6 rules (195 of 972 windows) and 10 shorts | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
@@ -39,21 +39,22 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- The queue partition's layout. Its route stage now runs ten router passes and left 179 markers (72,310 after the first pass; `runs/route_passes.rst`), and its ECO stage now reroutes only the nets that it changes, in two rounds. Those rounds had not ended when this record was written, so the partition has no finished layout on the new routes. Its last finished layout, from an ECO round that routed every net again (`runs/eco_rounds.rst`), read setup -433.8 ps, hold -121.5 ps, 8,512 router-rule markers, 1,896 shorts, 385 LVS shorts and 220 deck markers in its whole run (06:42).
-- The top has no complete whole run. Its run of 2026-12-22 06:43 was killed by the kernel for memory at its drc step (35 GB in signoff's process, beside the queue partition's run); up to there it passed structure, equiv, rtl, electrical and macros, and read hold -27.5 ps at FF on 61 endpoints at the queue partition's pins, port skew 69.9 ps at SS against 58.8, 33 router markers and 3 shorts, and drop VDD 2.55% and VSS 4.22% against 1.5%; the drc, lvs and levels items stand as not judged in `signoff/pending`. That layout's machine is gone; the top has been rebuilt through placement since (14:14), and its clock tree and later stages wait for both partitions' finished views.
+- The queue partition's timing. Finished from its ten-pass route with no ECO round, its whole run (2026-12-22 18:55) reads setup -164.5 ps at SS on 1,565 endpoints, hold -65.6 ps at FF on 1,144 scan links, slew on 313 pins up to 0.495 ns and clock slew 216.6 ps on 24 pins. Its ECO round's repairs reach setup +0.5 ps and hold -35.9 ps on placement estimates, but its incremental global route stayed in its congestion iterations for over 90 minutes; with three iterations it took 193 s (`runs/route_passes.rst`), and the ECO stage now bounds it so for this partition. No detailed route has followed that global route yet. The worst path is clocked 96 ps later at launch than at capture.
+- Hold after one ECO round: the slice (-15.0 ps, 46 scan links) and the top (-26.4 ps, 40 scan links) were finished from their ECO stage's first round for time; the second round, which repairs on the first round's own wires, mended the slice's like miss on the earlier machine (-14.7 ps to +3.1 ps). The committed flow finishes every level from the second round; the layouts of this pass were finished with `ECO_LAST_adu_queue=5_route ECO_LAST_adu_slice=5_eco ECO_LAST_adu_top=5_eco` on make's command line.
+- Wiring: the slice keeps 110 router markers, 30 shorts, 13 deck markers and 10 LVS shorts; the queue partition 146, 52, 6 and 31; the top 13, 4, 23 (on the fifth of its windows that the deck ran on) and 10. Among the top's LVS shorts are groups of four neighbouring partition pins joined (`cfg_req_data[112]` to `[115]` on the queue partition's edge, `slice0_iss_data[112]` to `[115]`), whose cause was not traced. The router's own reports after the ECO round read 2,562 markers in the slice and 590 at the top, against 2,399 and 240 after their route stages: the slice's route stage runs three passes, against the queue partition's ten.
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's drop analysis, which draws each partition's whole current at one node (VSS was 18.7% before the grid fix); the own check `top_ir_drop` spreads it along the partition's supply pins and read VDD 1.07% and VSS 0.94% on the placed top (`runs/eco_pass.rst`).
-- Clocks across the levels: the top's tree balances on the clock's arrival at each partition's boundary registers (3.5 to 13.4 ps after the top's registers beside them at SS in this build); the own measure's worst was 65.2 ps at SS on a trial tree, against 30, since the top's port registers span 77 ps and the queue partition's boundary registers 65 ps (`runs/extracted_eco.rst`). Port skew: top 69.9 ps and queue partition 92.9 ps at SS against 58.8.
-- Slew: the slice keeps 12 pins up to 0.382 ns against 0.32 on one 29-load net that a BUFx24 drives over about 160 um of wire; the queue partition 298 pins up to 1.478 ns. The ECO stage's slew repair judges a net on its placement estimate (the detailed-routing source stopped its repairs with RSZ-0074), which reads such nets as met. The stage now also splits each net whose slew misses on the extracted wires, with a buffer for each group of loads over 20 um from the driver (the slice's first round on the new machine: 15 nets, 20 buffers; the queue partition's: 53 nets, 122 buffers). No finished layout has been judged with it yet.
-- Supply via stacks. Many of the slice's router markers and shorts lie against the via stacks from the M2 rails to the M5 straps on M3 and M4 (972 of the route's 2,399 markers have VDD or VSS among their sources; 52 markers and 23 shorts at sign-off). Each stack takes four M3 tracks, and they stand every 1.08 um along straps 2.16 um apart. A sparser core grid halves the stacks: OpenROAD's drop of the placed slice then reads 0.167% at the cells (0.148% now) and 0.733% at the memories (0.376%), so the memories need straps of their own, and no such grid has been routed (`runs/route_passes.rst`).
-- Memory: the queue partition's router takes 33 GB of 47 at its peak, so it runs alone, and the top's whole run took 35 GB at its drc step; a router that would not fit beside another is held stopped (SIGSTOP) outside the flow until the other ends; the flow itself does not schedule them.
-- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage then takes the named cell's nets' wires off and routes again from the start. The slice's first round on the new machine stopped so in its third pass, 40 minutes in, on a register's scan input (`runs/route_passes.rst`); the queue partition's three earlier stops were on the one-pass route's wires (`runs/extracted_eco.rst`).
+- Clocks across the levels: port skew at the top 92.2 ps at SS against 58.8 on 29 of 2,513 port registers (the queue partition's passes now at 45.8 ps). The top's tree balances on the clock's arrival at each partition's boundary registers; the own measure's worst was 65.2 ps at SS on a trial tree, against 30 (`runs/extracted_eco.rst`).
+- The levels check fails at the top while the partitions' own runs are not signed off.
+- Supply via stacks. Many of the slice's router markers and shorts lie against the via stacks from the M2 rails to the M5 straps on M3 and M4 (972 of the route's 2,399 markers have VDD or VSS among their sources). Each stack takes four M3 tracks, and they stand every 1.08 um along straps 2.16 um apart. A sparser core grid halves the stacks: OpenROAD's drop of the placed slice then reads 0.167% at the cells (0.148% now) and 0.733% at the memories (0.376%), so the memories need straps of their own, and no such grid has been routed (`runs/route_passes.rst`).
+- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage then takes the named cell's nets' wires off and routes again from the first pass. In this pass the slice's first round stopped so in its third pass on the same register's scan input as before, and the top's on `core2_wb_data[14]_reg/SI`; each route then took twice its time (`runs/route_passes.rst`).
+- Memory: the queue partition's router takes 33 GB of 47 at its peak, so it runs alone; a router that would not fit beside another is held stopped (SIGSTOP) outside the flow until the other ends; the flow itself does not schedule them. The top's whole run completed alone on the machine in 31 minutes.
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk (its bad case adds an inverter on a chain).
 - The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
 - Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
 - The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
 - The top's clock-tree and global-route scripts repeat the partitions' repair steps.
 
-Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, whole sign-off runs of the slice and the queue partition, the slice's timing in both modes at every corner, and flat timing across the levels on the finished layouts.
+Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, complete whole sign-off runs of every level (2026-12-22), and flat timing across the levels on the finished layouts.
 
 ## Repository
 
