@@ -222,6 +222,18 @@ The worst flat setup path is the queue partition's own
 (``u_input_fifo2.entry_data[870]_reg`` to a scan input in functional mode,
 ``u_result_buffer3.pin_data[27]_reg`` in shift mode).
 
+Own checks on the finished layouts (2026-12-22 23:03 to 23:24,
+``CHECK_STAGE=6_final TREE_STAGE=6_final``): ``scan_shift`` passed at every
+level (every chain delivers its pattern after exactly its length);
+``clock_skew`` failed with 129.1 ps at SS and 90.9 ps at FF against 30, at
+slice 2, whose clock pin the top's tree reaches at 463.1 ps against 401.2 to
+408.3 ps for the other slices; ``ir_drop`` failed with 4.72% (the top's 4.22%
+and the slice's 0.50%) against 2.0%; ``top_ir_drop`` passed with VDD 1.26%
+and VSS 1.31%; utilization, channels, SLVT share (at most 0.9%) and pins
+passed; ``cell_count`` reported 270,564 cells, against a plan of 118,000.
+The slice's whole run was made again at 23:01 with the updated pending list
+and ended OPEN with the same figures.
+
 The queue partition's incremental global route
 -----------------------------------------------
 

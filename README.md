@@ -25,8 +25,8 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps after an ECO round that routed every net again; -164.5 ps on 1,565 endpoints (TNS -72.55 ns) on the ten-pass route with no ECO round | signoff, adu_queue whole runs 09:16 (first full pass), 06:42 and 2026-12-22 18:55 |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
 | hold at FF | no negative slack | slice -15.0 ps on 46 endpoints after the first ECO round (+3.1 ps after both rounds on the earlier machine); queue -65.6 ps on 1,144 endpoints, scan links in its input buffers, with no ECO round; top -26.4 ps on 40 endpoints, scan links between its own registers; flat -65.6 ps in functional mode and -14.7 ps in shift mode, both inside the queue partition | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
-| boundary registers against the top's registers | within 30 ps | worst 65.2 ps at SS and 49.8 ps at FF on a scratch clock tree of the trial top's placement with the boundary-register figures (`runs/extracted_eco.rst`); before them, slow +8 to +24 ps, fast -5 to +8 ps against the top's registers beside each partition, on the slice's global-route and the queue partition's clock-tree views; +91 to +184 ps at SS against the mean of the top's port registers, on a top tree built from the slice's route views and the queue partition's global-route views | adu_top clock tree 04:37; own check `clock_skew`, trial top clock tree of the pass with the ECO stage |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (at a register file); queue 0.367%; top VDD 2.55% and VSS 4.22% with each partition's current at one node (VSS 18.7% before the grid fix); top VDD 1.07% and VSS 0.94% with the currents spread along the partitions' pins, on the placed top | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18; own check `top_ir_drop`, top placement of the pass with the ECO stage |
+| boundary registers against the top's registers | within 30 ps | finished layouts: worst 129.1 ps at SS and 90.9 ps at FF, at slice 2, whose clock pin the top's tree reaches 55 to 62 ps after the other slices' (463.1 ps at SS against 401.2 to 408.3); the queue partition's boundary registers -68.1 to -3.2 ps at SS; worst 65.2 ps at SS on an earlier trial tree (`runs/extracted_eco.rst`) | own check `clock_skew` on the finished layouts of 2026-12-22 (23:19) |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (at a register file); queue 0.367%; top VDD 2.55% and VSS 4.22% with each partition's current at one node (VSS 18.7% before the grid fix); the own check `top_ir_drop` on the finished top, with the currents spread along the partitions' pins, reads VDD 1.26% and VSS 1.31%; the own sum of the top's and a partition's drop reads 4.72% against 2.0% | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18; own checks `top_ir_drop` and `ir_drop` on the finished layouts (23:19) |
 | DRC and LVS | clean | slice 13 deck markers in 4 rules and 10 shorts; queue 6 deck markers in 3 rules and 31 shorts; top 23 deck markers in 6 rules (195 of 972 windows) and 10 shorts | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
@@ -34,7 +34,7 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | south pins in spine order, west pins | 2,480 and 52 | 2,480 and 52, in order | own check, top placement |
 | scan chains | 4 per partition, 24 at the top | every chain shifts at 100 MHz | own check, placement |
 | M6 over slice 3 | below about 70% of its tracks | 22% | adu_top global route 01:10 |
-| placed cells | about 118,000 | 219,509 | see `runs/first_placement.rst` |
+| placed cells | about 118,000 | 219,509 at placement; 270,564 on the finished layouts (slice 43,831 each, queue 71,078, top 24,162) | see `runs/first_placement.rst`; own check `cell_count` (23:19) |
 
 ## Status
 
@@ -43,7 +43,7 @@ Open, in order of weight:
 - Hold after one ECO round: the slice (-15.0 ps, 46 scan links) and the top (-26.4 ps, 40 scan links) were finished from their ECO stage's first round for time; the second round, which repairs on the first round's own wires, mended the slice's like miss on the earlier machine (-14.7 ps to +3.1 ps). The committed flow finishes every level from the second round; the layouts of this pass were finished with `ECO_LAST_adu_queue=5_route ECO_LAST_adu_slice=5_eco ECO_LAST_adu_top=5_eco` on make's command line.
 - Wiring: the slice keeps 110 router markers, 30 shorts, 13 deck markers and 10 LVS shorts; the queue partition 146, 52, 6 and 31; the top 13, 4, 23 (on the fifth of its windows that the deck ran on) and 10. Among the top's LVS shorts are groups of four neighbouring partition pins joined (`cfg_req_data[112]` to `[115]` on the queue partition's edge, `slice0_iss_data[112]` to `[115]`), whose cause was not traced. The router's own reports after the ECO round read 2,562 markers in the slice and 590 at the top, against 2,399 and 240 after their route stages: the slice's route stage runs three passes, against the queue partition's ten.
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's drop analysis, which draws each partition's whole current at one node (VSS was 18.7% before the grid fix); the own check `top_ir_drop` spreads it along the partition's supply pins and read VDD 1.07% and VSS 0.94% on the placed top (`runs/eco_pass.rst`).
-- Clocks across the levels: port skew at the top 92.2 ps at SS against 58.8 on 29 of 2,513 port registers (the queue partition's passes now at 45.8 ps). The top's tree balances on the clock's arrival at each partition's boundary registers; the own measure's worst was 65.2 ps at SS on a trial tree, against 30 (`runs/extracted_eco.rst`).
+- Clocks across the levels: port skew at the top 92.2 ps at SS against 58.8 on 29 of 2,513 port registers (the queue partition's passes now at 45.8 ps). The top's tree balances on the clock's arrival at each partition's boundary registers, yet on the finished layouts the own check `clock_skew` reads 129.1 ps at SS against 30: the top's tree reaches slice 2's clock pin 55 to 62 ps after the other slices', and the queue partition's boundary registers lie up to 68.1 ps before the top's port registers.
 - The levels check fails at the top while the partitions' own runs are not signed off.
 - Supply via stacks. Many of the slice's router markers and shorts lie against the via stacks from the M2 rails to the M5 straps on M3 and M4 (972 of the route's 2,399 markers have VDD or VSS among their sources). Each stack takes four M3 tracks, and they stand every 1.08 um along straps 2.16 um apart. A sparser core grid halves the stacks: OpenROAD's drop of the placed slice then reads 0.167% at the cells (0.148% now) and 0.733% at the memories (0.376%), so the memories need straps of their own, and no such grid has been routed (`runs/route_passes.rst`).
 - The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage then takes the named cell's nets' wires off and routes again from the first pass. In this pass the slice's first round stopped so in its third pass on the same register's scan input as before, and the top's on `core2_wb_data[14]_reg/SI`; each route then took twice its time (`runs/route_passes.rst`).
