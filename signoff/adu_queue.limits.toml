@@ -27,3 +27,7 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "macro_area_um2"
 min = 2247.1
+
+[[goal]]
+figure = "die_area_um2"
+max = 22400

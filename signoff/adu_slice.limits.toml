@@ -27,3 +27,7 @@ macro_mw.fakeregfile_32x46 = 1.5
 [[goal]]
 figure = "macro_area_um2"
 min = 306.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 11200

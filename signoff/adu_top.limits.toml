@@ -59,3 +59,7 @@ max = 11
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 91900
