@@ -59,7 +59,7 @@ $(PARTITIONS:%=build/%/1_synth.sig): build/%/1_synth.sig: FORCE
 	@$(SIGNATURE) $@ --files-of designs/$*.json flow/synth.tcl flow/platform.tcl flow/scripts/adu_clock_gate.sv
 
 $(PARTITIONS:%=build/%/2_floorplan.sig): build/%/2_floorplan.sig: build/%/1_synth.v FORCE
-	@$(SIGNATURE) $@ $< flow/floorplan.tcl $(SHARED) flow/$*/settings.tcl flow/$*/macros.tcl flow/$*/pins.tcl constraints/$*.func.sdc
+	@$(SIGNATURE) $@ $< flow/floorplan.tcl flow/partitions.tcl $(SHARED) flow/$*/settings.tcl flow/$*/macros.tcl flow/$*/pins.tcl constraints/$*.func.sdc
 
 $(PARTITIONS:%=build/%/2_scan.sig): build/%/2_scan.sig: build/%/2_floorplan.odb FORCE
 	@$(SIGNATURE) $@ $< flow/scan.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.shift.sdc

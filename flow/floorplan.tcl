@@ -29,14 +29,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline at the starting utilization; the die snaps to 0.432 um across (site, M1, M3 and M5 pitches)
-# and 2.16 um up (rows, M2 and M4 pitches)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
-set die_width [expr {0.432 * ceil(($core_width + 2 * $core_margin_x) / 0.432)}]
-set die_height [expr {2.16 * ceil(($core_height + 2 * $core_margin_y) / 2.16)}]
-puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
+# outline fixed at RTL freeze, against which the starting utilization is only reported
+source flow/partitions.tcl
+set partition [string map {adu_ {}} $level]
+set die_width [set ${partition}_die_width]
+set die_height [set ${partition}_die_height]
+set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
+puts [format "cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%% (start %.0f%%)" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

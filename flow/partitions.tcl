@@ -1,7 +1,7 @@
-# outlines in um, as the partitions' floorplans size them from the cells at the starting utilization
-set slice_die_width 75.600
-set slice_die_height 144.720
-set queue_die_width 174.096
+# outlines in um, fixed at RTL freeze (11,167.6 and 22,394.9 um2 against the goals of 11,200 and 22,400)
+set slice_die_width 76.032
+set slice_die_height 146.880
+set queue_die_width 172.800
 set queue_die_height 129.600
 
 # pin edges; slice signals on M5 (south) and M4 (east and west), queue signals on M4 and M6 (west)

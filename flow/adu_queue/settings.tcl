@@ -1,6 +1,5 @@
 # floorplan
 set utilization 0.52
-set core_aspect 0.74
 set core_margin_x 0.864
 set core_margin_y 1.08
 set macro_halo 2.16

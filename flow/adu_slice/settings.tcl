@@ -1,6 +1,5 @@
 # floorplan
 set utilization 0.54
-set core_aspect 1.93
 set core_margin_x 0.864
 set core_margin_y 1.08
 set macro_halo 2.16

@@ -76,7 +76,8 @@ abc -D $period_ps -constr $constraints {*}$mapping_args {*}$dont_use_args \
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
+# a tie cell for each constant bit, so that constant output ports never share a net
+hilomap -hicell $tie_high_cell H -locell $tie_low_cell L
 insbuf -buf $buffer_cell A Y
 opt_clean -purge
 
