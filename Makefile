@@ -24,7 +24,7 @@ define run
 endef
 
 .PHONY: all synth floorplan scan pdn place cts groute route eco eco2 final model check-floorplan check-floorplan-bad early signoff
-.PHONY: $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES) handoff early check-floorplan))
+.PHONY: $(foreach level,$(PARTITIONS),$(addprefix $(level)-,$(STAGES) early check-floorplan))
 .DELETE_ON_ERROR:
 
 all: $(addsuffix -place,$(PARTITIONS))
@@ -136,10 +136,6 @@ $(PARTITIONS:%=build/%/6_final.gds): build/%/6_final.gds: build/%/6_final.odb
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt \
 	  -r,$(FLOW_HOME)/util/def2stream.py,6_final_gds)
 
-# hand-off: the stream, then the abstract and the timing views, which are taken from the newest database
-$(addsuffix -handoff,$(PARTITIONS)): %-handoff: build/%/6_final.gds
-	$(MAKE) $*-views
-
 # floorplan and scan targets of the placed design
 check-floorplan: $(LEVEL)-check-floorplan
 
@@ -178,4 +174,5 @@ signoff: adu_slice-final adu_queue-final adu_top-final
 FORCE:
 
 -include flow/adu_top/top.mk
+include flow/handoff.mk
 -include tests/checks.mk

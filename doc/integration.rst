@@ -65,8 +65,8 @@ The flow writes every view under ``build/``, and none is committed.
      - abstract with the south and west pins and the bumps' supply layers
      - abstract with supply pins on M5 (slice) or M6 (queue)
    * - Liberty
-     - one file for each corner, SS and FF
-     - one file for each corner, SS and FF
+     - one file for each corner, SS, TT and FF
+     - one file for each corner, SS, TT and FF
    * - netlist
      - Verilog, with the partitions as instances
      - Verilog
@@ -237,7 +237,7 @@ The target names below are to be confirmed with the flow.
      - each level's netlist, with scan inserted
    * - ``make place``
      - each level's floorplan, power grid and placement
-   * - ``make views``
+   * - ``make handoff``
      - the views above for every level
    * - ``make signoff``
      - every level from a clean checkout to GDS, then the sign-off command at

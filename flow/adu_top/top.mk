@@ -17,32 +17,32 @@ adu_top-eco: build/adu_top/5_eco.odb
 adu_top-eco2: build/adu_top/5_eco2.odb
 adu_top-final: build/adu_top/6_final.gds
 
-# Partition views from the last stage of the partition's current run, one corner a session, each
-# with the clock's arrival at the boundary registers at that corner: the latest stage whose
-# database is no older than the one before it, so that a rerun of an early stage replaces views
-# of an older placement.
+# Views of a level from the last stage of its current run, one corner a session, each with the
+# clock's arrival at the boundary registers at that corner: the latest stage whose database is no
+# older than the one before it, so that a rerun of an early stage replaces views of an older
+# placement. The second argument is the session's script, the third any further inputs.
 VIEW_STAGES := 2_floorplan 2_scan 3_pdn 4_place 5_cts 5_groute 5_route 5_eco 5_eco2 6_final
 view_source = $(shell last=; for stage in $(VIEW_STAGES); do file=build/$(1)/$$stage.odb; \
   if [ -f $$file ] && { [ -z "$$last" ] || [ ! $$file -ot $$last ]; }; then last=$$file; fi; done; echo $$last)
 
-define partition_views
+define level_views
 build/$(1)/views/$(1).sig: FORCE
 	@test -n "$$(call view_source,$(1))" || { echo "$(1): no saved database to take views from"; exit 1; }
-	@$$(SIGNATURE) $$@ $$(call view_source,$(1)) flow/adu_top/views.tcl flow/platform.tcl constraints/$(1).func.sdc
+	@$$(SIGNATURE) $$@ $$(call view_source,$(1)) $(2) flow/platform.tcl constraints/$(1).func.sdc $(3)
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1).sig
 	@echo "$(1): views from $$(call view_source,$(1))"
-	@PARTITION=$(1) CORNER=none SOURCE=$$(call view_source,$(1)) $$(OPENROAD) flow/adu_top/views.tcl \
+	@PARTITION=$(1) CORNER=none SOURCE=$$(call view_source,$(1)) $$(OPENROAD) $(2) \
 	  > build/$(1)/views/abstract.log 2>&1 || { tail -n 30 build/$(1)/views/abstract.log; exit 1; }
 
 build/$(1)/views/$(1)_%.lib: build/$(1)/views/$(1).sig
 	@echo "$(1): $$* timing model"
-	@PARTITION=$(1) CORNER=$$* SOURCE=$$(call view_source,$(1)) $$(OPENROAD) flow/adu_top/views.tcl \
+	@PARTITION=$(1) CORNER=$$* SOURCE=$$(call view_source,$(1)) $$(OPENROAD) $(2) \
 	  > build/$(1)/views/$$*.log 2>&1 || { tail -n 30 build/$(1)/views/$$*.log; exit 1; }
 
 $(1)-views: build/$(1)/views/$(1).lef $(VIEW_CORNERS:%=build/$(1)/views/$(1)_%.lib)
 endef
-$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+$(foreach partition,$(PARTITIONS),$(eval $(call level_views,$(partition),flow/adu_top/views.tcl)))
 
 TOP_SLOW_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition)_slow.lib) macros/droop_thermal_sensor_slow.lib
 TOP_ABSTRACTS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef) macros/droop_thermal_sensor.lef

@@ -71,6 +71,21 @@ Closed: the specification set in `doc/`, the Murphi models (`make model`), the R
 | `runs/` | run table, run records and layout pictures |
 | `tests/` | the project's own checks and the CI driver |
 
+### Hand-off
+
+`make handoff` takes every level through its finishing stage and writes the views that chip integration reads into `build/handoff/<level>/`, which is not committed. `make adu_slice-handoff`, `make adu_queue-handoff` and `make adu_top-handoff` do the same for one level (the top's takes the partitions' first). A view that cannot be written fails the target.
+
+| file | contents |
+|---|---|
+| `<level>.gds` | finished layout, the top's with both partitions' merged |
+| `<level>.lef` | abstract, from the finished database |
+| `<level>_slow.lib`, `<level>_typical.lib`, `<level>_fast.lib` | timing model at SS, TT and FF, one OpenROAD session for each corner, from the functional SDC without `set_driving_cell`; the top's reads its partitions' and the sensor's models of the same corner |
+| `<level>.v` | final netlist without fillers and taps, the top's with the partitions as instances |
+| `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | parasitics of the finishing stage's extraction, the top's of its own wires only |
+| `<level>.func.sdc`, `<level>.shift.sdc` | constraints of both modes, as in `constraints/` |
+
+The ASAP7 platform's extraction rules describe one corner, so the three SPEF files of a level hold the same parasitics. The SDC files source `/opt/signoff/sdc.tcl`, whose `at_mean_arrival` gives the port delays their reference, so they need that file where they are read.
+
 ## Building
 
 The tools are those of the machine: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off. `make model` needs the Debian package rumur.
