@@ -128,8 +128,10 @@ Pins
 All 2,480 core and accelerator pins are on the south edge, and the 52 pins of
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are
 on the west edge. The order of the south pins and their layers are given in
-the chapter Specification, section Floorplan, and the LEF of ``adu_top`` gives
-every pin's position.
+the chapter Specification, section Floorplan. The LEF of ``adu_top`` gives
+every pin's shape, and the pin list ``doc/adu_top.pins``, generated from the
+finished top, gives every pin's edge, layer and centre in the order along each
+edge.
 
 Supplies and bumps
 ------------------
@@ -238,7 +240,7 @@ The target names below are to be confirmed with the flow.
    * - ``make place``
      - each level's floorplan, power grid and placement
    * - ``make handoff``
-     - the views above for every level
+     - the views above for every level, and the top's pin list
    * - ``make signoff``
      - every level from a clean checkout to GDS, then the sign-off command at
        each level and the project's own checks

@@ -1,7 +1,8 @@
 HANDOFF_LEVELS := $(PARTITIONS) adu_top
 HANDOFF_MODES := func shift
+PINS_FILE ?= doc/adu_top.pins
 
-.PHONY: handoff $(HANDOFF_LEVELS:%=%-handoff) adu_top-views
+.PHONY: handoff $(HANDOFF_LEVELS:%=%-handoff) adu_top-views check-pins check-pins-bad
 
 handoff: $(HANDOFF_LEVELS:%=%-handoff)
 
@@ -44,3 +45,35 @@ $(1)-handoff: $(HANDOFF_FIRST_$(1)) $(call handoff_copies,$(1))
 	done
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# the top's pins in order along its edges
+build/handoff/adu_top/adu_top.pins: build/adu_top/6_final.odb flow/handoff/pins.tcl
+	@mkdir -p $(@D)
+	@DATABASE=$< PINS=$@ $(OPENROAD) flow/handoff/pins.tcl > build/adu_top/pins.log 2>&1 || \
+	  { tail -n 30 build/adu_top/pins.log; exit 1; }
+
+adu_top-handoff: build/handoff/adu_top/adu_top.pins
+
+# the committed pin list against the one written from the finished top
+define compare_pins
+mkdir -p build/checks; \
+if diff -u $(1) build/handoff/adu_top/adu_top.pins > build/checks/pins.diff; then \
+  echo "PASS pins: $(1) matches the finished top"; \
+else \
+  sed -n 3,12p build/checks/pins.diff; \
+  echo "FAIL pins: $(1) differs from the pins of build/adu_top/6_final.odb"; exit 1; \
+fi
+endef
+
+check-pins: build/handoff/adu_top/adu_top.pins
+	@$(call compare_pins,$(PINS_FILE))
+
+# the same comparison on a list with two south pins swapped must fail
+check-pins-bad: build/handoff/adu_top/adu_top.pins
+	@mkdir -p build/checks/pins_case
+	@awk 'NR == 3 {held = $$0; next} NR == 4 {print; print held; next} {print}' $< > build/checks/pins_case/adu_top.pins
+	@if ( $(call compare_pins,build/checks/pins_case/adu_top.pins) ); then \
+	  echo "the pin comparison passed two swapped pins"; exit 1; \
+	else \
+	  echo "the pin comparison failed on two swapped pins, as it must"; \
+	fi

@@ -83,8 +83,11 @@ Closed: the specification set in `doc/`, the Murphi models (`make model`), the R
 | `<level>.v` | final netlist without fillers and taps, the top's with the partitions as instances |
 | `<level>_slow.spef`, `<level>_typical.spef`, `<level>_fast.spef` | parasitics of the finishing stage's extraction, the top's of its own wires only |
 | `<level>.func.sdc`, `<level>.shift.sdc` | constraints of both modes, as in `constraints/` |
+| `adu_top.pins` | the top's pins with edge, layer and centre in um, along the south edge from west to east, then the west edge from south to north |
 
 The ASAP7 platform's extraction rules describe one corner, so the three SPEF files of a level hold the same parasitics. The SDC files source `/opt/signoff/sdc.tcl`, whose `at_mean_arrival` gives the port delays their reference, so they need that file where they are read.
+
+`doc/adu_top.pins` is the pin list of the finished top as written by `flow/handoff/pins.tcl`. `make check-pins` compares it with the list written from `build/adu_top/6_final.odb` and fails on any difference (`make check-pins-bad` shows it failing on two swapped pins), so the committed list must be copied again whenever the top's pins move.
 
 ## Building
 
