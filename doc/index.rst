@@ -10,5 +10,6 @@ cluster, built in ASAP7 for 850 MHz.
    specification
    interface
    partitions
+   budgets
    integration
    design_review
