@@ -11,7 +11,10 @@ thread that waits on a result thus wakes when the result returns. The unit is
 built in ASAP7 with one clock ``clk`` of 850 MHz (1.176 ns).
 
 The unit is one top level with two kinds of hardened partition and an analog
-black box. The cell counts are estimates that the first synthesis sets again.
+black box. The plan put it at about 118,000 placed cells. The cells measured
+by the whole sign-off runs of 2026-12-22 are given beside the plan, as
+synthesized (all cells, and in parentheses without buffers and ties) and as
+finished (placed cells without fill, taps or decaps).
 
 .. list-table::
    :header-rows: 1
@@ -19,26 +22,41 @@ black box. The cell counts are estimates that the first synthesis sets again.
    * - module
      - instances
      - contents
-     - cells
+     - planned
+     - synthesized
+     - finished
    * - ``adu_top``
      - the top level
      - port registers, port FIFOs, configuration block, sensor interface,
        issue slot counter, clock, reset and scan
      - about 10,000
+     - 10,625 (10,253)
+     - 24,162
    * - ``adu_slice``
      - ``u_slice0`` to ``u_slice3``
      - input buffers, scoreboard, 32 parked entries, select and issue,
        write-back queues, three 32x46 memories
      - about 22,000 each
+     - 37,725 (34,325)
+     - 43,831 each
    * - ``adu_queue``
      - ``u_queue``
      - input buffers, four command queues in eight 128x64 memories, result
        buffers, channel arbiters
      - about 20,000
+     - 59,472 (54,030)
+     - 71,078
    * - ``droop_thermal_sensor``
      - ``u_sensor``
      - droop alarm and temperature word
      - black box
+     -
+     -
+
+The runs are the queue partition's of 18:55, the slice's of 20:27 (again at
+23:01) and the top's of 22:18. In all, the finished unit holds 270,564 cells,
+about 270,000 against the plan's 118,000. Where the first estimate went wrong
+and how the outlines were fixed is given in section Floorplan.
 
 The signals between the partitions and the cycle in which each one moves are
 fixed in the chapter Partition boundaries. Everything seen at the ports and
@@ -604,8 +622,9 @@ one fix and must fail.
 Floorplan
 ---------
 
-The sizes below are first estimates from the cell counts, at about 0.14 um2 a
-cell, and from the memories' LEF. They are set again from the first synthesis.
+The outlines are sized from the synthesized netlist of each partition and
+were fixed at RTL freeze as goals on the die area. The sizes below are those
+of the finished layouts of 2026-12-22.
 
 ::
 
@@ -620,37 +639,101 @@ cell, and from the memories' LEF. They are set again from the first synthesis.
      south pins
 
 Each slice stands over the pins of its two cores, and the queue partition over
-the accelerator pins, so port paths are short and alike. A slice contains
-about 22,000 cells (3,080 um2) and three 32x46 memories of 6.08 x 16.8 um
-(306 um2). At 54% utilization it needs 6,270 um2, a core of about 57 x 110 um.
-The queue partition contains about 20,000 cells (2,800 um2) and eight 128x64
-memories of 8.36 x 33.6 um (2,247 um2). At 52% it needs 9,710 um2, about
-112 x 87 um. Utilization counts standard cells and memories over the core
-area.
+the accelerator pins, so port paths are short and alike.
 
-The five partitions take 4 x 57 + 112 = 340 um of width. Four channels of at
-most 12 um between them, which hold repeaters, the clock and the reset, and
-the margins at the west and east edges bring the die to about 390 um. The
-slices' 110 um and a strip of about 14 um along the south edge for the port
-registers and port FIFOs give about 124 um, a ratio of 3.1 to 1. North of the
-queue partition about 23 um remain for the configuration block, the sensor
-interface and the sensor.
+The floorplan stage sizes each partition from its synthesized netlist. The
+standard cells, with every flop counted at the size of its scan twin, and the
+memories are divided by the starting utilization, and the core takes the
+partition's aspect ratio and is rounded up to 0.432 um across and 2.16 um up.
+Utilization counts standard cells and memories over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cells
+     - memories
+     - utilization
+     - core needed
+     - aspect
+     - die
+   * - ``adu_slice``
+     - 5,385.0 um2
+     - 3 x 6.08 x 16.8 um, 306.4 um2
+     - 54%
+     - 10,539.6 um2
+     - 1.93
+     - 76.032 x 146.880 um
+   * - ``adu_queue``
+     - 8,971.8 um2
+     - 8 x 8.36 x 33.6 um, 2,247.2 um2
+     - 52%
+     - 21,575.0 um2
+     - 0.74
+     - 172.800 x 129.600 um
+
+The die of ``adu_top`` follows from the partitions. A margin of 10.8 um at the
+west edge, the four slices, channels of 10.8 um between the partitions, which
+hold repeaters, the clock feeds and the reset, and the queue partition give
+531.792 um. A south strip of 17.28 um for the port registers and port FIFOs,
+the queue partition and a north strip of 24 um over it for the configuration
+block, the sensor interface and the sensor give 172.800 um, a ratio of 3.08
+to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die area goal at RTL freeze
+     - finished layout
+   * - ``adu_slice``
+     - at most 11,200 um2
+     - 11,167.6 um2
+   * - ``adu_queue``
+     - at most 22,400 um2
+     - 22,394.9 um2
+   * - ``adu_top``
+     - at most 91,900 um2
+     - 91,893.7 um2
+
+The finished areas are ``die_area_um2`` of the whole sign-off runs of
+2026-12-22 (queue 18:55, slice 20:27, top 22:18). The goals stand in each
+level's limits (``signoff/NAME.limits.toml``).
+
+The first estimate, made before any synthesis, counted about 22,000 cells for
+a slice, 20,000 for the queue partition and 10,000 for the top, at about
+0.14 um2 a cell, and gave a slice core of about 57 x 110 um, a queue partition
+of about 112 x 87 um and a die of about 390 x 124 um. The area per cell held
+(0.143 um2 in the slice's netlist), but the counts did not. In the slice, the
+32 x 64 operand registers with their capture and read multiplexers and the two
+age matrices come to about 15,500 cells, and the 16 x 64 scoreboard with its
+lookups to about 6,400, all structures of the plan that the estimate left out
+at one flop for every stored bit. In the queue partition the result side
+dominates, since any buffered result may leave for any free channel, which
+takes eight channel multiplexers of 37 candidates of 73 bits. The top grows
+after synthesis, from 10,625 to 24,162 cells, by its clock tree with the
+partitions' clock feeds and delay stages, its repeaters and its hold repair.
+Nothing was padded or cut to reach a size. Each outline was then sized again
+from the synthesized netlist at the starting utilization, as above.
 
 The south edge carries 2,480 pins. Each core has 204 (command 130, write-back
 74) and each accelerator 212 (command 130, result 81, credit 1). They run from
 west to east in the order core 0 to 7 and then accelerator 0 to 3. Within one
 core or accelerator the ports follow the order of the port list in the chapter
 Interface, each bus in ascending bit order. Consecutive pins alternate between
-M5 and M7, starting with M5 at the west end. That is
-one pin every 0.16 um, or 0.31 um between pins of one layer, about 6 tracks of
-M5 or 5 of M7. The west edge carries the 52 clock, reset, mode and scan pins.
+M5 and M7, starting with M5 at the west end. The 408 pins of each slice's two
+cores are spread over the slice's 76.0 um, one every 0.19 um or 0.37 um between
+pins of one layer, close to 8 tracks of M5 or 6 of M7. The 848 accelerator pins
+are spread over the queue partition's 172.8 um, one every 0.20 um. The west
+edge carries the 52 clock, reset, mode and scan pins.
 
 The sensor (24 x 16 um) sits against the north edge over the queue
 partition's memories, off the die's center, where the current peaks. A halo
 of 5 um around it is kept free of cells, and no signal is routed over it below
 M7. Its clock and signal pins are on M5 at its south edge, facing the queue
-partition, so they are reached without crossing it. With the halo it takes
-21 um of the 23 um strip.
+partition, so they are reached without crossing it. With its south halo it
+takes 21 um of the 23.7 um between the queue partition and the core's north
+edge.
 
 In each slice the three 32x46 memories stand in the slice's north half. The
 queue partition's eight 128x64 memories stand in one row along its north edge,
@@ -668,10 +751,12 @@ The buses between the slices and the queue partition run east over the slices
 on M6, the only horizontal layer that the top has there, and are registered at
 both ends with repeaters in the channels. Each slice has about 283 such wires
 (issue 130, two result channels of 74, five space flags), so about 850 cross
-slice 3. Slice 3's 110 um give 1,718 M6 tracks at 64 nm, or about 1,290 after
-the global router's adjustment, so the buses fill about 66% before the power
-via stacks. The top's first global route must show this before the floorplan
-is fixed, and the floorplan is changed if M6 over slice 3 is above about 70%.
+slice 3. The first estimate gave slice 3 about 1,290 usable M6 tracks, which
+the buses would fill to about 66%. The top's global route must show this
+before the floorplan is fixed, and the floorplan is changed if M6 over slice 3
+is above about 70%. On the finished outline slice 3 is 146.9 um tall, 2,295 M6
+tracks, and the top's global route of 2026-12-22 20:37 put 428 to 478 wires on
+them at three cuts across the slice, 18.6% to 20.8% of the tracks.
 
 Layers and power
 ----------------
@@ -694,10 +779,12 @@ Layers and power
 
 The top's M8 and M9 mesh reaches the partitions' supply pins through via
 stacks. VDD and VSS are fed from bumps on a staggered array with 40 um between
-bumps of one net, about 30 for each net over the die. Each bump is modelled as
-feed points on the M9 straps under its 16 um pad. The queue partition's
-memories draw 8 x 3 mW = 24 mW in about 112 x 87 um, 2.5 W/mm2, so the mesh is
-densest over them, with four M8 and four M9 straps every 10.8 um. The M8
+bumps of one net, 52 for ``VDD`` and 51 for ``VSS`` over the die. Each bump is
+modelled as feed points on the M9 straps under its 16 um pad. The queue
+partition's memories draw 8 x 3 mW = 24 mW, 1.1 W/mm2 over the partition and
+several times that in the row of about 119 x 34 um where they stand, so the
+mesh is densest over the partition, with four M8 and four M9 straps every
+10.8 um. The M8
 straps are also doubled over the top's south strip, where the port registers
 and FIFOs stand densely along the die's south edge, below the first row of
 ground bumps.
@@ -752,13 +839,16 @@ and 8 fF on accelerator ports. Inside the top this leaves 671 ps from a core
 pin to its port register or back, and 551 ps on the accelerator ports,
 including the path by which ``accM_cmd_ready`` pops the port FIFO.
 
-Every partition port is registered inside the partition, next to its pin. The
-longest bus, from slice 0 to the queue partition, takes about 250 ps on the
-top's wires. Of the 1,141 ps left after the setup uncertainty, less 30 ps of
-boundary skew, about 430 ps remain at each end for clock to output or setup
-and the route to the pin. Each partition port is therefore budgeted at about
-710 ps of external delay, a first estimate that the top's first global route
-sets again. The budgets stand in each partition's own configuration.
+Every partition port is registered inside the partition, next to its pin, and
+the top's wires between partitions carry repeaters but no register. The
+period is divided as 0.3 inside each partition and 0.4 on the top's wire, so
+each partition port is budgeted at 0.7 of the period (823.2 ps) of external
+delay, counted from the mean clock arrival at the partition's boundary
+registers. The first estimate, which put the longest bus at about 250 ps and
+each port at about 710 ps, is replaced by this split. On the finished top the
+longest buses, between slice 0 and the queue partition, take 378.2 ps and
+433.8 ps of the top's 470.4 ps. The budgets stand in each partition's own
+configuration and are derived in the chapter Partition budgets.
 
 LVT cells may be used freely, and SLVT cells are at most 28% of each level's
 cells. The cell counts, utilization and slack reached are set from the first
