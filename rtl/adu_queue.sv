@@ -127,8 +127,11 @@ module adu_queue (
     reset_n <= rst_n;
   end
 
+  // a command on the input pin flops was selected three cycles earlier, under slot T - 3, which
+  // is T + 1 modulo 4. registering that slot makes the slot holder at each queue the slice that
+  // preferred it
   always_ff @(posedge clk) begin
-    slot <= issue_slot;
+    slot <= issue_slot + 2'd1;
   end
 
   // a queue is claimed when the slice that holds its slot two cycles later has a command for it
