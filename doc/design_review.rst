@@ -171,10 +171,16 @@ same way.
        is arriving. A random target mix then reaches about 3,720 commands
        per 1,000 cycles, by the review's own model.
      - medium
-     - Open. Giving the queue partition the slot of the selecting cycle
-       ((T + 1) mod 4, since its pin flop adds one) was estimated at 3,800.
-     - workload run (3,991 at the bench's seed, 3,983 to 3,991 over seeds 1
-       to 5)
+     - The queue partition registers ``issue_slot`` + 1 and ranks the slices
+       by that slot. A command selected in cycle *n* is on the partition's
+       pin flop in cycle *n+3*, so (T + 1) mod 4 is exactly the slot of the
+       selecting cycle. No flop is added.
+     - workload run at seeds 1 to 5 (Verilator), per 1,000 cycles: 3,999,
+       3,996, 3,998, 3,995 and 3,999 issued, 3,998, 3,997, 3,998, 3,996 and
+       4,000 written back, against 3,986 to 3,993 before the fix. Signoff
+       bench, coverage and mutants of ``adu_queue`` and ``adu_top``: every
+       run passes, 100% of lines and branches, mutants 27 of 30 and 19 of 20
+       (queue partition), 27 of 30 and 18 of 20 (top)
    * - 5.3
      - The throughput guarantee does not state the traffic behind it, and
        with random targets every queue's demand equals its capacity, so no
@@ -197,5 +203,7 @@ same way.
        longer than the 3 that the depth argument assumed.
      - low
      - Open. The wait is bounded and nothing starves. Fixed per-slice turns
-       on the configuration path would restore the bound.
-     - full run (configuration under load)
+       on the configuration path would restore the bound. The workload sends
+       no configuration command, so its figure does not depend on this wait.
+     - full run (configuration under load), workload run (3,995 to 4,000
+       issued per 1,000 cycles over seeds 1 to 5 with item 5.2 fixed)

@@ -520,8 +520,9 @@ follows.
      - the stalled command is watched, and the transfer carries the youngest
        result into the unit
    * - two slices writing into one accelerator's queue in one cycle
-     - the slice whose slot points at that queue goes first, the others
-       round-robin, one command per cycle
+     - for queue M in a cycle with issue slot T, slice (M - T - 1) mod 4 goes
+       first, the slice that preferred M when the commands then arriving were
+       selected, and the others round-robin, one command per cycle
    * - one slice's commands for different targets waiting in the queue
        partition
      - a command that waits for its queue holds back only later commands for

@@ -66,10 +66,13 @@ cycle *w* is on the core port in cycle *w+1*.
 The top counts the issue slot T from 0 after reset, one step a cycle, and
 derives ``preferred_target``, ``issue_stop`` and ``issue_oldest`` for every
 slice in one flop stage, so that all four slices see the same T in the same
-cycle. The alarm path is the exception. ``droop_alarm`` is captured by one top
-flop in the cycle after its launch edge, and ``issue_stop`` and
-``issue_oldest`` are formed from that flop with gates only, so that the slices'
-pin flops hold them two edges after the launch edge.
+cycle. The queue partition receives T on ``issue_slot`` through the same stage
+and ranks the slices by (T + 1) mod 4, the slot under which the commands that
+reach its pin flops in that cycle were selected. The alarm path is the
+exception. ``droop_alarm`` is captured by one top flop in the cycle after its
+launch edge, and ``issue_stop`` and ``issue_oldest`` are formed from that flop
+with gates only, so that the slices' pin flops hold them two edges after the
+launch edge.
 
 Core timing rule
 ----------------
@@ -146,6 +149,10 @@ Queue partition to top level
        block, at most one a cycle, always accepted
    * - ``cfg_rep_valid``, ``cfg_rep_data``, ``cfg_rep_tag``
      - the reply, with the request's return tag [127:112]
+   * - ``issue_slot``
+     - top to queue, the slot T from the same flop stage as the slices'
+       ``preferred_target``, registered by the queue partition as
+       (T + 1) mod 4
 
 The port FIFO head is a register that drives the port. A command that the
 queue drives in cycle *q* is on the accelerator port in cycle *q+1*. A pop in

@@ -323,6 +323,19 @@ input buffer follow every broadcast, however long the command waits.
 Accelerator queue partition
 ---------------------------
 
+Partition slot
+~~~~~~~~~~~~~~
+
+The queue partition ranks the slices by the slot under which the commands on
+its pin flops were selected. A command selected in cycle *n* is read in cycle
+*n+1*, is on ``iss_data`` in cycle *n+2* and on the partition's pin flop in
+cycle *n+3*. In a cycle with slot T the arriving commands were therefore
+selected under slot (T - 3) mod 4, which is (T + 1) mod 4. The partition
+registers ``issue_slot`` + 1 in its pin flop and uses that value, the
+partition slot U, wherever this section names a slot. Slice S holds the slot
+for queue (S + U) mod 4, which is the queue that it preferred when its
+arriving command was selected.
+
 Input buffers
 ~~~~~~~~~~~~~
 
@@ -339,7 +352,7 @@ In every cycle the buffer offers up to two commands, of different classes:
 - the command on the pin flop, when its class holds no stored command (it
   takes no entry if it is written in that cycle);
 - one stored command, the oldest of the class whose queue this slice holds
-  the slot for, queue (S + T) mod 4, since that queue takes it for certain.
+  the slot for, queue (S + U) mod 4, since that queue takes it for certain.
   When that class holds nothing, or when the oldest stored command is a
   configuration command, the oldest stored command is offered among the
   configuration class and the queues that their slot holder has no command
@@ -362,10 +375,12 @@ choice.
 A command that loses the queue write arbitration therefore does not hold back
 the commands of other classes. A stored command for an accelerator is offered
 at the latest when the slot reaches its queue, one cycle in four, behind the
-older commands of its class. A configuration command is offered at the latest
-from the cycle after the one in which it is the oldest stored command. One
-stored command per cycle, rather than one per class, keeps the buffer to a
-single 10-entry read multiplexer, which the partition's cell budget requires.
+older commands of its class, unless a configuration command is then the oldest
+stored command. A configuration command is offered at the latest from the
+cycle after the one in which it is the oldest stored command, and it stays
+offered until the configuration path takes it. One stored command per cycle,
+rather than one per class, keeps the buffer to a single 10-entry read
+multiplexer, which the partition's cell budget requires.
 
 The buffer sends one ``iss_credit`` pulse for each command that leaves, at
 most one pulse per cycle, and counts the pulses that are still owed. A pulse
@@ -384,8 +399,10 @@ Queue write arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each queue writes one offered command per cycle. It takes first the slice
-whose slot points at it, slice (M - T) mod 4 for queue M with the slot T from
-``issue_slot``, and the other slices round-robin. One slice can write into two
+whose slot points at it, slice (M - U) mod 4 for queue M with the partition
+slot U, and the other slices round-robin. That slice selected its arriving
+command while queue M was its preferred target, so at full load the command
+on its pin flop is most often one for queue M. One slice can write into two
 queues, or a queue and the configuration path, in the same cycle.
 
 Queues
@@ -498,7 +515,9 @@ The slot T is a 2-bit counter, 0 in the first cycle after reset and one higher
 in every cycle. From it the top derives ``preferred_target`` for every slice
 and ``issue_slot`` for the queue partition in one flop stage, so that all four
 slices and the queue partition see the same slot in the same cycle. At full
-load the four slices then prefer four different accelerators.
+load the four slices then prefer four different accelerators. The queue
+partition ranks the slices three cycles later, when their commands arrive, and
+therefore uses the partition slot (T + 1) mod 4 (section Partition slot).
 
 The throttle is active when the registered alarm is high and the alarm
 response is enabled (``CONTROL[0]``), or when forced throttle
