@@ -74,7 +74,7 @@ $(PARTITIONS:%=build/%/5_cts.sig): build/%/5_cts.sig: build/%/4_place.odb FORCE
 	@$(SIGNATURE) $@ $< flow/cts.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
 $(PARTITIONS:%=build/%/5_groute.sig): build/%/5_groute.sig: build/%/5_cts.odb FORCE
-	@$(SIGNATURE) $@ $< flow/groute.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
+	@$(SIGNATURE) $@ $< flow/groute.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
 $(PARTITIONS:%=build/%/5_route.sig): build/%/5_route.sig: build/%/5_groute.odb FORCE
 	@$(SIGNATURE) $@ $< flow/route.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair.tcl
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -43,18 +44,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# The queue partition's incremental route after the repair below stayed in the maze router for over 45
-# minutes, twice, and a full route after it had not converged after 23 rip-up rounds, where the
-# route before the repair converges in 12. For this first full pass it goes to detailed routing
-# without the repair on its global routes, so that its setup and hold misses stay as they are.
-if {$level ne "adu_queue"} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 0
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-}
+# timing repair on the global routes, with a hold margin on the scan links for the change to
+# extracted wires
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 0
+repair_scan_hold 5 HB1xp67_ASAP7_75t_R
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 check_placement
 
 estimate_parasitics -global_routing

@@ -19,3 +19,30 @@ proc repair_hold_rounds {margin} {
     }
   }
 }
+
+# Scan links get a hold margin from delay cells in front of the scan input alone, which no
+# functional path crosses, so setup keeps its slack. The routed levels missed hold by 15 to 66 ps on
+# scan links only, after a repair at no margin on estimated wires.
+proc repair_scan_hold {margin cell} {
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set inputs [get_pins -of_objects $flops -filter "lib_pin_name == SI"]
+  set total 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set short {}
+    foreach pin $inputs {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $margin} {
+        lappend short $pin
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach pin $short {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name scan_hold$total -net_name scan_hold_net$total
+      incr total
+    }
+    puts [format "scan hold round %d: %d scan inputs below %.0f ps" $round [llength $short] $margin]
+  }
+  puts "scan hold: $total delay cells in front of scan inputs"
+}
