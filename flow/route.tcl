@@ -33,26 +33,19 @@ close $handle
 if {![string is integer -strict $overflow] || $overflow > 0} {
   utl::error FLW 41 "global route overflow is '$overflow'"
 }
-# The queue partition's first full pass goes on below that, so that its stream and sign-off run
-# show every class of violation; its misses are input paths that carry hold buffers, and its global
-# route reads -131 ps without the repair that its global-route stage leaves out. The ECO stage
-# repairs setup on the routed database.
-set setup_floor [dict get {adu_slice -25 adu_queue -150 adu_top -25} $level]
+# The ECO stage repairs what is left on the routed database, which must be little.
+set setup_floor [dict get {adu_slice -25 adu_queue -25 adu_top -25} $level]
 if {$setup_slack < $setup_floor} {
   utl::error FLW 40 "setup slack is [format %.1f $setup_slack] ps after global routing"
 }
 
-# The router's thread count is pinned by level, since its result depends on it. Its last pass,
-# counted from 0, is capped so that every level reaches a stream in one working day: the slice's
-# first route took about 45 minutes a pass on 8 threads and still had 2,863 markers after three,
-# and the top's first pass took 50 minutes on 4 threads. The queue partition's route ran one pass in
-# the first full pass (72,310 markers), and its ECO stage then routed every net again, which left
-# 74,230, 33,959, 30,332 and 9,066 markers after passes 0 to 3 (runs/eco_rounds.rst): its repairs
-# had been judged on the one-pass wires, which the new routes replaced. Its route now runs ten
-# passes here, on 11 threads while it runs alone (about 31 GB), so that the ECO stage repairs on
-# routes that stay and reroutes only what it changes.
+# The router's thread count is pinned by level, since its result depends on it, and its last pass,
+# counted from 0, is capped so that a level reaches a stream in a working day. The queue partition's
+# route takes about 31 GB on 11 threads, so it runs alone. The slice runs ten passes as well since
+# its grid leaves the M3 tracks to the router (its first routes stopped after three passes with
+# 2,399 markers, 972 of them at the supply via stacks).
 set route_threads [dict get {adu_slice 8 adu_queue 11 adu_top 6} $level]
-set route_end_iteration [dict get {adu_slice 2 adu_queue 9 adu_top 2} $level]
+set route_end_iteration [dict get {adu_slice 9 adu_queue 9 adu_top 2} $level]
 
 # antennas by the technology's rules, diodes if any are needed
 repair_antennas -iterations 5 -ratio_margin 20
