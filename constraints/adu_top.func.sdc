@@ -37,6 +37,11 @@ set_load 4 $core_outputs
 set_load 8 $acc_outputs
 set_load 4 $scan_outputs
 
+# The partitions' timing views set no slew limit on their pins, so the top's wires between them,
+# up to 82 fF on one partition output, went unrepaired with 0.9 to 1.3 ns at the far pin. They
+# get the cells' own limit here.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -54,6 +54,9 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 \
+  -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 unset_dont_use $other_flavour_buffers
@@ -219,40 +222,72 @@ foreach iterm $partition_clocks {
 }
 
 # Delay stages go in front of the register tree until no partition is reached late, then in front
-# of each partition's feed until its registers are within half a stage of the top's mean at the
-# slow corner. A stage is first taken as 15 ps and then as the stages already placed measure.
-# The top's tree spans the die from the clock pin on the west edge, so each partition is balanced
-# to the mean of the top's registers beside it (over its width and the channels on both sides),
-# which are the registers that its ports talk to, rather than to the mean of the whole tree.
-proc neighbour_mean {name corner} {
-  set block [ord::get_db_block]
-  set box [[$block findInst $name] getBBox]
-  set reach 12000
-  set total 0.0
-  set count 0
-  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach} {
-      set total [expr {$total + [dict get $corners $corner]}]
-      incr count
+# of each partition's feed until its boundary registers are within half a stage of the mean of the
+# top's port registers at the slow corner. A stage is first taken as 15 ps and then as the stages
+# already placed measure. The port registers are those that the core and accelerator ports reach
+# through buffers alone, as the cross-level skew check counts them.
+proc port_registers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction eq "in" && ![$iterm isInputSignal] || $direction eq "out" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach other [$inst getITerms] {
+        if {($direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend found {*}[port_registers [$other getNet] $direction]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend found [$inst getName]
     }
   }
-  if {!$count} {
-    return [mean_clock_arrival clk $corner]
+  return $found
+}
+set top_port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(core|acc)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend top_port_registers {*}[port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]]
   }
-  return [expr {$total / $count * 1e12}]
+}
+set top_port_registers [lsort -unique $top_port_registers]
+puts "[llength $top_port_registers] port registers at the top"
+
+proc port_arrivals {corner} {
+  global top_port_registers
+  set wanted [dict create]
+  foreach register $top_port_registers {
+    dict set wanted $register 1
+  }
+  set arrivals {}
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    if {[dict exists $wanted [$inst getName]]} {
+      lappend arrivals [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 63 "no clock arrival at the top's port registers"
+  }
+  return $arrivals
+}
+
+proc port_mean {corner} {
+  set arrivals [port_arrivals $corner]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 proc partition_errors {} {
   global insertions
   estimate_parasitics -placement
   set errors {}
+  set target [port_mean slow]
   dict for {name insertion} $insertions {
-    set target [neighbour_mean $name slow]
     dict set errors $name [expr {[clock_arrival_at $name/clk slow] + [dict get $insertion slow] - $target}]
   }
-  puts "partition clocks against the top's registers beside them:[dict map {name error} $errors {format %.1f $error}]"
+  puts "partition clocks against the top's port registers:[dict map {name error} $errors {format %.1f $error}]"
   return $errors
 }
 
@@ -346,6 +381,10 @@ foreach corner {slow fast} {
   set top_mean [mean_clock_arrival clk $corner]
   puts $handle [format "%s insertion delay: min %.1f ps, mean %.1f ps, max %.1f ps over %d registers" $corner \
     [expr {[lindex $latencies 0] * 1e12}] $top_mean [expr {[lindex $latencies end] * 1e12}] [llength $latencies]]
+  set port_arrivals [lsort -real [port_arrivals $corner]]
+  puts $handle [format "%s port registers: min %.1f ps, mean %.1f ps, max %.1f ps over %d of %d registers" $corner \
+    [lindex $port_arrivals 0] [port_mean $corner] [lindex $port_arrivals end] [llength $port_arrivals] \
+    [llength $top_port_registers]]
   foreach iterm $partition_clocks {
     set name [[$iterm getInst] getName]
     set arrival [clock_arrival_at $name/clk $corner]
@@ -354,8 +393,8 @@ foreach corner {slow fast} {
       continue
     }
     set registers [expr {$arrival + [dict get $paths mean]}]
-    set target [neighbour_mean $name $corner]
-    puts $handle [format "%s %s: clock pin at %.1f ps, boundary registers %.1f to %.1f ps after it, at %.1f ps, %+.1f ps from the top's registers beside it, %+.1f ps from the top's mean" \
+    set target [port_mean $corner]
+    puts $handle [format "%s %s: clock pin at %.1f ps, boundary registers %.1f to %.1f ps after it, at %.1f ps, %+.1f ps from the top's port registers, %+.1f ps from the top's mean" \
       $corner $name $arrival [dict get $paths min] [dict get $paths max] $registers \
       [expr {$registers - $target}] [expr {$registers - $top_mean}]]
   }
