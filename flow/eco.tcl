@@ -54,10 +54,10 @@ set setup_margin 10
 set hold_margin 5
 set slew_margin 20
 
-# The router's threads, pinned by level, and its last pass. The queue partition's router runs
-# alone, since it does not fit in memory beside another (see the route stage), and takes 11 of the
-# machine's 15 cores, the rest serving the other levels' repairs meanwhile.
-set route_threads [dict get {adu_slice 8 adu_queue 11 adu_top 6} $level]
+# The router's threads, pinned by level, and its last pass. The slice's router takes 4 threads,
+# about 11 GB, so that it fits in memory beside the queue partition's route stage (about 31 GB on
+# 11 threads).
+set route_threads [dict get {adu_slice 4 adu_queue 11 adu_top 6} $level]
 set route_end_iteration [dict get {adu_slice 3 adu_queue 3 adu_top 3} $level]
 
 # The queue partition's route stage ended after the router's first pass in the first full pass
