@@ -221,7 +221,7 @@ module adu_queue_input_fifo
       end
 
       kept_any[kept] = staying_any | pin_kept[kept];
-      if (!oldest_class[kept][CONFIG_CLASS] && (kept_any[kept] & owned_class) != '0) begin
+      if (!(entry_staying != '0 ? oldest_entry_class[CONFIG_CLASS] : pin_kept[kept][CONFIG_CLASS]) && (kept_any[kept] & owned_class) != '0) begin
         next_class[kept] = owned_class;
       end else begin
         next_class[kept] = oldest_class[kept];
