@@ -8,9 +8,10 @@ and reported only faults that they could show with a failing case. Findings
 R1 to R9 came from that review, and cases 1 to 4 from a second review of the
 fixed plan. Item 5 records a later change to the queue partition, made when
 the sustained workload run fell short of its figure, and items 5.1 to 5.5 the
-review of that change, given the requirements and the specification alone. Every fix below is part
-of the specification. Any later change to the architecture is reviewed in the
-same way.
+review of that change, given the requirements and the specification alone.
+Items 5.6 and 5.7 came from a review of item 5.2 against the RTL. Every fix
+below is part of the specification. Any later change to the architecture is
+reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +198,63 @@ same way.
        stored, and fails as not measurable if any command is late.
      - alarm run
    * - 5.5
-     - While a configuration command is the oldest stored command of a
-       slice, its slot class is not offered, so with four slices holding
+     - While a configuration command is the oldest eligible stored command
+       of a slice, its slot class is not offered, so with four slices holding
        configuration commands an accelerator command can wait 8 cycles,
-       longer than the 3 that the depth argument assumed.
-     - low
-     - Open. The wait is bounded and nothing starves. Fixed per-slice turns
-       on the configuration path would restore the bound. The workload sends
-       no configuration command, so its figure does not depend on this wait.
+       longer than the 3 that the depth argument assumed. A slice's own
+       commands for the queue whose slot it holds are not eligible, so the
+       configuration command may be younger than the accelerator command it
+       holds back, and every further configuration command of the slice
+       extends the wait (item 5.7).
+     - medium
+     - Open. Each configuration command leaves within 8 cycles, but the wait
+       lasts as long as the slice keeps one stored while the other slices
+       keep commands for the waiting command's queue, so it is bounded by the
+       cores' configuration traffic and not by the partition. Fixed per-slice
+       turns on the configuration path would shorten each wait without
+       bounding the whole. The workload sends no configuration command, so
+       its figure does not depend on this wait.
      - full run (configuration under load), workload run (3,995 to 4,000
-       issued per 1,000 cycles over seeds 1 to 5 with item 5.2 fixed)
+       issued per 1,000 cycles over seeds 1 to 5 with item 5.2 fixed), and
+       the mixed-class and configuration-flood phases of the
+       one_acc_per_slice run, which check only that every command is written
+       back. No run measures the wait.
+   * - 5.6
+     - The documents put the issue slot T at 0 in cycle 4 and one higher in
+       every cycle, but the slices and the queue partition take the top's
+       count through their pin flops, so the slot they use is 0 in cycles 4
+       and 5 and (c - 5) mod 4 in cycle *c* from cycle 5 on. The interface's
+       rule that queue M takes slice (M - T - 1) mod 4 first then names the
+       wrong slice in every contended cycle from cycle 5. In cycle 20, for
+       example, the RTL's partition slot U is 0 and queue 3 takes slice 3
+       first, where the text named slice 2.
+     - medium
+     - T is defined as the partitions see it, one cycle after the top's
+       count, and U is (T + 1) mod 4 in every cycle. The chapter
+       Specification (sections Wakeup and select, Partition slot, Issue slot
+       and Reset), the chapter Interface (section Reset, and the ranking row
+       of Ordering and conflicts, now in cycle numbers) and the chapter
+       Partition boundaries are corrected. RTL unchanged.
+     - No bench run checks the slot phase of the ranking. The queue
+       collisions of the one_acc_per_slice run count the slot owner's wins
+       over four slot phases, which a slot off by any fixed number of cycles
+       passes as well. The cycle numbers follow from the reset and slot
+       flops of the RTL.
+   * - 5.7
+     - The input buffer chooses the class of its stored offer by the oldest
+       eligible stored command, not the oldest stored command as the text
+       said. A for queue 1 reaches slice 0's buffer in cycle 2, a
+       configuration command C in cycle 3 and B for queue 2 in cycle 4, while
+       the other slices want every queue and the configuration path is busy
+       until cycle 7. In cycle 5 slice 0 holds queue 1's slot and A is its oldest
+       command, yet C is offered. C leaves in cycle 7, A is written in
+       cycle 9 and B in cycle 10, against cycles 5 and 6 by the text.
+     - medium
+     - The chapter Specification (section Input buffers) states the rule
+       and the wait, the interface's row on one slice's commands for
+       different targets says that a stored configuration command can hold
+       back older accelerator commands, and item 5.5 is widened. RTL
+       unchanged, since the input buffer is implemented and laid out and the
+       rule dates from before item 5.2.
+     - No bench run checks it. The case above comes from a simulation of the
+       input buffer alone, which is not part of the testbench.

@@ -460,9 +460,11 @@ while the logic behind it is in reset.
 The release runs from ``rst_n`` through two synchronizer stages, one fan-out
 flop and one partition pin flop to the ready flops. Edge 1 is the first rising
 edge at which the synchronizer samples ``rst_n`` high, and cycle *n* follows
-edge *n*. The unit's logic leaves reset in cycle 4, in which the issue slot is
-0. The cycles below follow from that path. The reset run measures each of
-them, with a transfer in the first cycle that the table gives.
+edge *n*. The unit's logic leaves reset in cycle 4. The partitions take the
+top's slot count through their pin flops, so the issue slot T that they use
+is 0 in cycles 4 and 5 and (c - 5) mod 4 in cycle *c* from cycle 5 on. The
+cycles below follow from that path. The reset run measures each of them, with
+a transfer in the first cycle that the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -520,14 +522,23 @@ follows.
      - the stalled command is watched, and the transfer carries the youngest
        result into the unit
    * - two slices writing into one accelerator's queue in one cycle
-     - for queue M in a cycle with issue slot T, slice (M - T - 1) mod 4 goes
-       first, the slice that preferred M when the commands then arriving were
-       selected, and the others round-robin, one command per cycle
+     - in cycle *c*, from cycle 5 on, queue M takes slice (M - c) mod 4 first,
+       which is slice (M - T - 1) mod 4 with the issue slot T of that cycle,
+       the slice that preferred M when the commands then arriving were
+       selected. The others follow round-robin, one command per cycle. Cycle
+       *c* is cycle 7 of the command path (chapter Specification, section
+       Pipeline), so commands transferred at the core ports in cycle *c* - 7
+       meet there when nothing holds them, and the first of them shows on
+       ``accM_cmd_valid`` in cycle *c* + 2
    * - one slice's commands for different targets waiting in the queue
        partition
-     - a command that waits for its queue holds back only later commands for
-       its own target, and up to two commands of one slice for different
-       targets are written in one cycle
+     - a command that waits for its queue holds back the later commands for
+       its own target. A configuration command that waits for the
+       configuration path can also hold back the slice's accelerator
+       commands, older ones included, for as long as the slice keeps a
+       configuration command stored (chapter Specification, section Input
+       buffers). Up to two commands of one slice for different targets are
+       written in one cycle
    * - results of the four accelerators for one core in one cycle
      - round-robin, one result per cycle on the core's write-back port
    * - a configuration reply and results for one core in one cycle

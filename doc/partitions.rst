@@ -37,13 +37,14 @@ Top level to slice
    * - ``chK_cmd_ready``
      - slice to top, registered again by the top onto ``coreN_cmd_ready``
    * - ``preferred_target``
-     - the accelerator that this slice prefers in this cycle, (S + T) mod 4
+     - the accelerator that this slice prefers in the next cycle,
+       (S + T) mod 4 with the slot T of that cycle
    * - ``issue_stop``
-     - the unit is throttled and the slot belongs to another slice, so this
-       slice issues nothing in this cycle
+     - the unit is throttled and the next cycle's slot belongs to another
+       slice, so this slice issues nothing in that cycle
    * - ``issue_oldest``
-     - the unit is throttled and this slice holds the slot, so it issues the
-       oldest ready entry with room, whatever its target
+     - the unit is throttled and this slice holds the next cycle's slot, so it
+       then issues the oldest ready entry with room, whatever its target
    * - ``chK_wb_valid``, ``_data``, ``_reg``, ``_thread``
      - slice to top, registered by the top onto the core's write-back port
 
@@ -63,16 +64,19 @@ fire arrives low.
 The write-back port has no back-pressure. A write-back driven by the slice in
 cycle *w* is on the core port in cycle *w+1*.
 
-The top counts the issue slot T from 0 after reset, one step a cycle, and
+The top counts the issue slot from 0 after reset, one step a cycle, and
 derives ``preferred_target``, ``issue_stop`` and ``issue_oldest`` for every
-slice in one flop stage, so that all four slices see the same T in the same
-cycle. The queue partition receives T on ``issue_slot`` through the same stage
-and ranks the slices by (T + 1) mod 4, the slot under which the commands that
-reach its pin flops in that cycle were selected. The alarm path is the
-exception. ``droop_alarm`` is captured by one top flop in the cycle after its
-launch edge, and ``issue_stop`` and ``issue_oldest`` are formed from that flop
-with gates only, so that the slices' pin flops hold them two edges after the
-launch edge.
+slice in one flop stage, so that all four slices see the same slot in the same
+cycle. The queue partition receives the count on ``issue_slot`` from the same
+stage. Each partition uses the count from its pin flop, so the slot T of a
+cycle is the top's count of the cycle before, 0 in cycles 4 and 5 after reset
+(chapter Specification, section Issue slot). The queue partition registers
+``issue_slot`` + 1 and ranks the slices by (T + 1) mod 4, the slot under which
+the commands that reach its pin flops in that cycle were selected. The alarm
+path is the exception. ``droop_alarm`` is captured by one top flop in the
+cycle after its launch edge, and ``issue_stop`` and ``issue_oldest`` are formed
+from that flop with gates only, so that the slices' pin flops hold them two
+edges after the launch edge.
 
 Core timing rule
 ----------------
@@ -150,9 +154,9 @@ Queue partition to top level
    * - ``cfg_rep_valid``, ``cfg_rep_data``, ``cfg_rep_tag``
      - the reply, with the request's return tag [127:112]
    * - ``issue_slot``
-     - top to queue, the slot T from the same flop stage as the slices'
-       ``preferred_target``, registered by the queue partition as
-       (T + 1) mod 4
+     - top to queue, the slot count from the same flop stage as the slices'
+       ``preferred_target``, which is the slot T of the next cycle, registered
+       by the queue partition as (T + 1) mod 4
 
 The port FIFO head is a register that drives the port. A command that the
 queue drives in cycle *q* is on the accelerator port in cycle *q+1*. A pop in

@@ -289,8 +289,9 @@ reset, spends one for every command that it selects and regains one for every
 The issue policy depends on the slot signals from the top.
 
 - In normal mode the slice issues the oldest ready entry of its preferred
-  target (``preferred_target``, which is (S + T) mod 4) if that target has
-  room, and otherwise the oldest ready entry of any target with room.
+  target (``preferred_target`` from its pin flop, (S + T) mod 4) if that
+  target has room, and otherwise the oldest ready entry of any target with
+  room.
 - A pass counter counts every issue that passed over an older ready entry
   whose target had room. When it reaches 4, the next issue takes the oldest
   ready entry with room, whatever its target, and the counter clears.
@@ -350,9 +351,11 @@ its pin flops were selected. A command selected in cycle *n* is read in cycle
 cycle *n+3*. In a cycle with slot T the arriving commands were therefore
 selected under slot (T - 3) mod 4, which is (T + 1) mod 4. The partition
 registers ``issue_slot`` + 1 in its pin flop and uses that value, the
-partition slot U, wherever this section names a slot. Slice S holds the slot
-for queue (S + U) mod 4, which is the queue that it preferred when its
-arriving command was selected.
+partition slot U, wherever this section names a slot. Like the slices' pin
+flops, it takes the top's count one cycle late, so U is (T + 1) mod 4 in every
+cycle, which is 1 in cycles 4 and 5 and (c - 4) mod 4 in cycle *c* from
+cycle 5 on. Slice S holds the slot for queue (S + U) mod 4, which is the queue
+that it preferred when its arriving command was selected.
 
 Input buffers
 ~~~~~~~~~~~~~
@@ -371,10 +374,11 @@ In every cycle the buffer offers up to two commands, of different classes:
   takes no entry if it is written in that cycle);
 - one stored command, the oldest of the class whose queue this slice holds
   the slot for, queue (S + U) mod 4, since that queue takes it for certain.
-  When that class holds nothing, or when the oldest stored command is a
-  configuration command, the oldest stored command is offered among the
-  configuration class and the queues that their slot holder has no command
-  for, and failing that the oldest stored command of all.
+  When that class holds nothing, or when the oldest eligible stored command
+  is a configuration command, the oldest eligible stored command is offered
+  instead, and failing that the oldest stored command of all. A stored
+  command is eligible when it is a configuration command or when the slot
+  holder of its queue has no command for that queue.
 
 The stored offer is chosen in the cycle before, from the buffer's contents in
 that cycle, and held in a register as a one-hot entry index and its class, so
@@ -394,11 +398,25 @@ A command that loses the queue write arbitration therefore does not hold back
 the commands of other classes. A stored command for an accelerator is offered
 at the latest when the slot reaches its queue, one cycle in four, behind the
 older commands of its class, unless a configuration command is then the oldest
-stored command. A configuration command is offered at the latest from the
-cycle after the one in which it is the oldest stored command, and it stays
-offered until the configuration path takes it. One stored command per cycle,
-rather than one per class, keeps the buffer to a single 10-entry read
-multiplexer, which the partition's cell budget requires.
+eligible stored command. A configuration command is offered at the latest from
+the cycle after the one in which it is the oldest eligible stored command, and
+it stays offered until the configuration path takes it.
+
+Note that in the cycle in which a slice holds the slot of a queue, its own
+stored commands for that queue are not eligible, because the slice itself has
+a command for it. A stored configuration command can therefore hold back an
+accelerator command that arrived before it. The configuration path takes one
+command in every other cycle, round-robin over the slices, so it takes an
+offered configuration command within 8 cycles. The accelerator command is
+then written at the next slot of its queue, at most 5 cycles after the
+configuration command leaves, unless another configuration command of the
+slice is by then the oldest eligible stored command. While the slice's cores
+keep a configuration command stored and the other slices keep commands for
+that queue, the accelerator command thus waits for as long as they do. The
+wait is bounded by that traffic and not by the buffer.
+
+One stored command per cycle, rather than one per class, keeps the buffer to a
+single 10-entry read multiplexer, which the partition's cell budget requires.
 
 The buffer sends one ``iss_credit`` pulse for each command that leaves, at
 most one pulse per cycle, and counts the pulses that are still owed. A pulse
@@ -529,21 +547,28 @@ its bits change is never read.
 Issue slot
 ~~~~~~~~~~
 
-The slot T is a 2-bit counter, 0 in the first cycle after reset and one higher
-in every cycle. From it the top derives ``preferred_target`` for every slice
-and ``issue_slot`` for the queue partition in one flop stage, so that all four
-slices and the queue partition see the same slot in the same cycle. At full
-load the four slices then prefer four different accelerators. The queue
-partition ranks the slices three cycles later, when their commands arrive, and
-therefore uses the partition slot (T + 1) mod 4 (section Partition slot).
+The top holds a 2-bit slot count, 0 in the first cycle after reset and one
+higher in every cycle. It drives the count on ``issue_slot`` to the queue
+partition and derives ``preferred_target`` for every slice in one flop stage,
+so that all four slices and the queue partition capture the same count at the
+same edge. Every partition takes the count through its pin flop, so the slot T
+of a cycle, as the partitions use it, is the top's count of the cycle before.
+T is 0 in cycles 4 and 5, the first two cycles out of reset (section Reset),
+and (c - 5) mod 4 in cycle *c* from cycle 5 on. Wherever this specification
+names T, it means this slot. At full load the four slices then prefer four
+different accelerators. The queue partition ranks the slices three cycles
+later, when their commands arrive, and therefore uses the partition slot
+(T + 1) mod 4 (section Partition slot).
 
 The throttle is active when the registered alarm is high and the alarm
 response is enabled (``CONTROL[0]``), or when forced throttle
-(``CONTROL[1]``) is set. While it is active, slice S gets ``issue_stop`` when
-T differs from S and ``issue_oldest`` when T equals S. Only the slot's owner
-issues, one command in each cycle at most, and it takes the oldest ready entry
-with room. A configuration write that clears the forced throttle is therefore
-issued like any other command in its slice's slot.
+(``CONTROL[1]``) is set. ``issue_stop`` and ``issue_oldest`` are formed from
+the count and pass the slices' pin flops like ``preferred_target``. While the
+throttle is active, slice S holds ``issue_stop`` in every cycle whose slot T
+differs from S and ``issue_oldest`` in every cycle whose slot T equals S.
+Only the slot's owner issues, one command in each cycle at most, and it takes
+the oldest ready entry with room. A configuration write that clears the forced
+throttle is therefore issued like any other command in its slice's slot.
 
 Alarm path
 ~~~~~~~~~~
@@ -600,9 +625,12 @@ top's output registers and the partitions' pin flops go low at the second, and
 every state register of the partitions at the third. The release takes the
 synchronizer's two edges, the fan-out flop and the pin flop, so the top and
 all partitions leave reset in the same cycle. That is cycle 4 when edge 1 is
-the first edge at which the synchronizer samples ``rst_n`` high. In that first cycle the slot T is 0 and everything listed
-above holds its reset value. The shortest reset, the outputs during reset and
-the first transfer that each port can make are given in the chapter Interface,
+the first edge at which the synchronizer samples ``rst_n`` high. In that first
+cycle the top's slot count is 0 and everything listed above holds its reset
+value. The partitions see the count one cycle late through their pin flops,
+so the slot T is 0 in cycles 4 and 5 and the partition slot U is 1 in both
+(section Issue slot). The shortest reset, the outputs during reset and the
+first transfer that each port can make are given in the chapter Interface,
 section Reset.
 
 PARK_PER_THREAD
