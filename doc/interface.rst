@@ -534,11 +534,11 @@ follows.
        partition
      - a command that waits for its queue holds back the later commands for
        its own target. A configuration command that waits for the
-       configuration path can also hold back the slice's accelerator
-       commands, older ones included, for as long as the slice keeps a
-       configuration command stored (chapter Specification, section Input
-       buffers). Up to two commands of one slice for different targets are
-       written in one cycle
+       configuration path also holds back the slice's accelerator commands,
+       but only while it is the oldest command that the slice has stored, so
+       never one that arrived before it (chapter Specification, section
+       Input buffers). Up to two commands of one slice for different targets
+       are written in one cycle
    * - results of the four accelerators for one core in one cycle
      - round-robin, one result per cycle on the core's write-back port
    * - a configuration reply and results for one core in one cycle

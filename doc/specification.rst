@@ -374,8 +374,8 @@ In every cycle the buffer offers up to two commands, of different classes:
   takes no entry if it is written in that cycle);
 - one stored command, the oldest of the class whose queue this slice holds
   the slot for, queue (S + U) mod 4, since that queue takes it for certain.
-  When that class holds nothing, or when the oldest eligible stored command
-  is a configuration command, the oldest eligible stored command is offered
+  When that class holds nothing, or when the oldest stored command is a
+  configuration command, the oldest eligible stored command is offered
   instead, and failing that the oldest stored command of all. A stored
   command is eligible when it is a configuration command or when the slot
   holder of its queue has no command for that queue.
@@ -398,22 +398,27 @@ A command that loses the queue write arbitration therefore does not hold back
 the commands of other classes. A stored command for an accelerator is offered
 at the latest when the slot reaches its queue, one cycle in four, behind the
 older commands of its class, unless a configuration command is then the oldest
-eligible stored command. A configuration command is offered at the latest from
-the cycle after the one in which it is the oldest eligible stored command, and
-it stays offered until the configuration path takes it.
+stored command. A configuration command is offered at the latest from the
+cycle after the one in which it is the oldest stored command, and it stays
+offered until the configuration path takes it.
 
-Note that in the cycle in which a slice holds the slot of a queue, its own
-stored commands for that queue are not eligible, because the slice itself has
-a command for it. A stored configuration command can therefore hold back an
-accelerator command that arrived before it. The configuration path takes one
-command in every other cycle, round-robin over the slices, so it takes an
-offered configuration command within 8 cycles. The accelerator command is
-then written at the next slot of its queue, at most 5 cycles after the
-configuration command leaves, unless another configuration command of the
-slice is by then the oldest eligible stored command. While the slice's cores
-keep a configuration command stored and the other slices keep commands for
-that queue, the accelerator command thus waits for as long as they do. The
-wait is bounded by that traffic and not by the buffer.
+Only a configuration command that arrived before an accelerator command can
+hold it back. The configuration path takes at most one command in every other
+cycle, round-robin over the slices, so at most three commands of other slices
+go ahead of an offered one. A configuration command that is the oldest stored
+command in cycle *n* therefore leaves by cycle *n+7*, and the next one of
+the same slice at most 8 cycles after it. The leaving command still counts in
+the choice made in its own cycle, so the slot's class is offered again from
+the second cycle after it leaves, and the accelerator command is written at
+the next slot of its queue, at most 5 cycles after the last configuration
+command ahead of it has left. With *k* configuration commands stored ahead of
+it, an accelerator command is written by cycle *n+8k+4*, where *n* is
+the cycle in which the first of them is the oldest stored command.
+
+A configuration command in turn waits while older accelerator commands of its
+slice are stored. The slice holds the slot of every queue once in four cycles
+and that offer is always granted, so each of them adds at most 4 cycles to
+the wait, 36 cycles when they fill the other nine entries.
 
 One stored command per cycle, rather than one per class, keeps the buffer to a
 single 10-entry read multiplexer, which the partition's cell budget requires.
