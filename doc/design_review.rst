@@ -198,27 +198,23 @@ reviewed in the same way.
        stored, and fails as not measurable if any command is late.
      - alarm run
    * - 5.5
-     - While a configuration command is the oldest eligible stored command
-       of a slice, its slot class is not offered, so with four slices holding
-       configuration commands an accelerator command can wait 8 cycles,
-       longer than the 3 that the depth argument assumed. A slice's own
-       commands for the queue whose slot it holds are not eligible, so the
-       configuration command may be younger than the accelerator command it
-       holds back, and every further configuration command of the slice
-       extends the wait (item 5.7).
-     - medium
-     - Open. Each configuration command leaves within 8 cycles, but the wait
-       lasts as long as the slice keeps one stored while the other slices
-       keep commands for the waiting command's queue, so it is bounded by the
-       cores' configuration traffic and not by the partition. Fixed per-slice
-       turns on the configuration path would shorten each wait without
-       bounding the whole. The workload sends no configuration command, so
-       its figure does not depend on this wait.
-     - full run (configuration under load), workload run (3,995 to 4,000
-       issued per 1,000 cycles over seeds 1 to 5 with item 5.2 fixed), and
-       the mixed-class and configuration-flood phases of the
-       one_acc_per_slice run, which check only that every command is written
-       back. No run measures the wait.
+     - While a configuration command is the oldest stored command of a
+       slice, its slot class is not offered. With four slices holding
+       configuration commands, an accelerator command stored behind one is
+       written up to 12 cycles after the configuration command became the
+       oldest, 7 for the configuration path and 5 for the queue's next slot,
+       and 8 cycles more for each further configuration command stored ahead
+       of it. The depth argument assumed a wait of at most 3 cycles.
+     - low
+     - Open. The wait is bounded and nothing starves. A configuration command
+       never holds back an accelerator command that arrived before it (item
+       5.7). The workload sends no configuration command, so its figure does
+       not depend on this wait.
+     - full run (configuration under load), workload run (3,995 to 3,999
+       issued and 3,996 to 4,000 written back per 1,000 cycles over seeds 1
+       to 5 with items 5.2 and 5.7 fixed), and the mixed-class and
+       configuration-flood phases of the one_acc_per_slice run, which check
+       only that every command is written back. No run measures the wait.
    * - 5.6
      - The documents put the issue slot T at 0 in cycle 4 and one higher in
        every cycle, but the slices and the queue partition take the top's
@@ -241,20 +237,38 @@ reviewed in the same way.
        passes as well. The cycle numbers follow from the reset and slot
        flops of the RTL.
    * - 5.7
-     - The input buffer chooses the class of its stored offer by the oldest
+     - The input buffer chose the class of its stored offer by the oldest
        eligible stored command, not the oldest stored command as the text
-       said. A for queue 1 reaches slice 0's buffer in cycle 2, a
-       configuration command C in cycle 3 and B for queue 2 in cycle 4, while
-       the other slices want every queue and the configuration path is busy
-       until cycle 7. In cycle 5 slice 0 holds queue 1's slot and A is its oldest
-       command, yet C is offered. C leaves in cycle 7, A is written in
-       cycle 9 and B in cycle 10, against cycles 5 and 6 by the text.
+       said, so a configuration command could hold back an older
+       accelerator command of its slice. A for queue 1 reaches slice 0's
+       buffer in cycle 2, a configuration command C in cycle 3 and B for
+       queue 2 in cycle 4, while the other slices want every queue and the
+       configuration path is busy until cycle 7. In cycle 5 slice 0 holds
+       queue 1's slot and A is its oldest command, yet C was offered, and A
+       was written in cycle 9. Behind a configuration command arriving in
+       every other cycle, A waited until the last of them had left, in cycle
+       49 after twenty.
      - medium
-     - The chapter Specification (section Input buffers) states the rule
-       and the wait, the interface's row on one slice's commands for
-       different targets says that a stored configuration command can hold
-       back older accelerator commands, and item 5.5 is widened. RTL
-       unchanged, since the input buffer is implemented and laid out and the
-       rule dates from before item 5.2.
-     - No bench run checks it. The case above comes from a simulation of the
-       input buffer alone, which is not part of the testbench.
+     - The input buffer holds back the slot's class only when the oldest
+       stored command is a configuration command, or the pin command when
+       nothing else is stored (commit 9c03c47, one condition in the choice
+       of the next offer). An accelerator command is thus never held back by
+       a younger configuration command. The chapter Specification (section
+       Input buffers) states the rule and bounds the remaining wait, the
+       interface's row on one slice's commands for different targets follows
+       it, and item 5.5 is narrowed to configuration commands that arrived
+       first. In the case above A is now written in cycle 5 and B, which
+       arrived after C, in cycle 10, and behind the stream A is written in
+       cycle 5.
+     - No bench run checks the rule. The one_acc_per_slice and full runs
+       reach it: a probe in a simulation of the testbench outside the
+       repository counted 135 and 55 cycles in which the buffer offers the
+       slot's class where the old rule would have offered a configuration
+       command younger than that class's oldest command. Both runs pass with either rule and print the same figures,
+       since they check only that every command is written back. The cycles
+       above come from a simulation of the input buffer alone, with the
+       partition's arbiters and queue claims around it, which is not part of
+       the testbench and fails on the old rule. Signoff bench, coverage and
+       mutants of ``adu_queue`` and ``adu_top`` with the change: every run
+       passes, 100% of lines and branches, mutants 27 of 30 and 19 of 20
+       (queue partition), 27 of 30 and 18 of 20 (top).
