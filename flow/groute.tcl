@@ -24,13 +24,16 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
 
 # M2 and M3 carry the pin access and most of the demand. The slice's first detailed route left
 # about 1,000 M3 spacing markers after three passes with M3 59% full and M4 and M5 under 30%, so
-# there M2 and M3 keep half their tracks for the router and the upper layers take the rest. The
-# queue partition's upper layers are nearly half full already, and its route did not converge in
-# 27 rip-up rounds that way, so it keeps the platform's 0.25.
-dict for {layer adjustment} [dict get {adu_slice {M2 0.5 M3 0.45} adu_queue {M2 0.25 M3 0.25}} $level] {
+# there M2 and M3 keep half their tracks for the router and the upper layers take the rest. In the
+# queue partition only M5 and M6 cross the row of memories along its north edge, and with 15% of
+# them kept back its write data to the memories went round the row (one net of 65 um between its
+# pins took 499 um of guides) and its global route read setup -193 ps, against -37 ps with M5 and
+# M6 given in full.
+dict for {layer adjustment} [dict get {
+    adu_slice {M2 0.5 M3 0.45 M4-M5 0.15}
+    adu_queue {M2 0.25 M3 0.25 M4 0.15 M5-M6 0.0}} $level] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
 utl::teeStringBegin
 global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt
