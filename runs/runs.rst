@@ -750,3 +750,147 @@ buffers that placement adds.
      - 3,247
      - 24,162
      - ``route_passes.rst``
+   * - 2026-12-22 23:59
+     - adu_slice
+     - per-bit ties, grid at 4.32 um
+     - place
+     - 0
+     - 0
+     - +0.004
+     - 0.100
+     - not run
+     - 5,338
+     - 36,675
+     - ``closure_pass.rst``
+   * - 2026-12-23 00:12
+     - adu_slice
+     - clusters of 12, balanced levels
+     - cts
+     - 0
+     - 0
+     - -0.004
+     - -
+     - not run
+     - 6,011
+     - 41,369
+     - ``closure_pass.rst``
+   * - 2026-12-23 00:23
+     - adu_slice
+     - repair and scan hold margin on global routes
+     - groute
+     - -0.006
+     - -0.01
+     - -0.003
+     - 0
+     - not run
+     - 6,155
+     - 43,582
+     - ``closure_pass.rst``
+   * - 2026-12-23 01:39
+     - adu_slice
+     - ten router passes
+     - route
+     - -0.006
+     - -0.01
+     - -0.003
+     - -
+     - 0
+     - 6,155
+     - 43,582
+     - ``closure_pass.rst``
+   * - 2026-12-23 00:28
+     - adu_queue
+     - RTL before item 5.2, grid at 3.24 um (superseded)
+     - cts
+     - -0.033
+     - -0.05
+     - -0.007
+     - -
+     - not run
+     - 10,453
+     - 71,068
+     - ``closure_pass.rst``
+   * - 2026-12-23 01:22
+     - adu_queue
+     - items 5.2 and 5.7
+     - place
+     - 0
+     - 0
+     - +0.009
+     - 0.099
+     - not run
+     - 9,503
+     - 65,150
+     - ``closure_pass.rst``
+   * - 2026-12-23 01:31
+     - adu_queue
+     - items 5.2 and 5.7
+     - cts
+     - -0.001
+     - -0.00
+     - -0.004
+     - -
+     - not run
+     - 10,872
+     - 75,285
+     - ``closure_pass.rst``
+   * - 2026-12-23 03:00
+     - adu_queue
+     - M5 and M6 in full over the memories
+     - groute, stopped with congestion after the repairs
+     - +0.010 before the incremental route
+     - -
+     - -
+     - GRT-0116
+     - not run
+     - -
+     - -
+     - ``closure_pass.rst``
+   * - 2026-12-23 02:17
+     - adu_top
+     - slew limit between partitions, slice route-stage views
+     - place
+     - 0
+     - 0
+     - +0.009
+     - 0.100
+     - not run
+     - 2,307
+     - 13,910
+     - ``closure_pass.rst``
+   * - 2026-12-23 02:19
+     - adu_top
+     - tree on the port registers' mean
+     - cts
+     - -0.001
+     - -0.00
+     - -0.002
+     - -
+     - not run
+     - 2,969
+     - 20,458
+     - ``closure_pass.rst``
+   * - 2026-12-23 02:53
+     - adu_top
+     - same
+     - groute, route refused at -26.2 ps
+     - -0.026
+     - -0.07
+     - -0.031
+     - 0
+     - not run
+     - 3,361
+     - 25,420
+     - ``closure_pass.rst``
+   * - 2026-12-23 03:45
+     - adu_slice
+     - finished from the route stage
+     - fill and extraction
+     - 0 (+0.022)
+     - 0
+     - -0.011
+     - -
+     - 0
+     - 6,155
+     - 43,582
+     - ``closure_pass.rst``

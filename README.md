@@ -2,59 +2,58 @@
 
 Glassfish-ADU is the accelerator dispatch unit of a packet processor's core cluster. It takes coprocessor commands from eight cores, parks each one until its source register is no longer pending, queues it to one of four accelerators (hash lookup, checksum, pattern match, crypto) and writes the 64-bit result back into the issuing core's register file. It is built in ASAP7 at 850 MHz as a top level (`adu_top`) with four copies of the thread slice partition (`adu_slice`), one accelerator queue partition (`adu_queue`), 20 register-file macros and a droop and thermal sensor as a black box.
 
-![adu_slice routed and finished from the ECO stage's first round, 2026-12-22 20:24](runs/adu_slice/routed.png)
+![adu_slice routed in ten passes and finished from its route stage, 2026-12-23 03:45](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level was routed in detail with the router's passes capped, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`). The ECO stage repairs on the routed wires' extraction in two rounds, the second on the first's own wires (`runs/eco_rounds.rst`). On a new machine (2026-12-22) every level was built again from synthesis: the queue partition's route stage now runs ten router passes (179 markers, against 9,066 after an earlier ECO round that routed every net again), and the ECO stage reroutes only the nets that it changes and splits nets whose slew misses on the extracted wires (`runs/route_passes.rst`). For time, that pass finished the queue partition from its route stage (its ECO round's incremental global route did not end) and the slice and the top from their ECO stage's first round. Every level then had a complete whole run: the slice (20:27) meets setup and slew and misses hold by 15.0 ps; the queue partition (18:55) misses setup by 164.5 ps and hold by 65.6 ps, with 146 router markers and 31 LVS shorts; the top (22:18) meets setup and misses hold by 26.4 ps, port skew by 33 ps and static drop. Every miss stands in `signoff/pending` by class with its figure.
+The design is not signed off. In the first full pass every level was routed in detail, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`, `runs/route_passes.rst`). The closure pass of 2026-12-23 moved the fixes upstream of the router (`runs/closure_pass.rst`): constant output ports get tie cells of their own, the outlines are fixed, the partitions' grids leave the M3 tracks to the router, the clock trees use small leaf clusters and balanced levels, and every partition repairs setup and hold on its global routes. The slice's router then converged to no marker by itself, and its whole run (03:46) passes routing, DRC, LVS and static drop and misses hold by 11.2 ps, slew on 35 pins and clock slew on one pin. The queue partition, built again with the RTL changes for review items 5.2 and 5.7, reached its global route, whose incremental route after the repairs ended with congestion, so it was not routed in this pass; the top was built again to its global route on the partitions' new views, which met setup only to -26.2 ps. The finished layouts of the queue partition and the top are still those of 2026-12-22, which predate these changes.
 
-RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change.
+RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change. Commit f41d96e: the queue partition ranks slices by the slot of the selecting cycle (review item 5.2). Commit 9c03c47: in the queue partition's input buffers a configuration command holds back the slot's class only when it is the oldest stored command (review item 5.7, from the independent review of the slot change).
 
 ## Targets and measured results
 
-Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage and mutant runs on the RTL of commit 8b7937f, and from the own checks in `tests/`.
+Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage and mutant runs, and from the own checks in `tests/`. Each row names its run; figures of 2026-12-22 come from commit 8637bed's RTL and flow, those of 2026-12-23 from the RTL of commit 9c03c47.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| commands issued per 1,000 cycles | at least 3,990 | 3,991 | bench workload, seed 1 |
-| write-backs per 1,000 cycles | at least 3,990 | 3,991 | bench workload, seed 1 |
+| commands issued per 1,000 cycles | at least 3,990 | 3,995 to 3,999 over seeds 1 to 5 (3,999 at seed 1) | bench workload, seeds 1 to 5, RTL of 9c03c47, signoff's bench build |
+| write-backs per 1,000 cycles | at least 3,990 | 3,996 to 4,000 over seeds 1 to 5 (3,998 at seed 1) | bench workload, seeds 1 to 5, RTL of 9c03c47, signoff's bench build |
 | core command to accelerator port | at most 11 cycles | 9 | bench latency |
 | accelerator result to core write-back | at most 7 cycles | 6 | bench latency |
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18, queue 27 and 19, top 27 and 18 | signoff mutants |
-| setup at SS, 850 MHz, slice | no negative slack | -16 ps on 3 endpoints in the first full pass; +15.9 ps with both ECO rounds on the earlier machine; +11.7 ps after the first ECO round on the new machine | signoff, adu_slice whole runs 07:33 (first full pass), 03:34 and 2026-12-22 20:27 |
-| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps after an ECO round that routed every net again; -164.5 ps on 1,565 endpoints (TNS -72.55 ns) on the ten-pass route with no ECO round | signoff, adu_queue whole runs 09:16 (first full pass), 06:42 and 2026-12-22 18:55 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 18 (whole run 2026-12-23 03:46); queue 27 and 19, top 27 and 18 on the RTL of 9c03c47 | signoff mutants |
+| setup at SS, 850 MHz, slice | no negative slack | +21.8 ps, finished from the route stage | signoff, adu_slice whole run 2026-12-23 03:46 |
+| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps after an ECO round that routed every net again; -164.5 ps on 1,565 endpoints (TNS -72.55 ns) on the ten-pass route with no ECO round; its build of 2026-12-23 read -1 ps after its tree and +10.2 ps after the repair on its global routes, whose incremental route then ended with congestion | signoff, adu_queue whole runs 09:16 (first full pass), 06:42 and 2026-12-22 18:55 |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
-| hold at FF | no negative slack | slice -15.0 ps on 46 endpoints after the first ECO round (+3.1 ps after both rounds on the earlier machine); queue -65.6 ps on 1,144 endpoints, scan links in its input buffers, with no ECO round; top -26.4 ps on 40 endpoints, scan links between its own registers; flat -65.6 ps in functional mode and -14.7 ps in shift mode, both inside the queue partition | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
-| boundary registers against the top's registers | within 30 ps | finished layouts: worst 129.1 ps at SS and 90.9 ps at FF, at slice 2, whose clock pin the top's tree reaches 55 to 62 ps after the other slices' (463.1 ps at SS against 401.2 to 408.3); the queue partition's boundary registers -68.1 to -3.2 ps at SS; worst 65.2 ps at SS on an earlier trial tree (`runs/extracted_eco.rst`) | own check `clock_skew` on the finished layouts of 2026-12-22 (23:19) |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.499% (at a register file); queue 0.367%; top VDD 2.55% and VSS 4.22% with each partition's current at one node (VSS 18.7% before the grid fix); the own check `top_ir_drop` on the finished top, with the currents spread along the partitions' pins, reads VDD 1.26% and VSS 1.31%; the own sum of the top's and a partition's drop reads 4.72% against 2.0% | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18; own checks `top_ir_drop` and `ir_drop` on the finished layouts (23:19) |
-| DRC and LVS | clean | slice 13 deck markers in 4 rules and 10 shorts; queue 6 deck markers in 3 rules and 31 shorts; top 23 deck markers in 6 rules (195 of 972 windows) and 10 shorts | signoff, whole runs of 2026-12-22: adu_slice 20:27, adu_queue 18:55, adu_top 22:18 |
+| hold at FF | no negative slack | slice -11.2 ps on 30 endpoints, the register files' write data, finished from the route stage; queue -65.6 ps on 1,144 endpoints and top -26.4 ps on 40 endpoints, scan links, on the layouts of 2026-12-22; flat -65.6 ps in functional mode and -14.7 ps in shift mode, inside the queue partition | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; flat timing 2026-12-22 22:51 |
+| boundary registers against the top's registers | within 30 ps | finished layouts: worst 129.1 ps at SS and 90.9 ps at FF, at slice 2, whose clock pin the top's tree reaches 55 to 62 ps after the other slices' (463.1 ps at SS against 401.2 to 408.3); the queue partition's boundary registers -68.1 to -3.2 ps at SS; worst 65.2 ps at SS on an earlier trial tree (`runs/extracted_eco.rst`); the top's clock-tree stage on the partitions' new views (2026-12-23 02:19) balances them on the mean of its port registers, +3.4 to +17.6 ps from it at SS, while those registers spread from 590.0 to 666.5 ps | own check `clock_skew` on the finished layouts of 2026-12-22 (23:19) |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.498% VDD and 0.45% VSS with its new grid; queue 0.367% and top VDD 2.55% and VSS 4.22% on the layouts of 2026-12-22; the own check `top_ir_drop` read VDD 1.26% and VSS 1.31% and the own sum 4.72% against 2.0% on those layouts | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; own checks 2026-12-22 23:19 |
+| DRC and LVS | clean | slice clean (no router marker, no deck marker in its 36 windows, no LVS short); queue 6 deck markers and 31 shorts, top 23 deck markers (195 of 972 windows) and 10 shorts on the layouts of 2026-12-22 | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
 | south pins in spine order, west pins | 2,480 and 52 | 2,480 and 52, in order | own check, top placement |
 | scan chains | 4 per partition, 24 at the top | every chain shifts at 100 MHz | own check, placement |
 | M6 over slice 3 | below about 70% of its tracks | 22% | adu_top global route 01:10 |
-| placed cells | about 118,000 | 219,509 at placement; 270,564 on the finished layouts (slice 43,831 each, queue 71,078, top 24,162) | see `runs/first_placement.rst`; own check `cell_count` (23:19) |
+| placed cells | about 118,000 in the first plan; the specification now gives the measured size | slice 43,582 on its layout of 2026-12-23; queue 75,285 after its tree of 2026-12-23; 270,564 on the finished layouts of 2026-12-22 | `runs/first_placement.rst`, `runs/closure_pass.rst`; own check `cell_count` (2026-12-22 23:19) |
 
 ## Status
 
 Open, in order of weight:
-- The queue partition's timing. Finished from its ten-pass route with no ECO round, its whole run (2026-12-22 18:55) reads setup -164.5 ps at SS on 1,565 endpoints, hold -65.6 ps at FF on 1,144 scan links, slew on 313 pins up to 0.495 ns and clock slew 216.6 ps on 24 pins. Its ECO round's repairs reach setup +0.5 ps and hold -35.9 ps on placement estimates, but its incremental global route stayed in its congestion iterations for over 90 minutes; with three iterations it took 193 s (`runs/route_passes.rst`), and the ECO stage now bounds it so for this partition. No detailed route has followed that global route yet. The worst path is clocked 96 ps later at launch than at capture.
-- Hold after one ECO round: the slice (-15.0 ps, 46 scan links) and the top (-26.4 ps, 40 scan links) were finished from their ECO stage's first round for time; the second round, which repairs on the first round's own wires, mended the slice's like miss on the earlier machine (-14.7 ps to +3.1 ps). The committed flow finishes every level from the second round; the layouts of this pass were finished with `ECO_LAST_adu_queue=5_route ECO_LAST_adu_slice=5_eco ECO_LAST_adu_top=5_eco` on make's command line.
-- Wiring: the slice keeps 110 router markers, 30 shorts, 13 deck markers and 10 LVS shorts; the queue partition 146, 52, 6 and 31; the top 13, 4, 23 (on the fifth of its windows that the deck ran on) and 10. Among the top's LVS shorts are groups of four neighbouring partition pins joined (`cfg_req_data[112]` to `[115]` on the queue partition's edge, `slice0_iss_data[112]` to `[115]`), whose cause was not traced. The router's own reports after the ECO round read 2,562 markers in the slice and 590 at the top, against 2,399 and 240 after their route stages: the slice's route stage runs three passes, against the queue partition's ten.
-- The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's drop analysis, which draws each partition's whole current at one node (VSS was 18.7% before the grid fix); the own check `top_ir_drop` spreads it along the partition's supply pins and read VDD 1.07% and VSS 0.94% on the placed top (`runs/eco_pass.rst`).
-- Clocks across the levels: port skew at the top 92.2 ps at SS against 58.8 on 29 of 2,513 port registers (the queue partition's passes now at 45.8 ps). The top's tree balances on the clock's arrival at each partition's boundary registers, yet on the finished layouts the own check `clock_skew` reads 129.1 ps at SS against 30: the top's tree reaches slice 2's clock pin 55 to 62 ps after the other slices', and the queue partition's boundary registers lie up to 68.1 ps before the top's port registers.
+- The queue partition's routes. Built again on 2026-12-23 with the RTL changes, the new grid and tree, its global route first sent the write data of the command queues' memories round the row of memories (one net of 65 um took 499 um of guides; setup -193 ps). With M5 and M6 given in full over the memories it read -37 ps, and the repair reached +10.2 ps, but the incremental global route after the repairs (510 hold buffers, 1,907 scan delay cells) ended with congestion (GRT-0116), also in a trial without the scan delay cells. It was not routed in this pass, and its finished layout of 2026-12-22 (setup -164.5 ps, hold -65.6 ps, slew, clock slew, 146 router markers, 31 LVS shorts) predates the RTL of 9c03c47. Its signal wire lies mostly inside the result buffers (45%) and the input buffers (28%), not on a bus between structures (`runs/closure_pass.rst`).
+- Hold before detailed routing. The slice's route stage left no router marker, but its ECO round rerouted 1,438 nets after repairing hold -11.2 ps and its router did not converge in four passes on 4 threads (9,212, 4,212 and 10,043 markers), so the slice was finished from its route stage: hold -11.2 ps on 30 endpoints at the register files' write data, slew on 35 pins up to 0.394 ns and clock slew 110.7 ps on one pin (whole run 2026-12-23 03:46). The 5 ps scan hold margin on global routes added 1,493 delay cells in the slice and did not remove the scan links' misses on extracted wires by itself.
+- The top. On the partitions' new views (the slice's route stage, the queue partition's tree stage) its global route met setup only to -26.2 ps after 2,756 hold buffers, below the route stage's 25 ps floor, so it was not routed; its finished layout of 2026-12-22 predates the tie-cell fix and keeps its 10 LVS shorts, 23 deck markers, hold -26.4 ps and port skew 92.2 ps.
+- Clocks across the levels. The top's tree now balances each partition on the mean of its port registers (+3.4 to +17.6 ps at SS on the new views), but the port registers themselves spread over 76 ps: the tree builder's delay buffers ahead of the clock gates of cores 4 and 5 clock their 285 registers about 60 ps late. Feeding those gates from ahead of the delay buffers (a trial) made the hold repair run out of buffers (RSZ-0060). The partitions' boundary registers spread over about 60 ps each.
+- The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's analysis on the layout of 2026-12-22; the top grid was not changed in this pass. The own check `top_ir_drop` reads VDD 1.26% and VSS 1.31% with the currents spread along the partitions' pins.
+- The top's deck runs on a fifth of its windows by the command's rule (36 windows or a fifth, whichever is more); windows of other seeds have not been run.
 - The levels check fails at the top while the partitions' own runs are not signed off.
-- Supply via stacks. Many of the slice's router markers and shorts lie against the via stacks from the M2 rails to the M5 straps on M3 and M4 (972 of the route's 2,399 markers have VDD or VSS among their sources). Each stack takes four M3 tracks, and they stand every 1.08 um along straps 2.16 um apart. A sparser core grid halves the stacks: OpenROAD's drop of the placed slice then reads 0.167% at the cells (0.148% now) and 0.733% at the memories (0.376%), so the memories need straps of their own, and no such grid has been routed (`runs/route_passes.rst`).
-- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; the stage then takes the named cell's nets' wires off and routes again from the first pass. In this pass the slice's first round stopped so in its third pass on the same register's scan input as before, and the top's on `core2_wb_data[14]_reg/SI`; each route then took twice its time (`runs/route_passes.rst`).
-- Memory: the queue partition's router takes 33 GB of 47 at its peak, so it runs alone; a router that would not fit beside another is held stopped (SIGSTOP) outside the flow until the other ends; the flow itself does not schedule them. The top's whole run completed alone on the machine in 31 minutes.
-- The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk (its bad case adds an inverter on a chain).
-- The workload meets its throughput goal at the bench's seed only, with no margin (3,983 to 3,991 over five seeds). Review items 5.2 and 5.5 stay open in `doc/design_review.rst`.
-- Surviving mutants, each within the bars: in the queue partition, three input-buffer mutants at entries 9 and 5 that no run reaches exactly, and one on `leaving_any` that only delays a credit inside the specification's window; in the slice, two on the pass counter (visible in principle with a configuration command as the oldest ready entry and five younger ones behind it, a case the bench does not build), one that keeps the counter in oldest-first mode and one on the input buffer's ready history under reset; at the top, one on the pass counter, one on a preferred-target bit, one on slice 1's oldest select at entry 17 and one on ready over-commit.
-- The unit is about twice the planned cell count. The cause is in `runs/first_placement.rst`; nothing was padded or cut.
-- The top's clock-tree and global-route scripts repeat the partitions' repair steps.
+- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; it then routes again from its first pass (once more in the slice on 2026-12-23).
+- Memory: the queue partition's router takes about 31 GB on 11 threads, so it runs alone; a router that would not fit beside another is held stopped outside the flow.
+- The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk.
+- Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 have no bench run that builds their cases (`doc/design_review.rst`).
+- Surviving mutants, each within the bars: in the queue partition on the RTL of 9c03c47, `oldest_entry` (which now feeds the input buffer's configuration rule), two input-buffer mutants at entries 9 and 5 and one on `leaving_any`; in the slice, two on the preferred-target bits of the operand pool, one on the input buffer's ready history under reset and one on the pass counter; at the top, five (numbers 13, 19, 29, 96 and 97 of its run).
+- The top's clock-tree and global-route scripts still repeat the partitions' repair steps.
 
-Closed: the specification set in `doc/`, the Murphi models (`make model`), the RTL of every level (frozen), the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, complete whole sign-off runs of every level (2026-12-22), and flat timing across the levels on the finished layouts.
+Closed: the specification set in `doc/`, with the measured size, the Murphi models (`make model`), the RTL of every level (frozen, with the changes listed above), review item 5.2, the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, complete whole sign-off runs of every level (2026-12-22), flat timing across the levels on the finished layouts, and the slice's routing, DRC, LVS and static drop with its new grid (2026-12-23).
 
 ## Repository
 
@@ -98,7 +97,7 @@ Each stage keeps its database in `build/<level>/` and runs again only when the c
 | command | result |
 |---|---|
 | `make adu_slice-place`, `make adu_queue-place` | a partition through synthesis, floorplan, scan, grid and placement |
-| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route, detailed route (three router passes in the slice, ten in the queue partition), the ECO stage's two rounds, fill and GDS |
+| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route, detailed route (ten router passes), the ECO stage's two rounds, fill and GDS |
 | `make adu_slice-views`, `make adu_queue-views` | a partition's abstract and timing views, from its latest stage |
 | `make adu_top-groute` | partition views, then the top through clock tree and global route |
 | `make adu_top-final` | the top through detailed route, two ECO rounds and fill, and its GDS with both partitions' |
