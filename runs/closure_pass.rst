@@ -163,7 +163,9 @@ its first pass, as the stage provides. On 4 threads its passes then left
 9,212, 4,212 and 10,043 markers (01:40 to 03:43), against none on the route
 stage's wires, and the round was stopped there: with four passes at most it
 would have ended far from the route stage's clean wires. The slice was
-therefore finished from its route stage, whose hold miss (-11.2 ps on the
+therefore finished from its route stage (``ECO_LAST_adu_slice=5_route`` on
+make's command line; the committed flow finishes from the second ECO round),
+whose hold miss (-11.2 ps on the
 stage's extraction) stands in its whole run below. Hold must be met before
 detailed routing, with the margin that the extraction takes away, so that the
 ECO stage has next to nothing to reroute.
@@ -192,6 +194,10 @@ The hold misses are now at the register files' write data, which need about
 50 ps of hold at every corner, rather than at scan links. The slew and clock
 slew misses are those that the ECO stage's first round repaired on the
 layout of 2026-12-22; here that round did not run to its end.
+
+The own check ``scan_shift`` passes on this layout: every chain delivers its
+pattern after exactly its length (``make check-scan-shift-adu_slice
+CHECK_STAGE=6_final``, 2026-12-23 04:12).
 
 The queue partition's global route
 ----------------------------------
