@@ -58,15 +58,14 @@
       "+test=workload +seed=1",
       "+test=latency +seed=1",
       "+test=alarm +seed=1",
-      "+test=hazards +seed=1",
-      "+test=config +seed=1",
-      "+test=four_cores +seed=1",
+      "+test=hazards +seed=1..2",
+      "+test=config,temperature +seed=1",
+      "+test=four_cores,ready_drop +seed=1",
       "+test=one_acc_per_slice +seed=1",
-      "+test=ready_drop +seed=1",
       "+test=full +seed=1",
-      "+test=reset +seed=1",
-      "+test=hazards +seed=2",
-      "+test=reset +seed=2"
+      "+test=reset +seed=1..2",
+      "+test=queue_order +seed=1",
+      "+test=pass_counter,oldest_select +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

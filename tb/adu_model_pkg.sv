@@ -113,6 +113,7 @@ package adu_model_pkg;
     longint port_cycle;
     longint result_cycle;
     longint writeback_cycle;
+    longint credit_cycle;
 
     function new();
       id = -1;
@@ -136,6 +137,7 @@ package adu_model_pkg;
       port_cycle = -1;
       result_cycle = -1;
       writeback_cycle = -1;
+      credit_cycle = -1;
     endfunction
 
     function bit is_accelerator();

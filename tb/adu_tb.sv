@@ -186,6 +186,13 @@ module adu_tb;
   int ready_low_run [CORES];
   longint first_ready [CORES];
   longint first_show;
+  longint noise_until;
+  int stray_accelerator;
+  longint stray_cycle;
+  logic [79:0] stray_result;
+  int stray_core;
+  longint stray_writeback;
+  longint stray_credit;
   longint trace_from;
   longint trace_to;
 
@@ -204,6 +211,9 @@ module adu_tb;
   // accelerator models
   pending_result_t result_pipe [ACCELERATORS][$];
   longint results_sent [ACCELERATORS][$];
+  int results_sent_id [ACCELERATORS][$];
+  longint first_take [ACCELERATORS];
+  int credits_low [ACCELERATORS];
   int credits [ACCELERATORS];
   int latency_low [ACCELERATORS];
   int latency_high [ACCELERATORS];
@@ -290,9 +300,8 @@ module adu_tb;
   end
 
   // gate runs start every variable at random, so each one is set here
+  // errors count over every test and seed of a run, the rest starts again for each
   function automatic void initialize();
-    errors = 0;
-    finished = 1'b0;
     running = 1'b1;
     cycle = 0;
     cycle_limit = 20000;
@@ -300,6 +309,7 @@ module adu_tb;
     next_label = 0;
     model = new();
     random = new(64'(seed) * 64'd1000003 + 64'd17);
+    id_of_label.delete();
 
     rst_n = 1'b0;
     reset_request = 1'b1;
@@ -349,7 +359,10 @@ module adu_tb;
       acc_res_data[accelerator] = '0;
       result_pipe[accelerator].delete();
       results_sent[accelerator].delete();
+      results_sent_id[accelerator].delete();
+      first_take[accelerator] = -1;
       credits[accelerator] = RESULT_CREDITS;
+      credits_low[accelerator] = RESULT_CREDITS;
       latency_low[accelerator] = 4;
       latency_high[accelerator] = 4;
       last_due[accelerator] = 0;
@@ -377,6 +390,13 @@ module adu_tb;
       port_shows[index] = 0;
     end
     first_show = -1;
+    noise_until = -1;
+    stray_accelerator = -1;
+    stray_cycle = -1;
+    stray_result = '0;
+    stray_core = -1;
+    stray_writeback = -1;
+    stray_credit = -1;
     trace_from = 0;
     trace_to = 0;
     if ($value$plusargs("trace_from=%d", trace_from)) begin
@@ -404,7 +424,10 @@ module adu_tb;
     for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
       result_pipe[accelerator].delete();
       results_sent[accelerator].delete();
+      results_sent_id[accelerator].delete();
+      first_take[accelerator] = -1;
       credits[accelerator] = RESULT_CREDITS;
+      credits_low[accelerator] = RESULT_CREDITS;
       last_due[accelerator] = 0;
       burst_left[accelerator] = 0;
       port_waiting[accelerator] = 1'b0;
@@ -603,6 +626,19 @@ module adu_tb;
     core_writebacks[core]++;
     last_progress = cycle;
 
+    // a result that the bench sent without a command, right after a reset
+    if (stray_core == core && stray_writeback < 0 && thread == int'(stray_result[76:74])
+        && register == int'(stray_result[73:68])) begin
+      stray_writeback = cycle;
+      if (data != stray_result[63:0]) begin
+        fail($sformatf("core %0d write-back of the result sent after the reset: data %h, expected %h", core, data,
+                       stray_result[63:0]));
+      end
+      model.base_value[core][thread][register] = data;
+      core_register[core][thread][register] = data;
+      return;
+    end
+
     id = model.match_writeback(core, thread, register);
     if (id < 0) begin
       fail($sformatf("core %0d write-back thread %0d r%0d data %h matches no command", core, thread, register, data));
@@ -698,12 +734,15 @@ module adu_tb;
   function automatic void step_accelerator(int accelerator);
     bit ready;
     // an accelerator may stay in its own reset after the unit, and then starts with its credits
-    if (in_reset || cycle < own_reset_until[accelerator]) begin
-      acc_cmd_ready[accelerator] = in_reset && cycle >= reset_start + RESET_SETTLE && random.chance(50);
-      acc_res_valid[accelerator] = in_reset && cycle >= reset_start + RESET_SETTLE && random.chance(50);
+    // the unit ignores its inputs until it leaves reset in cycle 4, so noise runs on to cycle 3
+    if (in_reset || cycle < own_reset_until[accelerator] || cycle <= noise_until) begin
+      bit noise;
+      noise = (in_reset && cycle >= reset_start + RESET_SETTLE) || (!in_reset && cycle <= noise_until);
+      acc_cmd_ready[accelerator] = noise && random.chance(50);
+      acc_res_valid[accelerator] = noise && random.chance(50);
       acc_res_data[accelerator] = {random.next64()[15:0], random.next64()};
       if (acc_res_credit[accelerator] && !in_reset) begin
-        fail($sformatf("accelerator %0d credit pulse while it is in its own reset", accelerator));
+        fail($sformatf("accelerator %0d credit pulse before its own first result after reset", accelerator));
       end
       return;
     end
@@ -744,6 +783,9 @@ module adu_tb;
         pending.id = port_show_id[accelerator];
         result_pipe[accelerator].push_back(pending);
         port_waiting[accelerator] = 1'b0;
+        if (first_take[accelerator] < 0) begin
+          first_take[accelerator] = cycle;
+        end
         cycle_transfers++;
         last_progress = cycle;
         if (window_start >= 0 && cycle >= window_start && cycle < window_end
@@ -760,14 +802,24 @@ module adu_tb;
     end
 
     // result port
-    if (!holding[accelerator] && credits[accelerator] > 0 && result_pipe[accelerator].size() > 0
+    if (accelerator == stray_accelerator && cycle == stray_cycle) begin
+      acc_res_valid[accelerator] = 1'b1;
+      acc_res_data[accelerator] = stray_result;
+      credits[accelerator]--;
+      results_sent[accelerator].push_back(cycle);
+      results_sent_id[accelerator].push_back(-2);
+    end else if (!holding[accelerator] && credits[accelerator] > 0 && result_pipe[accelerator].size() > 0
         && result_pipe[accelerator][0].due <= cycle) begin
       pending_result_t pending;
       pending = result_pipe[accelerator].pop_front();
       acc_res_valid[accelerator] = 1'b1;
       acc_res_data[accelerator] = pending.data;
       credits[accelerator]--;
+      if (credits[accelerator] < credits_low[accelerator]) begin
+        credits_low[accelerator] = credits[accelerator];
+      end
       results_sent[accelerator].push_back(cycle);
+      results_sent_id[accelerator].push_back(pending.id);
       if (pending.id >= 0) begin
         model.records[pending.id].returned = 1'b1;
         model.records[pending.id].result_cycle = cycle;
@@ -781,8 +833,17 @@ module adu_tb;
     if (acc_res_credit[accelerator]) begin
       if (results_sent[accelerator].size() == 0) begin
         fail($sformatf("accelerator %0d credit pulse with no result outstanding", accelerator));
-      end else if (cycle - results_sent[accelerator].pop_front() < 4) begin
-        fail($sformatf("accelerator %0d credit pulse less than 4 cycles after its result", accelerator));
+      end else begin
+        int id;
+        id = results_sent_id[accelerator].pop_front();
+        if (id >= 0) begin
+          model.records[id].credit_cycle = cycle;
+        end else if (id == -2) begin
+          stray_credit = cycle;
+        end
+        if (cycle - results_sent[accelerator].pop_front() < 4) begin
+          fail($sformatf("accelerator %0d credit pulse less than 4 cycles after its result", accelerator));
+        end
       end
       credits[accelerator]++;
       if (credits[accelerator] > RESULT_CREDITS) begin
@@ -1073,7 +1134,10 @@ module adu_tb;
     return total;
   endfunction
 
-  // full independent traffic on every core
+  // full independent traffic on every core, the worst seed of the run gives the figures
+  int workload_issue;
+  int workload_writeback;
+
   task automatic test_workload();
     int issue;
     int writeback;
@@ -1086,8 +1150,17 @@ module adu_tb;
       generate_traffic(core, 4'hf, 0, REGISTERS);
     end
     measure_window(300, 2000, issue, writeback);
-    $display("FIGURE issue_per_kcycle %0d", issue);
-    $display("FIGURE writeback_per_kcycle %0d", writeback);
+    $display("workload seed %0d: %0d issued and %0d written back per kcycle", seed, issue, writeback);
+    if (issue < THROUGHPUT_GOAL || writeback < THROUGHPUT_GOAL) begin
+      fail($sformatf("workload: %0d issued and %0d written back per kcycle, below %0d", issue, writeback,
+                     THROUGHPUT_GOAL));
+    end
+    if (workload_issue < 0 || issue < workload_issue) begin
+      workload_issue = issue;
+    end
+    if (workload_writeback < 0 || writeback < workload_writeback) begin
+      workload_writeback = writeback;
+    end
     drain(2000);
   endtask
 
@@ -1738,6 +1811,562 @@ module adu_tb;
     drain(2000);
   endtask
 
+  // temperature word through in-band configuration
+  // the word changes 0.3 of a period after an edge, so a value held for k periods stands for exactly
+  // k cycles at the synchronizers' outputs
+  task automatic temperature_at(longint when, logic [9:0] value);
+    while (cycle < when) begin
+      @(posedge clk);
+    end
+    #(period_ns * 0.3);
+    adu_sensor_drive_pkg::temperature = value;
+  endtask
+
+  task automatic alarm_at(longint when, bit level);
+    while (cycle < when) begin
+      @(posedge clk);
+    end
+    alarm_request = level;
+  endtask
+
+  // a lone read from core 0, transferred in the given cycle
+  task automatic timed_read(logic [7:0] address, longint start, output logic [63:0] reply);
+    int label;
+    command_record record;
+    label = push(0, config_command(0, 1 + random.below(60), 1'b0, address, '0), start);
+    wait_done(label, 300, "timed configuration read");
+    record = record_of(label);
+    reply = '0;
+    if (record != null && record.written_back) begin
+      reply = record.writeback_data;
+      if (record.transfer_cycle != start) begin
+        fail($sformatf("timed read precondition: presented for cycle %0d, transferred in %0d", start,
+                       record.transfer_cycle));
+      end
+    end
+  endtask
+
+  // reads of TEMPERATURE spread over a window, each expected to return one value
+  task automatic temperature_reads(longint first, int count, int spacing, ref int labels [$]);
+    for (int index = 0; index < count; index++) begin
+      int core;
+      core = 2 + index % 4;
+      labels.push_back(push(core, config_command(index % THREADS, 8 + index / 4, 1'b0, ADDRESS_TEMPERATURE, '0),
+                            first + longint'(index * spacing)));
+    end
+  endtask
+
+  function automatic int temperature_misses(int labels [$], logic [9:0] expected, string what);
+    int misses;
+    misses = 0;
+    foreach (labels[index]) begin
+      command_record record;
+      record = record_of(labels[index]);
+      if (record == null || !record.written_back) begin
+        continue;
+      end
+      if (record.writeback_data !== {54'd0, expected}) begin
+        if (misses == 0) begin
+          fail($sformatf("%s: TEMPERATURE read %h, expected %h (read transferred in cycle %0d)", what,
+                         record.writeback_data, expected, record.transfer_cycle));
+        end
+        misses++;
+      end
+    end
+    return misses;
+  endfunction
+
+  task automatic test_temperature();
+    logic [9:0] settled;
+    logic [9:0] held;
+    logic [63:0] reply;
+    int labels [$];
+    int misses;
+    int temperature_last;
+    int alarm_last;
+    longint start;
+    longint change;
+    cycle_limit = 9000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 3, 3);
+    end
+    settled = adu_sensor_drive_pkg::temperature;
+    config_read("temperature after reset", ADDRESS_TEMPERATURE, {54'd0, settled});
+
+    // values held for 1 to 3 cycles are never readable
+    model.temperature_change();
+    start = cycle + 4;
+    temperature_reads(start, 40, 3, labels);
+    change = start;
+    for (int step = 0; step < 48; step++) begin
+      temperature_at(change, 10'h200 + 10'(step));
+      change += 1 + step % 3;
+    end
+    temperature_at(change, settled);
+    drain(400);
+    model.temperature_settle(settled);
+    misses = temperature_misses(labels, settled, "words held for 1 to 3 cycles");
+    $display("temperature: %0d reads while the word changed every 1 to 3 cycles, %0d returned another value than the settled %h",
+             labels.size(), misses, settled);
+    labels.delete();
+
+    // a value held for exactly 4 cycles is readable and stays so while shorter ones follow
+    held = 10'h0c3;
+    model.temperature_change();
+    start = cycle + 4;
+    temperature_at(start, held);
+    change = start + 4;
+    temperature_reads(start + 16, 30, 3, labels);
+    for (int step = 0; step < 40; step++) begin
+      temperature_at(change, 10'h300 + 10'(step));
+      change += 1 + (step + 1) % 3;
+    end
+    temperature_at(change, held);
+    drain(400);
+    model.temperature_settle(held);
+    misses = temperature_misses(labels, held, "a word held for 4 cycles, then words held for 1 to 3");
+    $display("temperature: %0d reads after a word held for 4 cycles, %0d returned another value", labels.size(),
+             misses);
+    labels.delete();
+    settled = held;
+
+    // the cycle in which a new word becomes readable, against the alarm register that STATUS[0] reads
+    // a read samples both in the same cycle S. a word that changes in cycle c is on the
+    // synchronizers' outputs in c+2 and readable from c+6, an alarm that the bench raises in cycle c
+    // is launched after edge c+1 and held by the alarm register from c+2, so the last offsets at
+    // which each is seen differ by 4
+    config_write(ADDRESS_CONTROL, 64'd0);
+    temperature_last = -100;
+    alarm_last = -100;
+    for (int offset = -4; offset <= 16; offset++) begin
+      logic [9:0] value;
+      value = 10'h100 + 10'(offset + 4);
+      model.temperature_change();
+      start = cycle + 24;
+      while (start % 4 != 0) begin
+        start++;
+      end
+      fork
+        temperature_at(start + offset, value);
+      join_none
+      timed_read(ADDRESS_TEMPERATURE, start, reply);
+      while (cycle <= start + offset) begin
+        @(posedge clk);
+      end
+      wait_cycles(12);
+      model.temperature_settle(value);
+      if (reply[9:0] == value) begin
+        if (temperature_last != offset - 1 && offset != -4) begin
+          fail($sformatf("temperature changed in cycle %0d after the read's transfer is seen, an earlier change was not",
+                         offset));
+        end
+        temperature_last = offset;
+      end else if (reply[9:0] != settled) begin
+        fail($sformatf("temperature read %h while the word changed from %h to %h", reply[9:0], settled, value));
+      end
+      settled = value;
+    end
+    for (int offset = -4; offset <= 16; offset++) begin
+      start = cycle + 24;
+      while (start % 4 != 0) begin
+        start++;
+      end
+      // the alarm may rise after the read is presented, so the model leaves STATUS open from here
+      model.alarm_change(1'b1);
+      alarm_change_cycle = start + offset;
+      fork
+        alarm_at(start + offset, 1'b1);
+      join_none
+      timed_read(ADDRESS_STATUS, start, reply);
+      while (cycle <= start + offset) begin
+        @(posedge clk);
+      end
+      alarm_request = 1'b0;
+      wait_cycles(20);
+      if (reply[0]) begin
+        if (alarm_last != offset - 1 && offset != -4) begin
+          fail($sformatf("alarm raised in cycle %0d after the read's transfer is seen, an earlier one was not", offset));
+        end
+        alarm_last = offset;
+      end
+    end
+    $display("temperature: a word changed up to cycle %0d after a read's transfer is read, an alarm raised up to cycle %0d",
+             temperature_last, alarm_last);
+    $display("FIGURE temperature_to_alarm_offset %0d", alarm_last - temperature_last);
+    if (alarm_last - temperature_last != 4) begin
+      fail($sformatf("a new temperature word is readable %0d cycles after the alarm register would hold it, expected 4",
+                     alarm_last - temperature_last));
+    end
+    config_write(ADDRESS_CONTROL, 64'd1);
+    config_write(ADDRESS_STATUS, 64'd2);
+    config_write(ADDRESS_ALARM_COUNT, 64'd0);
+    drain(400);
+  endtask
+
+  // queue partition input buffers
+  // lone results return their credit 4 cycles after they reach the unit, since they leave the result
+  // buffer at once, as their write-back 6 cycles after them shows
+  task automatic lone_credits();
+    for (int round = 0; round < 2; round++) begin
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        int label;
+        command_record record;
+        label = push((accelerator * 3 + round) % CORES, make_command(accelerator, random.below(THREADS),
+                                                                      random.below(REGISTERS), 1'b0, 0), 0);
+        wait_done(label, 200, "lone command");
+        wait_cycles(4);
+        record = record_of(label);
+        if (record == null || !record.written_back) begin
+          continue;
+        end
+        if (record.writeback_cycle - record.result_cycle != 6) begin
+          fail($sformatf("lone result written back %0d cycles after it reached the unit, expected 6: %s",
+                         record.writeback_cycle - record.result_cycle, describe(record)));
+        end else if (record.credit_cycle - record.result_cycle != 4) begin
+          fail($sformatf("lone result of accelerator %0d returned its credit %0d cycles after it reached the unit, expected 4",
+                         accelerator, record.credit_cycle - record.result_cycle));
+        end
+      end
+    end
+  endtask
+
+  // the tested slice sends from one core only, so every command of its that an accelerator shows can
+  // be held to that core's order. the other three slices flood the same queue, so the tested slice
+  // writes into it only in its own slot cycles and its input buffer fills to the last entry
+  task automatic flood_one_queue(int slice, int accelerator);
+    int share;
+    int total;
+    for (int core = 0; core < CORES; core++) begin
+      if (core / 2 != slice) begin
+        generate_traffic(core, 1 << accelerator, 0, REGISTERS);
+      end
+    end
+    generate_traffic(2 * slice, 1 << accelerator, 0, REGISTERS);
+    wait_cycles(60);
+    for (int other = 0; other < 4; other++) begin
+      shows_from[accelerator][other] = 0;
+    end
+    wait_cycles(200);
+    share = shows_from[accelerator][slice] * 1000 / 200;
+    total = 0;
+    for (int other = 0; other < 4; other++) begin
+      total += shows_from[accelerator][other];
+    end
+    total = total * 1000 / 200;
+    if (share < 240 || total < 980) begin
+      fail($sformatf("queue %0d flooded by four slices: slice %0d wrote %0d per kcycle of %0d, expected its slot's 250 of 1000",
+                     accelerator, slice, share, total));
+    end
+
+    // bursts and pauses move the oldest command through every buffer entry
+    for (int burst = 0; burst < 12; burst++) begin
+      generate_on[2 * slice] = 1'b0;
+      wait_cycles(random.range(1, 12));
+      generate_on[2 * slice] = 1'b1;
+      if (burst % 3 == 2) begin
+        for (int core = 0; core < CORES; core++) begin
+          if (core / 2 != slice) begin
+            generate_on[core] = 1'b0;
+          end
+        end
+        wait_cycles(random.range(2, 10));
+        for (int core = 0; core < CORES; core++) begin
+          if (core / 2 != slice) begin
+            generate_on[core] = 1'b1;
+          end
+        end
+      end
+      wait_cycles(random.range(4, 30));
+    end
+    drain(2000);
+  endtask
+
+  // the tested slice sends to two queues while the other slices keep every queue claimed by its
+  // slot holder, so the tested slice's oldest stored command decides its offer
+  task automatic flood_two_queues(int slice, int accelerator);
+    for (int core = 0; core < CORES; core++) begin
+      if (core / 2 != slice) begin
+        generate_traffic(core, 4'hf, 0, REGISTERS);
+      end
+    end
+    generate_traffic(2 * slice, (1 << accelerator) | (1 << ((accelerator + 1) % 4)), 0, REGISTERS);
+    for (int burst = 0; burst < 8; burst++) begin
+      wait_cycles(random.range(10, 40));
+      generate_on[2 * slice] = 1'b0;
+      wait_cycles(random.range(1, 8));
+      generate_on[2 * slice] = 1'b1;
+    end
+    drain(2000);
+  endtask
+
+  task automatic test_queue_order();
+    cycle_limit = 20000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 2);
+    end
+    lone_credits();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        flood_one_queue(slice, accelerator);
+      end
+      flood_two_queues(slice, slice);
+      flood_two_queues(slice, (slice + 2) % 4);
+    end
+  endtask
+
+  // slice issue policy
+  // the order in which eight entries that were ready together leave, by the specification's rules
+  // for some preferred target p0 in the first cycle and some pass count k before it
+  function automatic bit select_order_fits(int targets [8], int order [8], int p0, int k);
+    bit waiting [8];
+    int count;
+    count = k;
+    for (int entry = 0; entry < 8; entry++) begin
+      waiting[entry] = 1'b1;
+    end
+    for (int step = 0; step < 8; step++) begin
+      int pick;
+      int oldest;
+      oldest = -1;
+      pick = -1;
+      for (int entry = 7; entry >= 0; entry--) begin
+        if (waiting[entry]) begin
+          oldest = entry;
+          if (targets[entry] == (p0 + step) % 4) begin
+            pick = entry;
+          end
+        end
+      end
+      if (count >= 4) begin
+        pick = oldest;
+        count = 0;
+      end else if (pick < 0) begin
+        pick = oldest;
+      end else if (pick != oldest) begin
+        count++;
+      end
+      if (order[step] != pick) begin
+        return 1'b0;
+      end
+      waiting[pick] = 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // slot phases, as offsets between the bench's cycle and T, that fit every episode so far
+  logic [3:0] phase_fits;
+
+  // the slice's two cores park a configuration read C and seven commands behind one source each,
+  // C first. both sources' results are held and released in one cycle, so all eight entries are
+  // ready together with C the oldest, and the slice issues one of them per cycle
+  task automatic pass_episode(int slice, int delay);
+    int targets [8];
+    int order [8];
+    int labels [8];
+    int label_first;
+    int label_second;
+    int position_of_config;
+    int shown;
+    bit fits;
+    logic [3:0] episode_fits;
+    longint woken;
+    command_record first;
+    command_record second;
+    command_t command;
+    targets = '{4, 3, 2, 1, 0, 3, 2, 1};
+
+    holding[0] = 1'b1;
+    holding[1] = 1'b1;
+    label_first = push(2 * slice, make_command(0, 0, 7, 1'b0, 0), 0);
+    label_second = push(2 * slice + 1, make_command(1, 0, 7, 1'b0, 0), 0);
+    while (record_of(label_first) == null || record_of(label_second) == null || !record_of(label_first).issued
+           || !record_of(label_second).issued) begin
+      @(posedge clk);
+    end
+
+    command = config_command(0, 20, 1'b0, ADDRESS_ID, '0);
+    command.source_valid = 1'b1;
+    command.rs = 6'd7;
+    labels[0] = push(2 * slice, command, 0);
+    for (int entry = 1; entry < 4; entry++) begin
+      labels[entry] = push(2 * slice, make_command(targets[entry], 0, 20 + entry, 1'b1, 7), 0);
+    end
+    while (record_of(labels[3]) == null || record_of(labels[3]).transfer_cycle < 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    for (int entry = 4; entry < 8; entry++) begin
+      labels[entry] = push(2 * slice + 1, make_command(targets[entry], 0, 16 + entry, 1'b1, 7), 0);
+    end
+    while (record_of(labels[7]) == null || record_of(labels[7]).transfer_cycle < 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(6 + delay);
+    holding[0] = 1'b0;
+    holding[1] = 1'b0;
+    for (int entry = 0; entry < 8; entry++) begin
+      wait_done(labels[entry], 300, "entry woken with seven others");
+    end
+    wait_done(label_first, 300, "source");
+    wait_done(label_second, 300, "source");
+    first = record_of(label_first);
+    second = record_of(label_second);
+    if (first == null || second == null || first.result_cycle != second.result_cycle) begin
+      fail("pass counter precondition: the two sources' results did not arrive in one cycle");
+      return;
+    end
+
+    // a woken entry is on its port 10 cycles after the result, the next ones a cycle apart
+    woken = first.result_cycle;
+    for (int step = 0; step < 8; step++) begin
+      order[step] = -1;
+    end
+    shown = 0;
+    for (int entry = 1; entry < 8; entry++) begin
+      command_record record;
+      int step;
+      record = record_of(labels[entry]);
+      if (record == null || !record.issued) begin
+        continue;
+      end
+      step = int'(record.port_cycle - woken - 10);
+      if (step >= 0 && step < 8 && order[step] < 0) begin
+        order[step] = entry;
+        shown++;
+      end
+    end
+    position_of_config = -1;
+    for (int step = 0; step < 8; step++) begin
+      if (order[step] < 0) begin
+        position_of_config = step;
+        order[step] = 0;
+      end
+    end
+    if (shown != 7) begin
+      fail($sformatf("pass counter precondition: slice %0d showed %0d of 7 woken commands in the 8 cycles from cycle 10 after the results",
+                     slice, shown));
+      return;
+    end
+
+    fits = 1'b0;
+    episode_fits = '0;
+    for (int p0 = 0; p0 < 4; p0++) begin
+      for (int k = 0; k <= 4; k++) begin
+        if (select_order_fits(targets, order, p0, k)) begin
+          fits = 1'b1;
+          episode_fits[(p0 - slice - int'(woken % 4) + 8) % 4] = 1'b1;
+        end
+      end
+    end
+    phase_fits &= episode_fits;
+    $display("pass counter: slice %0d, results in cycle %0d, issue order by age %0d %0d %0d %0d %0d %0d %0d %0d, configuration read passed %0d times",
+             slice, woken, order[0], order[1], order[2], order[3], order[4], order[5], order[6], order[7],
+             position_of_config);
+    if (position_of_config > 4) begin
+      fail($sformatf("slice %0d passed over its oldest ready entry %0d times", slice, position_of_config));
+    end else if (!fits) begin
+      fail($sformatf("slice %0d issued eight ready entries in an order that no preferred target and pass count explain",
+                     slice));
+    end
+  endtask
+
+  task automatic test_pass_counter();
+    cycle_limit = 6000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 3, 3);
+    end
+    phase_fits = 4'hf;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        pass_episode(slice, delay);
+        drain(200);
+      end
+    end
+
+    // every slice prefers (S + T) mod 4, so one offset between the bench's cycle and T fits every episode
+    $display("pass counter: slot phases that fit every episode %b", phase_fits);
+    if (phase_fits == '0) begin
+      fail("no single slot phase explains the issue order of every slice");
+    end
+  endtask
+
+  // with issue_oldest the slice issues its oldest ready entry. a single core fills the pool with 32
+  // entries waiting on eight held results under forced throttle, and once every entry is ready they
+  // must leave by age
+  task automatic oldest_episode(int slice);
+    int sources [8];
+    int labels [32];
+    longint last_ready;
+    int checked;
+    int core;
+    core = 2 * slice;
+    holding[0] = 1'b1;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      sources[thread] = push(core, make_command(0, thread, 7, 1'b0, 0), 0);
+    end
+    for (int entry = 0; entry < 32; entry++) begin
+      labels[entry] = push(core, make_command(1 + entry % 3, entry % THREADS, 20 + entry / THREADS, 1'b1, 7), 0);
+    end
+    while (record_of(labels[31]) == null || record_of(labels[31]).transfer_cycle < 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    holding[0] = 1'b0;
+    foreach (labels[entry]) begin
+      wait_done(labels[entry], 600, "entry of a full pool under forced throttle");
+    end
+    last_ready = 0;
+    foreach (sources[thread]) begin
+      command_record record;
+      record = record_of(sources[thread]);
+      if (record != null && record.result_cycle + 5 > last_ready) begin
+        last_ready = record.result_cycle + 5;
+      end
+    end
+
+    // selected 5 cycles before the port. one core sends them all, so their age is their transfer order
+    checked = 0;
+    foreach (labels[entry]) begin
+      command_record record;
+      record = record_of(labels[entry]);
+      if (record == null || !record.issued || record.port_cycle - 5 < last_ready) begin
+        continue;
+      end
+      checked++;
+      foreach (labels[other]) begin
+        command_record younger;
+        younger = record_of(labels[other]);
+        if (younger != null && younger.issued && younger.port_cycle - 5 >= last_ready
+            && younger.transfer_cycle > record.transfer_cycle && younger.port_cycle < record.port_cycle) begin
+          fail($sformatf("slice %0d under forced throttle issued an entry transferred in cycle %0d before one transferred in cycle %0d",
+                         slice, younger.transfer_cycle, record.transfer_cycle));
+        end
+      end
+    end
+    $display("oldest select: slice %0d issued %0d of 32 ready entries by age", slice, checked);
+    if (checked < 20) begin
+      fail($sformatf("oldest select precondition: only %0d of 32 entries were selected after all were ready", checked));
+    end
+  endtask
+
+  task automatic test_oldest_select();
+    logic [63:0] reply;
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 3, 3);
+    end
+    config_write(ADDRESS_CONTROL, 64'd3);
+    for (int slice = 0; slice < 4; slice++) begin
+      oldest_episode(slice);
+    end
+    config_access(1, 1, 3, 1'b1, ADDRESS_CONTROL, 64'd1, reply);
+    drain(1000);
+  endtask
+
   // one core per slice, varied latencies
   task automatic test_four_cores();
     int issue;
@@ -2009,9 +2638,15 @@ module adu_tb;
   endtask
 
   // reset in mid traffic, with a command presented as reset ends
-  // cycle n after the release follows edge n, the first edge that samples rst_n high
-  task automatic reset_episode(int hold, int present_delay, int late_accelerator);
+  // cycle n after the release follows edge n, the first edge that samples rst_n high. a result
+  // without a command arrives in cycle 4, and the late accelerator leaves its own reset in cycle 30
+  // with ten commands waiting for it. every accelerator holds its results to cycle 46 and then
+  // returns them to one core, so the late one spends all 8 of its first credits
+  task automatic reset_episode(int hold, int present_delay, int late_accelerator, int stray);
     int labels [CORES];
+    int late_labels [$];
+    int late_core;
+    int late_drop;
     longint release_cycle;
     longint first_port;
     reset_request = 1'b1;
@@ -2020,18 +2655,62 @@ module adu_tb;
     end
     wait_cycles(hold);
     release_cycle = cycle;
+    noise_until = release_cycle + 3;
     for (int core = 0; core < CORES; core++) begin
       labels[core] = push(core, make_command(core % 4, core, 33, 1'b0, 0), release_cycle + present_delay);
     end
+
+    if (stray >= 0) begin
+      stray_accelerator = stray;
+      stray_cycle = release_cycle + 4;
+      stray_core = (2 * stray + 3) % CORES;
+      stray_result = {2'(stray_core / 2), 1'(stray_core % 2), 3'd7, 6'd62, 4'd0, random.next64()};
+      stray_writeback = -1;
+      stray_credit = -1;
+    end
+
+    late_core = -1;
+    late_drop = 0;
     if (late_accelerator >= 0) begin
+      int others;
+      late_core = (2 * late_accelerator + 1) % CORES;
+      late_drop = drop_percent[late_accelerator];
+      drop_percent[late_accelerator] = 0;
+      set_latency(late_accelerator, 2, 2);
       own_reset_until[late_accelerator] = release_cycle + 30;
+      for (int index = 0; index < 10; index++) begin
+        late_labels.push_back(push(late_core, make_command(late_accelerator, index % THREADS, 40 + index / THREADS,
+                                                           1'b0, 0), release_cycle + 7));
+      end
+      others = 0;
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        holding[accelerator] = 1'b1;
+        if (accelerator != late_accelerator) begin
+          for (int index = 0; index < 6; index++) begin
+            void'(push(late_core, make_command(accelerator, others % THREADS, 44 + others / THREADS, 1'b0, 0),
+                       release_cycle + 7));
+            others++;
+          end
+        end
+      end
     end
     reset_request = 1'b0;
     wait_cycles(40);
+    if (late_accelerator >= 0) begin
+      while (cycle < release_cycle + 46) begin
+        @(posedge clk);
+      end
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        holding[accelerator] = 1'b0;
+      end
+    end
+
+    // the first command reaches its port 9 cycles after its transfer in cycle 6
     first_port = (first_show < 0) ? -1 : first_show - release_cycle;
-    $display("reset released at %0d: first accelerator command in cycle %0d", release_cycle, first_port);
-    if (first_port < 15) begin
-      fail($sformatf("accelerator command in cycle %0d after the release", first_port));
+    $display("reset of %0d edges released at %0d: first accelerator command in cycle %0d", hold, release_cycle,
+             first_port);
+    if (first_port != 15) begin
+      fail($sformatf("first accelerator command in cycle %0d after the release, expected 15", first_port));
     end
     for (int core = 0; core < CORES; core++) begin
       command_record record;
@@ -2047,37 +2726,70 @@ module adu_tb;
         end
       end
     end
+
+    // a result in cycle 4 is taken, one in cycles 1 to 3 is not
+    if (stray >= 0) begin
+      $display("result of accelerator %0d in cycle 4: written back on core %0d in cycle %0d, credit in cycle %0d",
+               stray, stray_core, (stray_writeback < 0) ? -1 : stray_writeback - release_cycle,
+               (stray_credit < 0) ? -1 : stray_credit - release_cycle);
+      if (stray_writeback - release_cycle != 10 || stray_credit - release_cycle != 8) begin
+        fail($sformatf("result of accelerator %0d in cycle 4 after the release: write-back in cycle %0d, credit in %0d, expected 10 and 8",
+                       stray, (stray_writeback < 0) ? -1 : stray_writeback - release_cycle,
+                       (stray_credit < 0) ? -1 : stray_credit - release_cycle));
+      end
+      stray_accelerator = -1;
+      stray_core = -1;
+    end
+
+    // the late accelerator takes a command in its first cycle and spends all of its first credits
+    if (late_accelerator >= 0) begin
+      foreach (late_labels[index]) begin
+        wait_done(late_labels[index], 400, $sformatf("command %0d for the late accelerator %0d", index,
+                                                     late_accelerator));
+      end
+      $display("accelerator %0d out of its own reset in cycle 30: first command taken in cycle %0d, fewest credits held %0d",
+               late_accelerator, first_take[late_accelerator] - release_cycle, credits_low[late_accelerator]);
+      if (first_take[late_accelerator] - release_cycle != 30) begin
+        fail($sformatf("accelerator %0d took its first command in cycle %0d after the release, its own reset ended in 30",
+                       late_accelerator, first_take[late_accelerator] - release_cycle));
+      end
+      if (credits_low[late_accelerator] != 0) begin
+        fail($sformatf("late accelerator precondition: accelerator %0d never spent all 8 credits (fewest held %0d)",
+                       late_accelerator, credits_low[late_accelerator]));
+      end
+      drop_percent[late_accelerator] = late_drop;
+    end
   endtask
 
+  // each episode resets mid traffic with reset lengths down to the shortest of three edges, and a
+  // different accelerator leaves its own reset late
   task automatic test_reset();
+    int holds [4];
     cycle_limit = 8000;
     start_run();
-    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
-      set_latency(accelerator, 2, 10);
-      drop_percent[accelerator] = 3;
-    end
-    for (int core = 0; core < CORES; core++) begin
-      generate_traffic(core, 4'hf, 30, 16);
-    end
-    wait_cycles(250 + random.below(40));
-    reset_episode(14, 0, 2);
+    holds = '{14, 3, 5, 8};
+    for (int episode = 0; episode < 4; episode++) begin
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        set_latency(accelerator, 2, 10);
+        drop_percent[accelerator] = 3;
+      end
+      for (int core = 0; core < CORES; core++) begin
+        generate_traffic(core, 4'hf, 30, 16);
+      end
+      wait_cycles(200 + random.below(40));
+      reset_episode(holds[episode], episode % 2, episode, (episode + 1) % 4);
 
-    // results bunch behind a long latency, so the first eight use the credits held since reset
-    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
-      set_latency(accelerator, 20, 20);
+      // results bunch behind a long latency, so the first eight use the credits held since reset
+      if (episode == 0) begin
+        for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+          set_latency(accelerator, 20, 20);
+        end
+        for (int core = 0; core < CORES; core++) begin
+          generate_traffic(core, 4'hf, 0, REGISTERS);
+        end
+        wait_cycles(120);
+      end
     end
-    for (int core = 0; core < CORES; core++) begin
-      generate_traffic(core, 4'hf, 0, REGISTERS);
-    end
-    wait_cycles(120);
-    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
-      set_latency(accelerator, 2, 10);
-    end
-    for (int core = 0; core < CORES; core++) begin
-      generate_traffic(core, 4'hf, 30, 16);
-    end
-    wait_cycles(200 + random.below(40));
-    reset_episode(5, 1, -1);
     for (int core = 0; core < CORES; core++) begin
       generate_traffic(core, 4'hf, 30, 16);
     end
@@ -2413,15 +3125,23 @@ module adu_tb;
     configuration_flood();
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  function automatic void check_test_end();
+    int stale;
+    if (model.outstanding > 0) begin
+      fail($sformatf("%0d commands never written back", model.outstanding));
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    stale = 0;
+    foreach (model.records[index]) begin
+      if (model.records[index].command.source_valid
+          && model.records[index].command.operand_a != model.records[index].operand_a) begin
+        stale++;
+      end
     end
-    initialize();
-    $display("test %s seed %0d", test_name, seed);
+    $display("test %s seed %0d: %0d commands checked in %0d cycles, %0d of them sent with a stale operand A",
+             test_name, seed, model.records.size(), cycle, stale);
+  endfunction
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
@@ -2433,22 +3153,64 @@ module adu_tb;
       "ready_drop": test_ready_drop();
       "full": test_full();
       "reset": test_reset();
+      "temperature": test_temperature();
+      "queue_order": test_queue_order();
+      "pass_counter": test_pass_counter();
+      "oldest_select": test_oldest_select();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (model.outstanding > 0) begin
-      fail($sformatf("%0d commands never written back", model.outstanding));
+    check_test_end();
+  endtask
+
+  // +test=NAME[,NAME...] and +seed=N or +seed=FIRST..LAST run every test at every seed in turn,
+  // each from its own reset
+  string test_list;
+  string seed_text;
+  string test_names [$];
+  int first_seed;
+  int last_seed;
+
+  initial begin
+    errors = 0;
+    finished = 1'b0;
+    running = 1'b0;
+    workload_issue = -1;
+    workload_writeback = -1;
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    if (!$value$plusargs("seed=%s", seed_text)) begin
+      seed_text = "1";
     end
     begin
-      int stale;
-      stale = 0;
-      foreach (model.records[index]) begin
-        if (model.records[index].command.source_valid
-            && model.records[index].command.operand_a != model.records[index].operand_a) begin
-          stale++;
+      int mark;
+      mark = 0;
+      for (int index = 0; index <= test_list.len(); index++) begin
+        if (index == test_list.len() || test_list[index] == ",") begin
+          test_names.push_back(test_list.substr(mark, index - 1));
+          mark = index + 1;
         end
       end
-      $display("%0d commands checked in %0d cycles, %0d of them sent with a stale operand A", model.records.size(),
-               cycle, stale);
+      first_seed = seed_text.atoi();
+      last_seed = first_seed;
+      for (int index = 0; index + 1 < seed_text.len(); index++) begin
+        if (seed_text[index] == "." && seed_text[index + 1] == ".") begin
+          last_seed = seed_text.substr(index + 2, seed_text.len() - 1).atoi();
+        end
+      end
+    end
+    foreach (test_names[index]) begin
+      for (int run_seed = first_seed; run_seed <= last_seed; run_seed++) begin
+        test_name = test_names[index];
+        seed = run_seed;
+        initialize();
+        $display("test %s seed %0d", test_name, seed);
+        run_test();
+      end
+    end
+    if (workload_issue >= 0) begin
+      $display("FIGURE issue_per_kcycle %0d", workload_issue);
+      $display("FIGURE writeback_per_kcycle %0d", workload_writeback);
     end
     finish_run();
   end
