@@ -213,6 +213,7 @@ module adu_tb;
   longint results_sent [ACCELERATORS][$];
   int results_sent_id [ACCELERATORS][$];
   longint first_take [ACCELERATORS];
+  bit credit_order_check;
   int credits_low [ACCELERATORS];
   int credits [ACCELERATORS];
   int latency_low [ACCELERATORS];
@@ -391,6 +392,7 @@ module adu_tb;
     end
     first_show = -1;
     noise_until = -1;
+    credit_order_check = 1'b0;
     stray_accelerator = -1;
     stray_cycle = -1;
     stray_result = '0;
@@ -662,6 +664,14 @@ module adu_tb;
       record.writeback_data = data;
       record.writeback_cycle = cycle;
       model.retire(id);
+
+      // a result leaves its buffer 2 cycles before its credit pulse and 4 before its write-back,
+      // however long it waited for its channel. credits are matched to results in order, which
+      // holds only while each accelerator returns results to one channel
+      if (credit_order_check && record.is_accelerator() && record.credit_cycle != cycle - 2) begin
+        fail($sformatf("credit of a result in cycle %0d, its write-back in cycle %0d, expected 2 cycles apart: %s",
+                       record.credit_cycle, cycle, describe(record)));
+      end
     end
     core_register[core][thread][register] = data;
   endfunction
@@ -2029,6 +2039,36 @@ module adu_tb;
         end
       end
     end
+
+    // two accelerators return six results each at once to one core, so half of them wait in
+    // their result buffers for the channel
+    credit_order_check = 1'b1;
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      int labels [$];
+      int other;
+      int core;
+      other = (accelerator + 1) % ACCELERATORS;
+      core = (2 * accelerator + 1) % CORES;
+      holding[accelerator] = 1'b1;
+      holding[other] = 1'b1;
+      for (int index = 0; index < 12; index++) begin
+        labels.push_back(push(core, make_command((index % 2 == 0) ? accelerator : other, index % THREADS,
+                                                 30 + index / THREADS, 1'b0, 0), 0));
+      end
+      foreach (labels[index]) begin
+        while (record_of(labels[index]) == null || !record_of(labels[index]).issued) begin
+          @(posedge clk);
+        end
+      end
+      wait_cycles(6);
+      holding[accelerator] = 1'b0;
+      holding[other] = 1'b0;
+      foreach (labels[index]) begin
+        wait_done(labels[index], 200, "result that waits for its channel");
+      end
+    end
+    wait_cycles(8);
+    credit_order_check = 1'b0;
   endtask
 
   // the tested slice sends from one core only, so every command of its that an accelerator shows can
