@@ -1144,6 +1144,14 @@ module adu_tb;
     return total;
   endfunction
 
+  // +test=NAME[,NAME...] and +seed=N or +seed=FIRST..LAST run every test at every seed in turn,
+  // each from its own reset
+  string test_list;
+  string seed_text;
+  string test_names [$];
+  int first_seed;
+  int last_seed;
+
   // full independent traffic on every core, the worst seed of the run gives the figures
   int workload_issue;
   int workload_writeback;
@@ -1165,11 +1173,15 @@ module adu_tb;
       fail($sformatf("workload: %0d issued and %0d written back per kcycle, below %0d", issue, writeback,
                      THROUGHPUT_GOAL));
     end
-    if (workload_issue < 0 || issue < workload_issue) begin
+    if (seed == first_seed || issue < workload_issue) begin
       workload_issue = issue;
     end
-    if (workload_writeback < 0 || writeback < workload_writeback) begin
+    if (seed == first_seed || writeback < workload_writeback) begin
       workload_writeback = writeback;
+    end
+    if (seed == last_seed) begin
+      $display("FIGURE issue_per_kcycle %0d", workload_issue);
+      $display("FIGURE writeback_per_kcycle %0d", workload_writeback);
     end
     drain(2000);
   endtask
@@ -3202,20 +3214,11 @@ module adu_tb;
     check_test_end();
   endtask
 
-  // +test=NAME[,NAME...] and +seed=N or +seed=FIRST..LAST run every test at every seed in turn,
-  // each from its own reset
-  string test_list;
-  string seed_text;
-  string test_names [$];
-  int first_seed;
-  int last_seed;
-
+  // each run ends after its last test, with the workload's figures from its worst seed
   initial begin
     errors = 0;
     finished = 1'b0;
     running = 1'b0;
-    workload_issue = -1;
-    workload_writeback = -1;
     if (!$value$plusargs("test=%s", test_list)) begin
       test_list = "workload";
     end
@@ -3247,10 +3250,6 @@ module adu_tb;
         $display("test %s seed %0d", test_name, seed);
         run_test();
       end
-    end
-    if (workload_issue >= 0) begin
-      $display("FIGURE issue_per_kcycle %0d", workload_issue);
-      $display("FIGURE writeback_per_kcycle %0d", workload_writeback);
     end
     finish_run();
   end
