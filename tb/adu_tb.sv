@@ -170,6 +170,7 @@ module adu_tb;
   bit reset_request;
   bit in_reset;
   longint reset_start;
+  longint release_at;
   bit alarm_request;
   bit alarm_level;
   longint alarm_change_cycle;
@@ -316,6 +317,7 @@ module adu_tb;
     reset_request = 1'b1;
     in_reset = 1'b1;
     reset_start = 0;
+    release_at = 0;
     alarm_request = 1'b0;
     alarm_level = 1'b0;
     alarm_change_cycle = 0;
@@ -447,6 +449,7 @@ module adu_tb;
     end else if (!reset_request && in_reset) begin
       rst_n = 1'b1;
       in_reset = 1'b0;
+      release_at = cycle;
       last_progress = cycle;
       first_show = -1;
       for (int core = 0; core < CORES; core++) begin
@@ -3177,6 +3180,136 @@ module adu_tb;
     configuration_flood();
   endtask
 
+  // slot phase of the queue partition
+  // the partitions take the top's slot count through their pin flops, so the slot T of cycle c
+  // after the release is 0 in cycles 4 and 5 and (c - 5) mod 4 from cycle 5 on
+  localparam int PARTITION_ARRIVAL = 7;
+
+  function automatic int slot_of(longint when);
+    longint since;
+    since = when - release_at;
+    if (since < 5) begin
+      return 0;
+    end
+    return int'((since - 5) % 4);
+  endfunction
+
+  function automatic int partition_slot(longint when);
+    return (slot_of(when) + 1) % 4;
+  endfunction
+
+  // lone commands transferred in one cycle t meet at queue M in cycle c = t + 7. the slot holder,
+  // slice (M - T - 1) mod 4, must show in cycle c + 2 and every other one after it. rivals names
+  // the contenders from the holder on, bit k for slice holder + k
+  int slot_contests;
+  int slot_faults;
+
+  task automatic slot_contest(int accelerator, int phase, logic [3:0] rivals);
+    int labels [4];
+    int holder;
+    int first_slice;
+    longint start;
+    longint meet;
+    longint first_port;
+    command_record records [4];
+    bit complete;
+
+    start = cycle + 4;
+    while (slot_of(start + PARTITION_ARRIVAL) != phase) begin
+      start++;
+    end
+    meet = start + PARTITION_ARRIVAL;
+    holder = (accelerator - slot_of(meet) - 1 + 8) % 4;
+    for (int slice = 0; slice < 4; slice++) begin
+      labels[slice] = -1;
+      if (rivals[(slice - holder + 4) % 4]) begin
+        labels[slice] = push(2 * slice + (slice + phase) % 2, make_command(accelerator, random.below(THREADS),
+                                                                          random.below(REGISTERS), 1'b0, 0), start);
+      end
+    end
+    complete = 1'b1;
+    for (int slice = 0; slice < 4; slice++) begin
+      records[slice] = null;
+      if (labels[slice] >= 0) begin
+        wait_done(labels[slice], 200, "contending command");
+        records[slice] = record_of(labels[slice]);
+        if (records[slice] == null || !records[slice].issued) begin
+          complete = 1'b0;
+        end else if (records[slice].transfer_cycle != start) begin
+          fail($sformatf("slot phase precondition: slice %0d presented for cycle %0d, transferred in %0d", slice,
+                         start, records[slice].transfer_cycle));
+          complete = 1'b0;
+        end
+      end
+    end
+    wait_cycles(4);
+    if (!complete) begin
+      return;
+    end
+
+    slot_contests++;
+    first_slice = holder;
+    first_port = records[holder].port_cycle;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (records[slice] != null && records[slice].port_cycle < first_port) begin
+        first_slice = slice;
+        first_port = records[slice].port_cycle;
+      end
+    end
+    if (first_slice != holder || records[holder].port_cycle != meet + 2) begin
+      slot_faults++;
+      fail($sformatf("queue %0d, slices met in cycle %0d after the release with slot T %0d: slice %0d shown first in cycle %0d, expected slice %0d in cycle %0d",
+                     accelerator, meet - release_at, slot_of(meet), first_slice, first_port - release_at, holder,
+                     meet + 2 - release_at));
+      return;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice != holder && records[slice] != null && records[slice].port_cycle == first_port) begin
+        slot_faults++;
+        fail($sformatf("queue %0d: slices %0d and %0d shown in the same cycle", accelerator, holder, slice));
+      end
+    end
+  endtask
+
+  // every queue, slot phase and holder, with all four slices and with the holder beside the slice
+  // on either side of it. the second round follows a reset that ends two cycles later in the
+  // bench's count of four, so the expected slot follows the release and not the bench
+  task automatic test_slot_phase();
+    logic [3:0] rivals [3];
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 2);
+    end
+    rivals = '{4'b1111, 4'b0011, 4'b1001};
+    slot_contests = 0;
+    slot_faults = 0;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        drain(400);
+        while ((cycle - release_at) % 4 != 1) begin
+          wait_cycles(1);
+        end
+        reset_request = 1'b1;
+        wait_cycles(5);
+        reset_request = 1'b0;
+        wait_cycles(12);
+      end
+      for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          foreach (rivals[set]) begin
+            slot_contest(accelerator, phase, rivals[set]);
+          end
+        end
+      end
+    end
+    $display("slot phase: %0d contests at the queues, %0d faults", slot_contests, slot_faults);
+    if (slot_contests < 90) begin
+      fail($sformatf("slot phase precondition: only %0d of 96 contests completed", slot_contests));
+    end
+    drain(400);
+  endtask
+
   function automatic void check_test_end();
     int stale;
     if (model.outstanding > 0) begin
@@ -3209,6 +3342,7 @@ module adu_tb;
       "queue_order": test_queue_order();
       "pass_counter": test_pass_counter();
       "oldest_select": test_oldest_select();
+      "slot_phase": test_slot_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_test_end();
