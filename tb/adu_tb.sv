@@ -3310,6 +3310,186 @@ module adu_tb;
     drain(400);
   endtask
 
+  // input buffer order
+  // slices 1 to 3 park four configuration reads each in their input buffers, which keeps the
+  // configuration path busy for about 24 cycles, and then send one lone command in every cycle,
+  // each for the queue whose slot the slice holds when it arrives. each such command is its queue's
+  // slot holder and is written in the cycle it arrives, so every queue has a command from its slot
+  // holder in every cycle except those in which slice 0 holds it
+  int stream_labels [$];
+  longint stream_arrival [$];
+  int stream_queue [$];
+
+  task automatic hold_every_queue(longint first, longint last);
+    stream_labels.delete();
+    stream_arrival.delete();
+    stream_queue.delete();
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int index = 0; index < 4; index++) begin
+        void'(push(2 * slice + 1, config_command(index, 40 + slice, 1'b0, ADDRESS_ID, '0), first + index));
+      end
+      for (longint start = first + 4; start <= last; start++) begin
+        int index;
+        int queue;
+        index = int'(start - first - 4);
+        queue = (slice + partition_slot(start + PARTITION_ARRIVAL)) % 4;
+        stream_labels.push_back(push(2 * slice, make_command(queue, index % THREADS, 8 + index / THREADS, 1'b0, 0),
+                                     start));
+        stream_arrival.push_back(start + PARTITION_ARRIVAL);
+        stream_queue.push_back(queue);
+      end
+    end
+  endtask
+
+  // a command of slice 0 written into its queue by cycle deadline shows at its port before every
+  // stream command written into that queue after the deadline, since a queue keeps the order of
+  // its writes
+  function automatic int written_late(int label, longint deadline, string what);
+    command_record record;
+    int queue;
+    int later;
+    int late;
+    record = record_of(label);
+    if (record == null || !record.issued) begin
+      fail($sformatf("config order: %s never shown", what));
+      return 1;
+    end
+    queue = int'(record.command.target);
+    later = 0;
+    late = 0;
+    foreach (stream_labels[index]) begin
+      command_record other;
+      if (stream_queue[index] != queue || stream_arrival[index] <= deadline) begin
+        continue;
+      end
+      other = record_of(stream_labels[index]);
+      later++;
+      if (other != null && other.issued && other.port_cycle < record.port_cycle) begin
+        if (late == 0) begin
+          fail($sformatf("config order: %s for queue %0d, due by cycle %0d after the release, shown in cycle %0d after a command of slice %0d written in cycle %0d",
+                         what, queue, deadline - release_at, record.port_cycle - release_at, other.core / 2,
+                         stream_arrival[index] - release_at));
+        end
+        late++;
+      end
+    end
+    if (later < 2) begin
+      fail($sformatf("config order precondition: %0d commands for queue %0d written after the deadline of %s", later,
+                     queue, what));
+    end
+    return late;
+  endfunction
+
+  // slice 0 sends A for queue 1, then configuration reads, one in every other cycle, and B for
+  // queue 2 in the cycle after the first read. A arrives at the queue partition in cycle a. By the
+  // input buffer's rule a configuration command holds back the slot's class only while it is the
+  // oldest stored command, so A leaves at the first cycle from a on in which slice 0 holds queue
+  // 1's slot, at most a + 3. B waits behind the first read C, which is the oldest stored command
+  // from cycle n, the cycle after A leaves or after C is stored, and is written by cycle n + 12
+  task automatic order_episode(int phase, int reads, bit with_b);
+    int label_a;
+    int label_b;
+    int labels_c [$];
+    longint first;
+    longint start;
+    longint arrival;
+    longint deadline_a;
+    longint deadline_b;
+    longint oldest_c;
+    command_record record_a;
+    command_record record_b;
+
+    first = cycle + 4;
+    start = first + 7;
+    while (partition_slot(start + PARTITION_ARRIVAL) != phase) begin
+      start++;
+    end
+    arrival = start + PARTITION_ARRIVAL;
+    hold_every_queue(first, start + 24 + 2 * reads);
+
+    label_a = push(0, make_command(1, 0, 30, 1'b0, 0), start);
+    for (int index = 0; index < reads; index++) begin
+      labels_c.push_back(push(0, config_command(2 + index % 6, 31 + index / 6, 1'b0, ADDRESS_ID, '0),
+                              start + 1 + 2 * index));
+    end
+    label_b = -1;
+    if (with_b) begin
+      label_b = push(0, make_command(2, 1, 30, 1'b0, 0), start + 2);
+    end
+
+    deadline_a = arrival;
+    while (partition_slot(deadline_a) != 1) begin
+      deadline_a++;
+    end
+    oldest_c = (deadline_a + 1 > arrival + 2) ? deadline_a + 1 : arrival + 2;
+    deadline_b = oldest_c + 12;
+
+    wait_done(label_a, 600, "A");
+    foreach (labels_c[index]) begin
+      wait_done(labels_c[index], 600, "configuration read behind A");
+    end
+    if (with_b) begin
+      wait_done(label_b, 600, "B");
+    end
+    foreach (stream_labels[index]) begin
+      wait_done(stream_labels[index], 600, "command for the slot's queue");
+    end
+    wait_cycles(4);
+
+    foreach (stream_labels[index]) begin
+      command_record record;
+      record = record_of(stream_labels[index]);
+      if (record != null && record.transfer_cycle != stream_arrival[index] - PARTITION_ARRIVAL) begin
+        fail($sformatf("config order precondition: slot command of core %0d presented for cycle %0d, transferred in %0d",
+                       record.core, stream_arrival[index] - PARTITION_ARRIVAL, record.transfer_cycle));
+        break;
+      end
+    end
+    record_a = record_of(label_a);
+    if (record_a == null || record_a.transfer_cycle != start) begin
+      fail("config order precondition: A not transferred in its cycle");
+      return;
+    end
+    foreach (labels_c[index]) begin
+      command_record record;
+      record = record_of(labels_c[index]);
+      if (record == null || record.transfer_cycle != start + 1 + 2 * index) begin
+        fail($sformatf("config order precondition: configuration read %0d not transferred in its cycle", index));
+        return;
+      end
+    end
+
+    void'(written_late(label_a, deadline_a, $sformatf("A behind %0d younger configuration reads", reads)));
+    $display("config order: %0d reads behind A, A on the partition's pin flop in cycle %0d with slot U %0d, due by %0d, shown in %0d",
+             reads, arrival - release_at, phase, deadline_a - release_at, record_a.port_cycle - release_at);
+    if (with_b) begin
+      record_b = record_of(label_b);
+      if (record_b == null || record_b.transfer_cycle != start + 2) begin
+        fail("config order precondition: B not transferred in its cycle");
+        return;
+      end
+      void'(written_late(label_b, deadline_b, "B behind the older configuration read C"));
+      $display("config order: B on the pin flop in cycle %0d, due by %0d, shown in %0d", arrival + 2 - release_at,
+               deadline_b - release_at, record_b.port_cycle - release_at);
+    end
+  endtask
+
+  task automatic test_config_order();
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 2);
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      order_episode(phase, 1, 1'b1);
+      drain(600);
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      order_episode(phase, 8, 1'b0);
+      drain(600);
+    end
+  endtask
+
   function automatic void check_test_end();
     int stale;
     if (model.outstanding > 0) begin
@@ -3342,6 +3522,7 @@ module adu_tb;
       "queue_order": test_queue_order();
       "pass_counter": test_pass_counter();
       "oldest_select": test_oldest_select();
+      "config_order": test_config_order();
       "slot_phase": test_slot_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
