@@ -231,11 +231,18 @@ reviewed in the same way.
        and Reset), the chapter Interface (section Reset, and the ranking row
        of Ordering and conflicts, now in cycle numbers) and the chapter
        Partition boundaries are corrected. RTL unchanged.
-     - No bench run checks the slot phase of the ranking. The queue
-       collisions of the one_acc_per_slice run count the slot owner's wins
-       over four slot phases, which a slot off by any fixed number of cycles
-       passes as well. The cycle numbers follow from the reset and slot
-       flops of the RTL.
+     - slot_phase run. Lone commands of all four slices, or of the slot
+       holder and the slice on either side of it, are transferred in one
+       cycle and meet at queue M in cycle *c*, at every queue and slot phase,
+       before and after a reset that ends two cycles later in the bench's
+       count of four. Slice (M - T - 1) mod 4 must show first, in cycle
+       *c* + 2, and every other one later. All 96 meetings pass on the
+       current RTL. A copy of the RTL outside the repository whose partition
+       slot takes ``issue_slot`` without the increment of commit f41d96e
+       fails each of the first 20 meetings, from "queue 0, slices met in
+       cycle 25 after the release with slot T 0: slice 0 shown first in
+       cycle 27, expected slice 3 in cycle 27", and the run stops at the
+       bench's error limit.
    * - 5.7
      - The input buffer chose the class of its stored offer by the oldest
        eligible stored command, not the oldest stored command as the text
@@ -260,15 +267,33 @@ reviewed in the same way.
        first. In the case above A is now written in cycle 5 and B, which
        arrived after C, in cycle 10, and behind the stream A is written in
        cycle 5.
-     - No bench run checks the rule. The one_acc_per_slice and full runs
-       reach it: a probe in a simulation of the testbench outside the
-       repository counted 135 and 55 cycles in which the buffer offers the
-       slot's class where the old rule would have offered a configuration
-       command younger than that class's oldest command. Both runs pass with either rule and print the same figures,
-       since they check only that every command is written back. The cycles
-       above come from a simulation of the input buffer alone, with the
-       partition's arbiters and queue claims around it, which is not part of
-       the testbench and fails on the old rule. Signoff bench, coverage and
-       mutants of ``adu_queue`` and ``adu_top`` with the change: every run
-       passes, 100% of lines and branches, mutants 27 of 30 and 19 of 20
-       (queue partition), 27 of 30 and 18 of 20 (top).
+     - config_order run. Slices 1 to 3 park four configuration reads each
+       in their input buffers, which keeps the configuration path busy, and
+       then send one lone command in every cycle for the queue whose slot
+       they hold when it arrives, so every queue has its slot holder's
+       command in every cycle except slice 0's. Slice 0 sends A for queue 1
+       on the partition's pin flop in cycle *a*, then a configuration read
+       C in *a* + 1 and B for queue 2 in *a* + 2, or eight reads in every
+       other cycle behind A, at each of the four slot phases of *a*. A must
+       be written by the first cycle from *a* on in which slice 0 holds
+       queue 1's slot, at most *a* + 3, and B by cycle *n+8k+4* with *k* = 1,
+       where *n* is the first cycle in which C is the oldest stored command
+       (chapter Specification, section Input buffers). A queue
+       keeps the order of its writes, so each is checked against the slot
+       holders' commands written into its queue after its bound, which must
+       show after it. Every episode passes on the current RTL, and A shows
+       2 cycles after its bound in each. A copy of the RTL outside the
+       repository with the buffer's old condition (the oldest eligible
+       command's class, as before commit 9c03c47) fails the episodes whose
+       slot phase puts queue 1's slot after C is stored. With U = 2 in cycle
+       *a* (cycle 202 after the release) A was due by cycle 205 and shown in
+       211, after a command written in 208, and with U = 3 it was shown 22
+       cycles after its bound. Behind eight reads it was shown 40 and 41
+       cycles after its bound. With U = 0 and 1 A leaves before C is stored,
+       and both rules pass. The
+       one_acc_per_slice and full runs reach the rule too but pass with
+       either rule. Signoff bench, coverage and mutants of ``adu_queue`` and
+       ``adu_top`` with the change, before this run: every run passes, 100%
+       of lines and branches, mutants 27 of 30 and 19 of 20 (queue
+       partition), 27 of 30 and 18 of 20 (top).
+
