@@ -242,7 +242,9 @@ reviewed in the same way.
        fails each of the first 20 meetings, from "queue 0, slices met in
        cycle 25 after the release with slot T 0: slice 0 shown first in
        cycle 27, expected slice 3 in cycle 27", and the run stops at the
-       bench's error limit.
+       bench's error limit. Signoff bench of ``adu_slice``, ``adu_queue``
+       and ``adu_top`` with slot_phase and config_order in their lists: every
+       run passes.
    * - 5.7
      - The input buffer chose the class of its stored offer by the oldest
        eligible stored command, not the oldest stored command as the text
@@ -292,8 +294,10 @@ reviewed in the same way.
        cycles after its bound. With U = 0 and 1 A leaves before C is stored,
        and both rules pass. The
        one_acc_per_slice and full runs reach the rule too but pass with
-       either rule. Signoff bench, coverage and mutants of ``adu_queue`` and
-       ``adu_top`` with the change, before this run: every run passes, 100%
+       either rule. Signoff bench of ``adu_slice``, ``adu_queue`` and
+       ``adu_top`` with the run: every run passes. Signoff bench, coverage
+       and mutants of ``adu_queue`` and ``adu_top`` with the change, before
+       this run: every run passes, 100%
        of lines and branches, mutants 27 of 30 and 19 of 20 (queue
        partition), 27 of 30 and 18 of 20 (top).
 
