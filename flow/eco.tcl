@@ -113,95 +113,11 @@ proc design_is_routed {args} {
   return 0
 }
 
-# Loads of a net that lie more than reach (in DBU) from its driver, gathered in groups of at most
-# 12 um around the farthest; each group gets a buffer of its own at its centre, fed from the net.
-# Returns the number of buffers added, named with the prefix and a count that goes on from start.
-proc buffer_far_loads {net loads reach master prefix start} {
-  global block eco_round
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $reach} {
-      lappend far [list $iterm $x $y $distance]
-    }
-  }
-  set far [lsort -real -decreasing -index 3 $far]
-  set added 0
-  while {[llength $far]} {
-    lassign [lindex $far 0] seed seed_x seed_y
-    set group {}
-    set rest {}
-    foreach load $far {
-      lassign $load iterm x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= 12000} {
-        lappend group $load
-      } else {
-        lappend rest $load
-      }
-    }
-    set far $rest
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      set sum_x [expr {$sum_x + [lindex $load 1]}]
-      set sum_y [expr {$sum_y + [lindex $load 2]}]
-    }
-    set name [format "%s%s%d" [dict get {1 {} 2 eco2_} $eco_round] $prefix [expr {$start + $added}]]
-    set buffer [odb::dbInst_create $block $master $name]
-    set group_net [odb::dbNet_create $block ${name}_net]
-    $group_net setSigType [$net getSigType]
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $group_net
-    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
-    $buffer setPlacementStatus PLACED
-    incr added
-  }
-  return $added
-}
-
-# Clock leaves that reach far. The first full pass left 131 ps of clock slew at the typical corner
-# in the slice, on a gated leaf whose registers lay up to 33 um from its driver, and 157 ps at the
-# top, on leaves of 60 to 160 um, against 60 ps. Registers more than 25 um from their leaf's driver
-# get clock buffers by group.
+# Clock leaves that reach far (see buffer_far_clock_leaves), registers more than 25 um from their
+# leaf's driver; the global-route stage does the same on its placement
+set round_prefix [dict get {1 {} 2 eco2_} $eco_round]
 set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix]
-set far_leaves {}
-set leaf_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    set registers [lmap iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      set iterm
-    }]
-    if {[llength $registers]} {
-      lappend far_leaves $net $registers
-    }
-  }
-}
-set reached 0
-foreach {net registers} $far_leaves {
-  set added [buffer_far_loads $net $registers 25000 $clock_buffer_master clock_leaf_buffer $leaf_buffers]
-  incr leaf_buffers $added
-  incr reached [expr {$added > 0}]
-}
-puts "$reached clock leaves reach over 25 um: $leaf_buffers clock buffers added"
+buffer_far_clock_leaves 25000 $clock_buffer_master ${round_prefix}clock_leaf_buffer
 
 # Signal nets whose slew misses its limit on the extracted wires. repair_design below judges every
 # net on its placement estimate, which read the slice's 29-load net9131 (a BUFx24 over about 160 um
@@ -233,7 +149,7 @@ dict for {net_name net} $slow_nets {
     }
     set iterm
   }]
-  set added [buffer_far_loads $net $loads 20000 $split_buffer_master slew_split_buffer $split_groups]
+  set added [buffer_far_loads $net $loads 20000 $split_buffer_master ${round_prefix}slew_split_buffer $split_groups]
   incr split_groups $added
   incr split_nets [expr {$added > 0}]
 }

@@ -35,27 +35,70 @@ dict for {layer adjustment} [dict get {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-utl::teeStringBegin
+# Registers that the tree builder hung far from their leaf's driver get clock buffers here, where
+# the repairs and the router see them: the slice's finished layout missed clock slew on one
+# register (iss_valid_reg/CLK, 110.7 ps at TT against 60), 67 um from its driver, which only the
+# ECO stage's leaf buffers mended. The leaves' own clusters span up to 30 um.
+buffer_far_clock_leaves 40000 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix] route_clock_leaf_buffer
+detailed_placement
+
 global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt
-set log [utl::teeStringEnd]
-regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
 
-# repair on the global routes
+# Repair on the global routes. Slew keeps a fifth of its limit: repaired at no margin, the slice's
+# finished layout missed slew on 35 pins (up to 0.394 ns at SS against 0.32).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# timing repair on the global routes, with a hold margin on the scan links for the change to
-# extracted wires
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 0
-repair_scan_hold 5 HB1xp67_ASAP7_75t_R
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# Timing repair on the global routes, with hold margins for the change to extracted wires on the
+# scan links and the memories' inputs. The repaired nets are routed again incrementally, and if
+# that ends with congestion the design is routed again in full and repaired once more: the queue
+# partition's incremental route after its repairs ended with congestion (GRT-0116) where its first
+# route had none, with M2 63% full. A full route moves other nets too (a gated clock leaf of the
+# slice took a 40 um detour and left hold at -81 ps), so it is not the first choice.
+proc repair_on_routes {} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 0
+  repair_scan_hold 5 HB1xp67_ASAP7_75t_R
+  repair_memory_hold 20 10 HB1xp67_ASAP7_75t_R
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental} message]} {
+    if {![string match "*GRT-0116*" $message]} {
+      error $message
+    }
+    return 1
+  }
+  return 0
+}
+set overflow 0
+set congested [repair_on_routes]
+if {$congested} {
+  utl::teeStringBegin
+  global_route -verbose -congestion_iterations 100 -allow_congestion -congestion_report_file $build_dir/5_route_congestion.rpt
+  set log [utl::teeStringEnd]
+  regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
+  if {$overflow == 0} {
+    set congested [repair_on_routes]
+  }
+}
+
+# The delay cells' legalization moves other cells (up to 18 um in the queue partition, where it
+# left setup at -18.9 ps and hold at -9.9 ps on input ports), so the repairs run again while setup
+# or more than 1 ps of hold is missed.
+for {set round 2} {!$congested && $overflow == 0 && $round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= -1e-12} {
+    break
+  }
+  set congested [repair_on_routes]
+}
+if {$congested} {
+  set overflow congested
+}
 check_placement
 
 estimate_parasitics -global_routing
