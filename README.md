@@ -49,7 +49,7 @@ Open, in order of weight:
 - The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; it then routes again from its first pass (once more in the slice on 2026-12-23).
 - Memory: the queue partition's router takes about 31 GB on 11 threads, so it runs alone; a router that would not fit beside another is held stopped outside the flow.
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk.
-- Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 have no bench run that builds their cases (`doc/design_review.rst`).
+- Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 are covered by the bench runs `slot_phase` and `config_order`, which pass at every level and fail on RTL copies with the partition slot one cycle early and with the input buffer's old condition (`doc/design_review.rst`).
 - Surviving mutants, each within the bars, with the bench's new runs (temperature, queue_order, pass_counter, oldest_select, the longer reset run and the workload at seeds 2 to 5): in the queue partition three input-buffer mutants at entry 9 and class 5 (`oldest`, `after`, `offer_class_rest`); in the slice two on the preferred-target bits of the operand pool and one on the input buffer's ready history under reset; at the top one on input buffer 1's `waiting[17]`, one on a slice input buffer's ready at full depth and one on the pool's `passed`.
 - The top's clock-tree and global-route scripts still repeat the partitions' repair steps.
 
@@ -97,7 +97,7 @@ Each stage keeps its database in `build/<level>/` and runs again only when the c
 | command | result |
 |---|---|
 | `make adu_slice-place`, `make adu_queue-place` | a partition through synthesis, floorplan, scan, grid and placement |
-| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route, detailed route (ten router passes), the ECO stage's two rounds, fill and GDS |
+| `make adu_slice-final`, `make adu_queue-final` | a partition on through clock tree, global route with its repairs, detailed route (ten router passes), fill and GDS; `make adu_slice-eco` and `-eco2` run the ECO stage's rounds on the routed database, which the finishing stage does not read |
 | `make adu_slice-views`, `make adu_queue-views` | a partition's abstract and timing views, from its latest stage |
 | `make adu_top-groute` | partition views, then the top through clock tree and global route |
 | `make adu_top-final` | the top through detailed route, two ECO rounds and fill, and its GDS with both partitions' |
