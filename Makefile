@@ -71,7 +71,7 @@ $(PARTITIONS:%=build/%/4_place.sig): build/%/4_place.sig: build/%/3_pdn.odb FORC
 	@$(SIGNATURE) $@ $< flow/place.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
 $(PARTITIONS:%=build/%/5_cts.sig): build/%/5_cts.sig: build/%/4_place.odb FORCE
-	@$(SIGNATURE) $@ $< flow/cts.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
+	@$(SIGNATURE) $@ $< flow/cts.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
 $(PARTITIONS:%=build/%/5_groute.sig): build/%/5_groute.sig: build/%/5_cts.odb FORCE
 	@$(SIGNATURE) $@ $< flow/groute.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc

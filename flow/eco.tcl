@@ -37,12 +37,7 @@ set_false_path -from [get_ports scan_en]
 use_routing_layers
 set_wire_rc -clock -layer M5
 
-set first_flavour_only {}
-foreach vt [lrange $vt_list 1 end] {
-  lappend first_flavour_only SDFH*_ASAP7_75t_[dict get $vt_suffix $vt] CKINV*_ASAP7_75t_[dict get $vt_suffix $vt]
-}
-set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] $first_flavour_only]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+restrict_repair_cells
 
 # The repairs read the routed wires' extraction, and a net that a repair changes its placement
 # estimate (see below). On placement estimates alone the slice's ECO stage read 79 ps better than

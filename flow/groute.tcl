@@ -15,12 +15,7 @@ set_false_path -from [get_ports scan_en]
 use_routing_layers
 set_wire_rc -clock -layer M5
 
-set first_flavour_only {}
-foreach vt [lrange $vt_list 1 end] {
-  lappend first_flavour_only SDFH*_ASAP7_75t_[dict get $vt_suffix $vt] CKINV*_ASAP7_75t_[dict get $vt_suffix $vt]
-}
-set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] $first_flavour_only]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+restrict_repair_cells
 
 # M2 and M3 carry the pin access and most of the demand. The slice's first detailed route left
 # about 1,000 M3 spacing markers after three passes with M3 59% full and M4 and M5 under 30%, so
@@ -48,56 +43,10 @@ global_route -verbose -congestion_iterations 100 -congestion_report_file $build_
 # finished layout missed slew on 35 pins (up to 0.394 ns at SS against 0.32).
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-# Timing repair on the global routes, with hold margins for the change to extracted wires on the
-# scan links and the memories' inputs. The repaired nets are routed again incrementally, and if
-# that ends with congestion the design is routed again in full and repaired once more: the queue
-# partition's incremental route after its repairs ended with congestion (GRT-0116) where its first
-# route had none, with M2 63% full. A full route moves other nets too (a gated clock leaf of the
-# slice took a 40 um detour and left hold at -81 ps), so it is not the first choice.
-proc repair_on_routes {} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin 0
-  repair_scan_hold 5 HB1xp67_ASAP7_75t_R
-  repair_memory_hold 20 10 HB1xp67_ASAP7_75t_R
-  global_route -start_incremental
-  detailed_placement
-  if {[catch {global_route -end_incremental} message]} {
-    if {![string match "*GRT-0116*" $message]} {
-      error $message
-    }
-    return 1
-  }
-  return 0
-}
-set overflow 0
-set congested [repair_on_routes]
-if {$congested} {
-  utl::teeStringBegin
-  global_route -verbose -congestion_iterations 100 -allow_congestion -congestion_report_file $build_dir/5_route_congestion.rpt
-  set log [utl::teeStringEnd]
-  regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
-  if {$overflow == 0} {
-    set congested [repair_on_routes]
-  }
-}
-
-# The delay cells' legalization moves other cells (up to 18 um in the queue partition, where it
-# left setup at -18.9 ps and hold at -9.9 ps on input ports), so the repairs run again while setup
-# or more than 1 ps of hold is missed.
-for {set round 2} {!$congested && $overflow == 0 && $round <= 3} {incr round} {
-  estimate_parasitics -global_routing
-  if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= -1e-12} {
-    break
-  }
-  set congested [repair_on_routes]
-}
-if {$congested} {
+if {[route_repairs]} {
   set overflow congested
+} else {
+  set overflow [repair_timing_on_routes $build_dir/5_route_congestion.rpt 0]
 }
 check_placement
 

@@ -1,3 +1,28 @@
+# Flops and the tree's dummy loads stay on the first flavour, whatever placement's repair chose.
+proc keep_flops_on_first_flavour {} {
+  global primary_suffix
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(SDFH\w+_ASAP7_75t_)(\w+)$} [[$inst getMaster] getName] -> stem suffix] && $suffix ne $primary_suffix} {
+      $inst swapMaster [$db findMaster $stem$primary_suffix]
+    }
+  }
+}
+
+# Repairs keep flops and clock inverters on the first flavour. Hold repair may use the two smaller
+# delay cells, which the platform's xp pattern bars. At about 20 ps a stage at the fast corner they
+# meet the scan links in one step, and a port input's need is met in steps that cost little setup at
+# the slow corner, where each is two to three times slower.
+proc restrict_repair_cells {} {
+  global vt_list vt_suffix dont_use_cells
+  set first_flavour_only {}
+  foreach vt [lrange $vt_list 1 end] {
+    lappend first_flavour_only SDFH*_ASAP7_75t_[dict get $vt_suffix $vt] CKINV*_ASAP7_75t_[dict get $vt_suffix $vt]
+  }
+  set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] $first_flavour_only]
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+}
+
 # Hold repair in rounds.
 # repair_timing -hold ends its passes as soon as it takes back a buffer that cost setup slack below
 # the margin, and it then counts only the buffers placed after that one (OpenROAD's RepairHold,
@@ -21,11 +46,104 @@ proc repair_hold_rounds {margin} {
 }
 
 
+# A buffer at a place, fed from a net, driving the given pins on a net of its own.
+proc drive_loads {master name net_name sig_type input_net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType $sig_type
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The drivers of the register tree's leaves below the clock net, through buffers alone, so that no
+# leaf behind a clock gate is among them.
+proc ungated_leaf_drivers {clock_net} {
+  set leaf_drivers {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set flops 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set name [[[$load getInst] getMaster] getName]
+        if {[string match SDFH* $name]} {
+          incr flops
+        } elseif {[string match BUF* $name]} {
+          set output [[$load getInst] getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {$flops && $net ne $clock_net} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend leaf_drivers [$iterm getInst]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $leaf_drivers
+}
+
+# the instance nearest to a point, with its distance
+proc nearest_instance {instances x y} {
+  set best {}
+  foreach inst $instances {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  return $best
+}
+
+# one line of the clock report: the registers' insertion delay at a corner
+proc insertion_delay_line {corner} {
+  set latencies {}
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    lappend latencies [dict get $corners $corner]
+  }
+  set latencies [lsort -real $latencies]
+  return [format "%s insertion delay: min %.1f ps, mean %.1f ps, max %.1f ps over %d registers" $corner \
+    [expr {[lindex $latencies 0] * 1e12}] [mean_clock_arrival clk $corner] \
+    [expr {[lindex $latencies end] * 1e12}] [llength $latencies]]
+}
+
+# Repair after the tree on placement estimates, setup with a margin for the change to extracted
+# wires. Hold is repaired in one call or in rounds.
+proc repair_after_tree {hold_rounds} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  if {$hold_rounds} {
+    repair_hold_rounds 0
+  } else {
+    repair_timing -hold -hold_margin 0
+  }
+  detailed_placement
+  optimize_mirroring
+  check_placement
+}
+
 # Loads of a net that lie more than reach (in DBU) from its driver, gathered in groups of at most
 # 12 um around the farthest; each group gets a buffer of its own at its centre, fed from the net.
 # Returns the number of buffers added, named with the prefix and a count that goes on from start.
 proc buffer_far_loads {net loads reach master prefix start} {
-  set block [ord::get_db_block]
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -66,18 +184,8 @@ proc buffer_far_loads {net loads reach master prefix start} {
       set sum_y [expr {$sum_y + [lindex $load 2]}]
     }
     set name [format "%s%d" $prefix [expr {$start + $added}]]
-    set buffer [odb::dbInst_create $block $master $name]
-    set group_net [odb::dbNet_create $block ${name}_net]
-    $group_net setSigType [$net getSigType]
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $group_net
-    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
-    $buffer setPlacementStatus PLACED
+    drive_loads $master $name ${name}_net [$net getSigType] $net [lmap load $group {lindex $load 0}] \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     incr added
   }
   return $added
@@ -181,6 +289,71 @@ proc repair_scan_hold {margin cell} {
 # missed hold at sign-off by 11.2 ps on 30 register-file write-data inputs, and nothing else.
 proc repair_memory_hold {margin setup_floor cell} {
   set memories [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
+  if {![llength $memories]} {
+    return 0
+  }
   set pins [get_pins -of_objects $memories -filter "direction == input && lib_pin_name !~ *clk"]
   return [repair_pin_hold $pins $margin $setup_floor $cell memory]
+}
+
+# The repaired nets routed again incrementally. Returns 1 where that ends with congestion
+# (GRT-0116), 0 otherwise.
+proc route_repairs {} {
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental} message]} {
+    if {![string match "*GRT-0116*" $message]} {
+      error $message
+    }
+    return 1
+  }
+  return 0
+}
+
+# Timing repair on the global routes, with hold margins for the change to extracted wires on the
+# scan links and the memories' inputs. Hold is repaired in one call or in rounds.
+proc repair_on_routes {hold_rounds} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  if {$hold_rounds} {
+    repair_hold_rounds 0
+  } else {
+    repair_timing -hold -hold_margin 0
+  }
+  repair_scan_hold 5 HB1xp67_ASAP7_75t_R
+  repair_memory_hold 20 10 HB1xp67_ASAP7_75t_R
+  return [route_repairs]
+}
+
+# Timing repair on the global routes until it is met. If the incremental route of the repaired nets
+# ends with congestion, the design is routed again in full and repaired once more: the queue
+# partition's incremental route after its repairs ended with congestion (GRT-0116) where its first
+# route had none, with M2 63% full. A full route moves other nets too (a gated clock leaf of the
+# slice took a 40 um detour and left hold at -81 ps), so it is not the first choice. The delay
+# cells' legalization moves other cells (up to 18 um in the queue partition, where it left setup at
+# -18.9 ps and hold at -9.9 ps on input ports), so the repairs run again while setup or more than
+# 1 ps of hold is missed. Returns the overflow, or "congested".
+proc repair_timing_on_routes {congestion_report hold_rounds} {
+  set overflow 0
+  set congested [repair_on_routes $hold_rounds]
+  if {$congested} {
+    utl::teeStringBegin
+    global_route -verbose -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
+    set log [utl::teeStringEnd]
+    regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
+    if {$overflow == 0} {
+      set congested [repair_on_routes $hold_rounds]
+    }
+  }
+  for {set round 2} {!$congested && $overflow == 0 && $round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= -1e-12} {
+      break
+    }
+    set congested [repair_on_routes $hold_rounds]
+  }
+  if {$congested} {
+    return congested
+  }
+  return $overflow
 }

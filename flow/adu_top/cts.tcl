@@ -16,20 +16,10 @@ read_constraints constraints/$level.func.sdc
 use_routing_layers
 set_wire_rc -clock -layer M5
 
-# flops and the tree's dummy loads stay on the first flavour, as in the partitions
 set db [ord::get_db]
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[regexp {^(SDFH\w+_ASAP7_75t_)(\w+)$} [[$inst getMaster] getName] -> stem suffix] && $suffix ne $primary_suffix} {
-    $inst swapMaster [$db findMaster $stem$primary_suffix]
-  }
-}
-set first_flavour_only {}
-foreach vt [lrange $vt_list 1 end] {
-  lappend first_flavour_only SDFH*_ASAP7_75t_[dict get $vt_suffix $vt] CKINV*_ASAP7_75t_[dict get $vt_suffix $vt]
-}
-set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] $first_flavour_only]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+keep_flops_on_first_flavour
+restrict_repair_cells
 
 # The partitions and the sensor come off the clock net before the tree is built. The tree builder
 # would put them on a macro tree of their own, balanced against the registers only on average.
@@ -66,19 +56,7 @@ set clock_net [$clock_port getNet]
 set clock_buffer_master [$db findMaster [lindex $clock_buffers 0]]
 proc clock_buffer {name input_net loads x y} {
   global clock_buffer_master
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $clock_buffer_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  return [drive_loads $clock_buffer_master $name ${name}_net CLOCK $input_net $loads $x $y]
 }
 
 # the clock's arrival at a pin in ps, midway between early and late
@@ -90,36 +68,7 @@ proc clock_arrival_at {pin_name corner} {
 
 # sensor: a buffer beside its clock pin, fed from the net that feeds the nearest leaf buffer of the
 # ungated register tree, so that its alarm launches with the flops there
-set leaf_drivers {}
-set nets [list $clock_net]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    set flops 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set name [[[$load getInst] getMaster] getName]
-      if {[string match SDFH* $name]} {
-        incr flops
-      } elseif {[string match BUF* $name]} {
-        set output [[$load getInst] getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    if {$flops && $net ne $clock_net} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend leaf_drivers [$iterm getInst]
-        }
-      }
-    }
-  }
-  set nets $next
-}
+set leaf_drivers [ungated_leaf_drivers $clock_net]
 set partition_clocks {}
 foreach iterm $block_clocks {
   set inst [$iterm getInst]
@@ -128,17 +77,9 @@ foreach iterm $block_clocks {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  set best {}
-  foreach driver $leaf_drivers {
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $driver]
-    }
-  }
-  set leaf [lindex $best 1]
+  lassign [nearest_instance $leaf_drivers $x $y] distance leaf
   clock_buffer [$inst getName]_clock_buffer [[$leaf findITerm A] getNet] [list $iterm] $x [expr {$y - 2000}]
-  puts "[$inst getName]: clock buffer beside its pin, fed with [$leaf getName] from [expr {[lindex $best 0] / 1000.0}] um"
+  puts "[$inst getName]: clock buffer beside its pin, fed with [$leaf getName] from [expr {$distance / 1000.0}] um"
 }
 
 # Each partition's boundary registers are clocked a fixed time after its clock pin, which its views
@@ -353,14 +294,8 @@ read_constraints constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# setup and hold repair at both corners, setup with a margin for the change to extracted wires
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_hold_rounds 0
-detailed_placement
-optimize_mirroring
-check_placement
+# setup and hold repair at both corners
+repair_after_tree 1
 
 global_connect
 check_supplies 0
@@ -373,14 +308,8 @@ report_clock_skew -hold -digits 3
 sta::redirect_file_end
 set handle [open $build_dir/5_cts_clock.txt a]
 foreach corner {slow fast} {
-  set latencies {}
-  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-    lappend latencies [dict get $corners $corner]
-  }
-  set latencies [lsort -real $latencies]
   set top_mean [mean_clock_arrival clk $corner]
-  puts $handle [format "%s insertion delay: min %.1f ps, mean %.1f ps, max %.1f ps over %d registers" $corner \
-    [expr {[lindex $latencies 0] * 1e12}] $top_mean [expr {[lindex $latencies end] * 1e12}] [llength $latencies]]
+  puts $handle [insertion_delay_line $corner]
   set port_arrivals [lsort -real [port_arrivals $corner]]
   puts $handle [format "%s port registers: min %.1f ps, mean %.1f ps, max %.1f ps over %d of %d registers" $corner \
     [lindex $port_arrivals 0] [port_mean $corner] [lindex $port_arrivals end] [llength $port_arrivals] \

@@ -18,12 +18,7 @@ set_false_path -from [get_ports scan_en]
 use_routing_layers
 set_wire_rc -clock -layer M5
 
-set first_flavour_only {}
-foreach vt [lrange $vt_list 1 end] {
-  lappend first_flavour_only SDFH*_ASAP7_75t_[dict get $vt_suffix $vt] CKINV*_ASAP7_75t_[dict get $vt_suffix $vt]
-}
-set_dont_use [concat [lsearch -all -inline -not $dont_use_cells SDF*] $first_flavour_only]
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_*}]
+restrict_repair_cells
 
 # Global route, kept where it overflows so that the database and the picture can be looked at.
 # The detailed route refuses to start on any overflow.
@@ -83,31 +78,17 @@ set die [$block getDieArea]
 save_image -area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]] -width 800 \
   $build_dir/5_groute_congestion_m6.png
 
-# repair on the global routes
+# Repair on the global routes as in the partitions, hold in rounds (see repair_hold_rounds). The
+# top's incremental routes after its repairs have ended on overflow on M6 (GRT-0116) where the whole
+# route before them had none, so the shared repair routes the design again in full then.
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_hold_rounds 0
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+repair_design -slew_margin 20
+if {[route_repairs]} {
+  set overflow congested
+} else {
+  set overflow [repair_timing_on_routes $build_dir/5_groute_congestion.rpt 1]
+}
 check_placement
-
-# The incremental routes after the repairs leave what overflow they meet: on the top's tree with the
-# boundary-register figures the first of them ended on one overflow on M6 (GRT-0116), where the
-# whole route before the repairs had none. The routes are therefore made again whole, and their
-# overflow is the stage's, which the route stage reads.
-utl::teeStringBegin
-global_route -congestion_report_file $build_dir/5_groute_congestion.rpt -congestion_iterations 100 \
-  -allow_congestion -verbose
-set log [utl::teeStringEnd]
-set overflow -
-regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $build_dir/5_groute_paths.txt
