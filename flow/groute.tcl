@@ -39,6 +39,11 @@ detailed_placement
 
 global_route -verbose -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt
 
+# The clock pins' slew limit is 60 ps at TT, which reads about 1.36 times as much at SS on these
+# estimates (187 ps at SS here against 137.6 ps at sign-off on the same pin), hence 80 ps.
+estimate_parasitics -global_routing
+buffer_slow_clock_sinks 80 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix] route_clock_sink_buffer
+
 # Repair on the global routes. Slew keeps a fifth of its limit: repaired at no margin, the slice's
 # finished layout missed slew on 35 pins (up to 0.394 ns at SS against 0.32).
 estimate_parasitics -global_routing

@@ -222,6 +222,33 @@ proc buffer_far_clock_leaves {reach master prefix} {
   return $buffers
 }
 
+# Register clock pins whose slew on the global routes exceeds the limit (in the library's unit, ps)
+# get clock buffers by group (see buffer_far_loads). A gated leaf of nine registers in the slice,
+# spread over 40 um around its driver but none of them 40 um from it, read 187 ps at SS here and
+# 137.6 ps at TT at sign-off against 60, on three pins. Returns the number of buffers added.
+proc buffer_slow_clock_sinks {limit master prefix} {
+  set slow [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow [$iterm getNet] $iterm
+    }
+  }
+  if {![dict size $slow]} {
+    return 0
+  }
+  global_route -start_incremental
+  set buffers 0
+  dict for {net iterms} $slow {
+    incr buffers [buffer_far_loads $net $iterms 0 $master $prefix $buffers]
+  }
+  detailed_placement
+  global_route -end_incremental
+  puts "[dict size $slow] clock nets with slew over $limit ps: $buffers clock buffers added"
+  return $buffers
+}
+
 # Hold margin by delay cells in front of the given input pins alone: each pin whose hold slack is
 # below the margin gets one more cell per round. A cell after which the pin's setup slack falls
 # below the setup floor (in ps) is taken out again and the pin is left as it was: in the slice a

@@ -7,6 +7,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # 2.16 um.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 3.16 -number_of_straps 1
+# The last pair of the pitch leaves 4 um of rails to the core's east edge, where the tree put four
+# clock buffers side by side and VSS dropped 0.501% against 0.5 (whole run of 2026-12-23 09:00), so
+# one more pair stands half a pitch east of it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 72.28 -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
