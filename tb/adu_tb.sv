@@ -2215,8 +2215,10 @@ module adu_tb;
 
   // the slice's two cores park a configuration read C and seven commands behind one source each,
   // C first. both sources' results are held and released in one cycle, so all eight entries are
-  // ready together with C the oldest, and the slice issues one of them per cycle
-  task automatic pass_episode(int slice, int delay);
+  // ready together with C the oldest, and the slice issues one of them per cycle. with below set,
+  // that many entries wait on held results of accelerator 3 in the pool's lowest entries, so C is
+  // parked in entry below
+  task automatic pass_episode(int slice, int delay, int below);
     int targets [8];
     int order [8];
     int labels [8];
@@ -2230,7 +2232,30 @@ module adu_tb;
     command_record first;
     command_record second;
     command_t command;
+    int fillers [$];
+    int filler_sources [6];
     targets = '{4, 3, 2, 1, 0, 3, 2, 1};
+
+    // waiting entries below C, from threads 1 to 3 of both cores
+    if (below > 0) begin
+      holding[3] = 1'b1;
+      for (int source = 0; source < 6; source++) begin
+        filler_sources[source] = push(2 * slice + source % 2, make_command(3, 1 + source / 2, 7, 1'b0, 0), 0);
+      end
+      foreach (filler_sources[source]) begin
+        while (record_of(filler_sources[source]) == null || !record_of(filler_sources[source]).issued) begin
+          @(posedge clk);
+        end
+      end
+      for (int index = 0; index < below; index++) begin
+        fillers.push_back(push(2 * slice + index % 2, make_command(index % 3, 1 + (index / 2) % 3, 24 + index / 6,
+                                                                   1'b1, 7), 0));
+      end
+      while (record_of(fillers[below - 1]) == null || record_of(fillers[below - 1]).transfer_cycle < 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(4);
+    end
 
     holding[0] = 1'b1;
     holding[1] = 1'b1;
@@ -2261,6 +2286,22 @@ module adu_tb;
     wait_cycles(6 + delay);
     holding[0] = 1'b0;
     holding[1] = 1'b0;
+
+    // accelerator 3 holds its results until the eight have issued, so the entries below C stay
+    // parked through every issue
+    if (below > 0) begin
+      wait_cycles(30);
+      foreach (fillers[index]) begin
+        if (record_of(fillers[index]) == null || record_of(fillers[index]).issued) begin
+          fail($sformatf("pass counter precondition: entry %0d below C issued before its source's result", index));
+          break;
+        end
+      end
+      holding[3] = 1'b0;
+      foreach (fillers[index]) begin
+        wait_done(fillers[index], 300, "entry parked below C");
+      end
+    end
     for (int entry = 0; entry < 8; entry++) begin
       wait_done(labels[entry], 300, "entry woken with seven others");
     end
@@ -2316,14 +2357,183 @@ module adu_tb;
       end
     end
     phase_fits &= episode_fits;
-    $display("pass counter: slice %0d, results in cycle %0d, issue order by age %0d %0d %0d %0d %0d %0d %0d %0d, configuration read passed %0d times",
-             slice, woken, order[0], order[1], order[2], order[3], order[4], order[5], order[6], order[7],
+    $display("pass counter: slice %0d, C in pool entry %0d, results in cycle %0d, issue order by age %0d %0d %0d %0d %0d %0d %0d %0d, configuration read passed %0d times",
+             slice, below, woken, order[0], order[1], order[2], order[3], order[4], order[5], order[6], order[7],
              position_of_config);
     if (position_of_config > 4) begin
       fail($sformatf("slice %0d passed over its oldest ready entry %0d times", slice, position_of_config));
     end else if (!fits) begin
       fail($sformatf("slice %0d issued eight ready entries in an order that no preferred target and pass count explain",
                      slice));
+    end
+  endtask
+
+  // the order in which entries woken together leave by the specification's rules, for a preferred
+  // target p0 in the first cycle and a pass count k before it, with the entries from first_late on
+  // ready a cycle later. an issue that takes the oldest ready entry is no pass and leaves the count
+  // alone
+  function automatic bit issue_order_fits(int targets [$], int order [$], int first_late, int p0, int k);
+    bit waiting [$];
+    int count;
+    count = k;
+    foreach (targets[entry]) begin
+      waiting.push_back(1'b1);
+    end
+    foreach (order[step]) begin
+      int pick;
+      int oldest;
+      oldest = -1;
+      pick = -1;
+      for (int entry = targets.size() - 1; entry >= 0; entry--) begin
+        if (waiting[entry] && (step > 0 || entry < first_late)) begin
+          oldest = entry;
+          if (targets[entry] == (p0 + step) % 4) begin
+            pick = entry;
+          end
+        end
+      end
+      if (count >= 4) begin
+        pick = oldest;
+        count = 0;
+      end else if (pick < 0) begin
+        pick = oldest;
+      end else if (pick != oldest) begin
+        count++;
+      end
+      if (order[step] != pick) begin
+        return 1'b0;
+      end
+      waiting[pick] = 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ten entries wait on three held sources. a slice broadcasts one result per channel in a cycle,
+  // so the third source is released a cycle after the other two, and its two entries are ready a
+  // cycle later. the targets are chosen against the preferred target of the first select, so that
+  // for every starting count the specification gives an order that differs from one in which
+  // issues of the oldest ready entry were counted as passes
+  task automatic count_episode(int slice);
+    int targets [$];
+    int order [$];
+    int labels [10];
+    int sources [3];
+    int shown;
+    int fitted;
+    longint woken;
+    bit complete;
+    targets = '{2, 3, 2, 0, 4, 0, 1, 1, 0, 3};
+
+    for (int accelerator = 0; accelerator < 3; accelerator++) begin
+      holding[accelerator] = 1'b1;
+    end
+    sources[0] = push(2 * slice, make_command(0, 0, 7, 1'b0, 0), 0);
+    sources[1] = push(2 * slice + 1, make_command(1, 0, 7, 1'b0, 0), 0);
+    sources[2] = push(2 * slice, make_command(2, 1, 7, 1'b0, 0), 0);
+    foreach (sources[index]) begin
+      while (record_of(sources[index]) == null || !record_of(sources[index]).issued) begin
+        @(posedge clk);
+      end
+    end
+
+    // parked one at a time, so that age follows the list
+    foreach (labels[entry]) begin
+      int core;
+      int thread;
+      command_t command;
+      core = 2 * slice + ((entry >= 4 && entry < 8) ? 1 : 0);
+      thread = (entry >= 8) ? 1 : 0;
+      if (targets[entry] == 4) begin
+        command = config_command(thread, 20 + entry, 1'b0, ADDRESS_ID, '0);
+        command.source_valid = 1'b1;
+        command.rs = 6'd7;
+      end else begin
+        command = make_command(targets[entry], thread, 20 + entry, 1'b1, 7);
+      end
+      labels[entry] = push(core, command, 0);
+      while (record_of(labels[entry]) == null || record_of(labels[entry]).transfer_cycle < 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(3);
+    end
+    wait_cycles(4);
+
+    // the results leave in the cycle the hold ends, and the entries are first selected 5 cycles
+    // later under slot T, so that cycle is chosen for a preferred target of 0
+    while ((slice + slot_of(cycle + 5)) % 4 != 0) begin
+      @(posedge clk);
+    end
+    holding[0] = 1'b0;
+    holding[1] = 1'b0;
+    wait_cycles(1);
+    holding[2] = 1'b0;
+    foreach (labels[entry]) begin
+      wait_done(labels[entry], 300, "entry woken with nine others");
+    end
+    foreach (sources[index]) begin
+      wait_done(sources[index], 300, "source");
+    end
+    woken = record_of(sources[0]).result_cycle;
+    complete = 1'b1;
+    foreach (sources[index]) begin
+      if (record_of(sources[index]) == null || record_of(sources[index]).result_cycle != woken + index / 2) begin
+        complete = 1'b0;
+      end
+    end
+    if (!complete) begin
+      fail("pass count precondition: the sources' results did not arrive in their cycles");
+      return;
+    end
+
+    foreach (labels[entry]) begin
+      order.push_back(-1);
+    end
+    shown = 0;
+    foreach (labels[entry]) begin
+      command_record record;
+      int step;
+      record = record_of(labels[entry]);
+      if (targets[entry] == 4 || record == null || !record.issued) begin
+        continue;
+      end
+      step = int'(record.port_cycle - woken - 10);
+      if (step >= 0 && step < 10 && order[step] < 0) begin
+        order[step] = entry;
+        shown++;
+      end
+    end
+    foreach (order[step]) begin
+      if (order[step] < 0) begin
+        foreach (targets[entry]) begin
+          if (targets[entry] == 4) begin
+            order[step] = entry;
+          end
+        end
+      end
+    end
+    if (shown != 9) begin
+      fail($sformatf("pass count precondition: slice %0d showed %0d of 9 woken commands in the 10 cycles from cycle 10 after the results",
+                     slice, shown));
+      return;
+    end
+
+    fitted = -1;
+    for (int p0 = 0; p0 < 4; p0++) begin
+      for (int k = 0; k <= 4; k++) begin
+        if (issue_order_fits(targets, order, 8, p0, k)) begin
+          fitted = p0;
+        end
+      end
+    end
+    $display("pass count: slice %0d, results in cycle %0d, issue order by age %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             slice, woken, order[0], order[1], order[2], order[3], order[4], order[5], order[6], order[7], order[8],
+             order[9]);
+    if (fitted < 0) begin
+      fail($sformatf("slice %0d issued ten ready entries in an order that no preferred target and pass count explain",
+                     slice));
+    end else if (fitted != 0) begin
+      fail($sformatf("pass count precondition: slice %0d preferred target %0d in the first select, expected 0", slice,
+                     fitted));
     end
   endtask
 
@@ -2336,8 +2546,23 @@ module adu_tb;
     phase_fits = 4'hf;
     for (int slice = 0; slice < 4; slice++) begin
       for (int delay = 0; delay < 4; delay++) begin
-        pass_episode(slice, delay);
+        pass_episode(slice, delay, 0);
         drain(200);
+      end
+    end
+
+    // C in entry 11, above eleven parked entries
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        pass_episode(slice, delay, 11);
+        drain(300);
+      end
+    end
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int round = 0; round < 2; round++) begin
+        count_episode(slice);
+        drain(300);
       end
     end
 
@@ -3490,6 +3715,120 @@ module adu_tb;
     end
   endtask
 
+  // input buffer drains
+  // the other slices park configuration reads, which keep the configuration path busy, and hold
+  // queue K with a command from its slot holder in every cycle around the arrival of slice S's
+  // first command for it. slice S sends configuration reads and then commands for queue K in
+  // consecutive cycles, all from core 2S. while a read is its oldest stored command nothing else
+  // stored leaves, so the commands take the free entries in order of arrival. once the reads have
+  // gone, the commands leave one per cycle as the oldest eligible, and a command sent later can
+  // arrive while they drain. queues keep the order of their writes, so the bench's order check at
+  // the port sees any command of the class that leaves ahead of an older one
+  int drained_in_a_row;
+
+  task automatic drain_episode(int slice, int queue, int reads, int count, int phase, int late);
+    int labels [$];
+    int index;
+    longint first_port;
+    bit in_a_row;
+    longint first;
+    longint start;
+    longint hold_last;
+
+    first = cycle + 4;
+    for (int other = 0; other < 4; other++) begin
+      if (other != slice) begin
+        for (int read = 0; read < 6; read++) begin
+          void'(push(2 * other + 1, config_command(read, 40 + other, 1'b0, ADDRESS_ID, '0), first + read));
+        end
+      end
+    end
+
+    // the first command for queue K must not arrive in a cycle in which slice S holds its slot
+    start = first + 4 + phase;
+    while ((slice + partition_slot(start + reads + PARTITION_ARRIVAL)) % 4 == queue) begin
+      start++;
+    end
+    hold_last = start + reads + 2;
+    index = 0;
+    for (longint when = first + 2; when <= hold_last; when++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other != slice && (other + partition_slot(when + PARTITION_ARRIVAL)) % 4 == queue) begin
+          void'(push(2 * other, make_command(queue, index % THREADS, 8 + index / THREADS, 1'b0, 0), when));
+          index++;
+        end
+      end
+    end
+
+    for (int read = 0; read < reads; read++) begin
+      labels.push_back(push(2 * slice, config_command(6 + read % 2, 50 + read / 2, 1'b0, ADDRESS_ID, '0), start + read));
+    end
+    for (int command = 0; command < count; command++) begin
+      labels.push_back(push(2 * slice, make_command(queue, command % 6, 30 + command / 6, 1'b0, 0),
+                            start + reads + command));
+    end
+    if (late >= 0) begin
+      labels.push_back(push(2 * slice, make_command(queue, 5, 40, 1'b0, 0), start + reads + late));
+    end
+    foreach (labels[label]) begin
+      wait_done(labels[label], 600, $sformatf("command %0d of slice %0d behind configuration reads", label, slice));
+    end
+
+    // the commands behind the reads show in consecutive cycles when they were stored and drained
+    in_a_row = 1'b1;
+    first_port = -1;
+    for (int command = 0; command < count; command++) begin
+      command_record record;
+      record = record_of(labels[reads + command]);
+      if (record == null || !record.issued) begin
+        in_a_row = 1'b0;
+      end else if (command == 0) begin
+        first_port = record.port_cycle;
+      end else if (record.port_cycle != first_port + command) begin
+        in_a_row = 1'b0;
+      end
+    end
+    if (in_a_row) begin
+      drained_in_a_row++;
+    end
+    $display("buffer drain: slice %0d, %0d commands for queue %0d sent from cycle %0d after the release%s, shown from cycle %0d%s",
+             slice, count, queue, start + reads - release_at,
+             (late >= 0) ? $sformatf(" and one more in cycle %0d", start + reads + late - release_at) : "",
+             first_port - release_at, in_a_row ? " in consecutive cycles" : "");
+  endtask
+
+  task automatic test_buffer_drain();
+    cycle_limit = 20000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 2);
+    end
+
+    // eight commands behind two reads, drained past entry 7
+    drained_in_a_row = 0;
+    for (int phase = 0; phase < 8; phase++) begin
+      drain_episode(1, 3, 2, 8, phase, -1);
+      drain(600);
+    end
+    if (drained_in_a_row < 4) begin
+      fail($sformatf("buffer drain precondition: eight commands drained in consecutive cycles in only %0d of 8 episodes",
+                     drained_in_a_row));
+    end
+
+    // four commands, the last of them in entry 5 when the reads are still stored at its arrival,
+    // and one more that arrives at one of the cycles of the drain
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int late = 8; late < 22; late++) begin
+        drain_episode(1, 2, 2 + phase % 2, 4, phase, late);
+        drain(600);
+      end
+    end
+    $display("buffer drain: commands drained in consecutive cycles in %0d of 120 episodes", drained_in_a_row);
+    if (drained_in_a_row < 60) begin
+      fail("buffer drain precondition: fewer than half of the episodes drained their commands in consecutive cycles");
+    end
+  endtask
+
   function automatic void check_test_end();
     int stale;
     if (model.outstanding > 0) begin
@@ -3524,6 +3863,7 @@ module adu_tb;
       "oldest_select": test_oldest_select();
       "config_order": test_config_order();
       "slot_phase": test_slot_phase();
+      "buffer_drain": test_buffer_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_test_end();
