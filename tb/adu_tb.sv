@@ -3768,7 +3768,7 @@ module adu_tb;
                             start + reads + command));
     end
     if (late >= 0) begin
-      labels.push_back(push(2 * slice, make_command(queue, 5, 40, 1'b0, 0), start + reads + late));
+      labels.push_back(push(2 * slice, make_command((queue + 1) % 4, 5, 40, 1'b0, 0), start + reads + late));
     end
     foreach (labels[label]) begin
       wait_done(labels[label], 600, $sformatf("command %0d of slice %0d behind configuration reads", label, slice));
@@ -3790,10 +3790,13 @@ module adu_tb;
     end
     if (in_a_row) begin
       drained_in_a_row++;
+    end else if (late >= 0) begin
+      fail($sformatf("slice %0d's %0d commands for queue %0d not shown in consecutive cycles while a command for queue %0d left beside them",
+                     slice, count, queue, (queue + 1) % 4));
     end
     $display("buffer drain: slice %0d, %0d commands for queue %0d sent from cycle %0d after the release%s, shown from cycle %0d%s",
              slice, count, queue, start + reads - release_at,
-             (late >= 0) ? $sformatf(" and one more in cycle %0d", start + reads + late - release_at) : "",
+             (late >= 0) ? $sformatf(" and one for queue %0d in cycle %0d", (queue + 1) % 4, start + reads + late - release_at) : "",
              first_port - release_at, in_a_row ? " in consecutive cycles" : "");
   endtask
 
@@ -3816,7 +3819,8 @@ module adu_tb;
     end
 
     // four commands, the last of them in entry 5 when the reads are still stored at its arrival,
-    // and one more that arrives at one of the cycles of the drain
+    // and one for the next queue, which finds its class empty and leaves from the pin flop in one
+    // of the cycles of the drain. the four must still leave in consecutive cycles
     for (int phase = 0; phase < 8; phase++) begin
       for (int late = 8; late < 22; late++) begin
         drain_episode(1, 2, 2 + phase % 2, 4, phase, late);
