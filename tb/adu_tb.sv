@@ -3723,7 +3723,8 @@ module adu_tb;
   // stored leaves, so the commands take the free entries in order of arrival. once the reads have
   // gone, the commands leave one per cycle as the oldest eligible, and a command sent later can
   // arrive while they drain. queues keep the order of their writes, so the bench's order check at
-  // the port sees any command of the class that leaves ahead of an older one
+  // the port sees any command of the class that leaves ahead of an older one, and the commands
+  // must show in consecutive cycles
   int drained_in_a_row;
 
   task automatic drain_episode(int slice, int queue, int reads, int count, int phase, int late);
@@ -3793,6 +3794,8 @@ module adu_tb;
     end else if (late >= 0) begin
       fail($sformatf("slice %0d's %0d commands for queue %0d not shown in consecutive cycles while a command for queue %0d left beside them",
                      slice, count, queue, (queue + 1) % 4));
+    end else begin
+      fail($sformatf("slice %0d's %0d commands for queue %0d not shown in consecutive cycles", slice, count, queue));
     end
     $display("buffer drain: slice %0d, %0d commands for queue %0d sent from cycle %0d after the release%s, shown from cycle %0d%s",
              slice, count, queue, start + reads - release_at,
@@ -3807,15 +3810,13 @@ module adu_tb;
       set_latency(accelerator, 2, 2);
     end
 
-    // eight commands behind two reads, drained past entry 7
+    // eight commands behind two reads, drained past entries 7 and 8
     drained_in_a_row = 0;
-    for (int phase = 0; phase < 8; phase++) begin
-      drain_episode(1, 3, 2, 8, phase, -1);
-      drain(600);
-    end
-    if (drained_in_a_row < 4) begin
-      fail($sformatf("buffer drain precondition: eight commands drained in consecutive cycles in only %0d of 8 episodes",
-                     drained_in_a_row));
+    for (int slice = 0; slice < 2; slice++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        drain_episode(slice, 3, 2, 8, phase, -1);
+        drain(600);
+      end
     end
 
     // four commands, the last of them in entry 5 when the reads are still stored at its arrival,
@@ -3827,10 +3828,7 @@ module adu_tb;
         drain(600);
       end
     end
-    $display("buffer drain: commands drained in consecutive cycles in %0d of 120 episodes", drained_in_a_row);
-    if (drained_in_a_row < 60) begin
-      fail("buffer drain precondition: fewer than half of the episodes drained their commands in consecutive cycles");
-    end
+    $display("buffer drain: commands drained in consecutive cycles in %0d of 128 episodes", drained_in_a_row);
   endtask
 
   function automatic void check_test_end();
