@@ -301,3 +301,119 @@ reviewed in the same way.
        of lines and branches, mutants 27 of 30 and 19 of 20 (queue
        partition), 27 of 30 and 18 of 20 (top).
 
+
+Bench runs for surviving mutants
+--------------------------------
+
+Signoff's mutant check left nine survivors at the three levels with the
+runs above. The runs below were extended or added for them. Each was run on
+the current RTL and on a copy of the RTL outside the repository with the
+mutant's change put back by hand. The copy is not kept.
+
+The pass_counter run repeats its sixteen episodes with the configuration read
+C parked in pool entry 11. Eleven commands from threads 1 to 3 of both cores
+first wait in entries 0 to 10 on held results of accelerator 3, so entry 11 is
+the lowest free entry when C is accepted, and they stay parked until the eight
+woken entries have issued. The check is that of the first episodes: C is
+passed over at most four times, and the order fits one preferred target and
+one starting pass count. On the current RTL every episode passes. With bit 0
+or bit 1 of entry 11's preferred-target match inverted, passes over C are not
+counted, and 14 of the 16 episodes fail ("slice 0 passed over its oldest ready
+entry 5 times").
+
+The same run then parks ten commands in each slice, twice, behind three held
+sources. Their targets by age are 2, 3, 2, 0, C, 0, 1, 1, 0 and 3, and the
+results are released so that the first select prefers target 0. A channel
+broadcasts one result per cycle, so the third source's two entries are ready
+a cycle after the others. For every starting pass count the specification
+gives an order that no pool reaches if it counts an issue of the oldest ready
+entry as a pass. On the current RTL all eight episodes fit with preferred
+target 0. With every preferred issue counted as a pass (the survivor on the
+pool's ``passed``, which is in slice 0 at the top), put back in every slice,
+all eight fail, both of slice 0's among them ("slice 0 issued ten ready
+entries in an order that no preferred target and pass count explain").
+
+The buffer_drain run fills the input buffer of slice 0 or 1 in the queue
+partition behind two or three configuration reads. The other slices park six reads each,
+which keeps the configuration path busy, and hold the tested queue with their
+slot commands around the arrival of its first command. While a read is the
+oldest stored command nothing else stored leaves, so the commands for the
+queue take the free entries in order of arrival and drain one per cycle once
+the reads have gone. The oldest eligible stored command is offered in every
+cycle and nothing else wants the queue, so the drained commands must show at
+the accelerator port in consecutive cycles. A queue keeps the order of its
+writes, so the bench's order check at the port also sees a command that
+leaves ahead of an older one of its class. In eight episodes for each of
+slices 0 and 1, eight commands for queue 3 drain past entries 7 and 8. In 112
+more episodes four commands of slice 1 for queue 2 drain while a command for
+queue 3 arrives at one of 14 later cycles and leaves from the pin flop. All
+128 episodes pass on the current RTL. With entry 7 of class 3 left out of the
+offered class in slice 1's buffer, all eight of its long episodes fail
+("accelerator 3 order: id 319 after id 320 of core 2"). With bit 9 of the
+rest mask inverted for entry 8 in slice 0's buffer, the next command is not
+offered for a cycle and all eight of slice 0's long episodes fail ("slice 0's
+8 commands for queue 3 not shown in consecutive cycles"). With entry 5 read as
+absent from the offered class in slice 1's buffer while the pin command
+leaves, three episodes fail ("slice 1's 4 commands for queue 2 not shown in
+consecutive cycles while a command for queue 3 left beside them"). In those
+three the fourth command sits in entry 5 and the command for queue 3 arrives
+in the cycle in which the third leaves.
+
+Signoff's bench and mutant checks were run at each level before and after
+these runs, with the same draw of mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - caught before, all and control
+     - caught after, all and control
+     - survivors after
+   * - ``adu_queue``
+     - 27 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - entry 9 left out of the test for the oldest stored command at entry
+       4 in slice 1's input buffer
+   * - ``adu_slice``
+     - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - the ready history's reset in the slice input buffer
+   * - ``adu_top``
+     - 29 of 30, 18 of 20
+     - 30 of 30, 19 of 20
+     - ``committed == DEPTH`` stuck at 1 in the ready of a slice input
+       buffer
+
+The survivor in the queue partition's input buffer leaves entry 9 out when it
+decides whether entry 4 holds the oldest stored command. It changes the
+outcome only while entry 9 holds the oldest stored command and entry 4 the
+next oldest. If entry 4 then holds a configuration command and entry 9 an
+accelerator command whose queue its slot holder claims, the buffer holds back
+the slot's class as if the configuration command were the oldest, so the
+accelerator command waits past its slot. It is not equivalent. Entry 9 is
+written only while entries 0 to 8 are in use, and entry 4 must then be
+emptied and written again while entries 0 to 3 stay in use and the command in
+entry 9 outlasts every other older one. No run of the bench builds that
+history. A monitor in a copy of the bench counted no cycle with an
+accelerator command in entry 9 as the oldest and a configuration command in
+entry 4 as the next oldest over the whole list of runs.
+
+The survivor in the slice input buffer drops the reset of the ready history,
+the last three values of ``chK_cmd_ready``. The chapter Interface (section
+Reset) keeps ``rst_n`` low for at least three rising edges, and the release
+runs through the synchronizer, the fan-out flop and the pin flop, so the
+slice's registers see reset at five or more consecutive edges. Ready is held
+low from the first of them and the history shifts it in at every edge, so the
+history is zero when reset ends, as it is with its reset. The mutant is
+equivalent for every reset that the specification allows. The reset run
+includes the shortest one, and a monitor in a copy of the bench found the
+history zero at every release, with and without the change.
+
+The survivor at the top sets ``chK_cmd_ready`` whenever the buffer head is
+accepted, also when the count of held and reserved entries exceeds five. The
+count never exceeds five. A transfer enters the buffer in the cycle in which
+the ready that allowed it leaves the history, so each entry is counted once,
+and ready is set only while the count is below five, or at five when an entry
+leaves. The comparison with five is therefore only ever met as equality, where
+both versions set the same ready, and the mutant is equivalent. A monitor in a
+copy of the bench saw a count of at most five in every run.

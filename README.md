@@ -20,7 +20,7 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | accelerator result to core write-back | at most 7 cycles | 6 | bench latency |
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 28 and 19, queue 27 and 20, top 29 and 18, on the RTL of 9c03c47 with the bench's new runs | signoff mutants in the CI checks of 2026-12-23 04:37 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 29 and 20, top 30 and 19, on the RTL of 9c03c47 with the pass_counter run's new episodes and the buffer_drain run | signoff bench and mutants of each level, 2026-12-23 09:38 to 10:04 |
 | setup at SS, 850 MHz, slice | no negative slack | +21.8 ps, finished from the route stage | signoff, adu_slice whole run 2026-12-23 03:46 |
 | setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps after an ECO round that routed every net again; -164.5 ps on 1,565 endpoints (TNS -72.55 ns) on the ten-pass route with no ECO round; its build of 2026-12-23 read -1 ps after its tree and +10.2 ps after the repair on its global routes, whose incremental route then ended with congestion | signoff, adu_queue whole runs 09:16 (first full pass), 06:42 and 2026-12-22 18:55 |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
@@ -50,7 +50,7 @@ Open, in order of weight:
 - Memory: the queue partition's router takes about 31 GB on 11 threads, so it runs alone; a router that would not fit beside another is held stopped outside the flow.
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk.
 - Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 are covered by the bench runs `slot_phase` and `config_order`, which pass at every level and fail on RTL copies with the partition slot one cycle early and with the input buffer's old condition (`doc/design_review.rst`).
-- Surviving mutants, each within the bars, with the bench's new runs (temperature, queue_order, pass_counter, oldest_select, the longer reset run and the workload at seeds 2 to 5): in the queue partition three input-buffer mutants at entry 9 and class 5 (`oldest`, `after`, `offer_class_rest`); in the slice two on the preferred-target bits of the operand pool and one on the input buffer's ready history under reset; at the top one on input buffer 1's `waiting[17]`, one on a slice input buffer's ready at full depth and one on the pool's `passed`.
+- Surviving mutants, each within the bars: in the queue partition one in slice 1's input buffer (entry 9 left out of the test for the oldest stored command at entry 4), which no bench run reaches; in the slice the ready history's reset in the slice input buffer, and at the top `committed == DEPTH` stuck at 1 in a slice input buffer's ready, both equivalent by the specification's reset and ready rules (chapter Design review, section Bench runs for surviving mutants).
 - The top's clock-tree and global-route scripts still repeat the partitions' repair steps.
 
 Closed: the specification set in `doc/`, with the measured size, the Murphi models (`make model`), the RTL of every level (frozen, with the changes listed above), review item 5.2, the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, complete whole sign-off runs of every level (2026-12-22), flat timing across the levels on the finished layouts, and the slice's routing, DRC, LVS and static drop with its new grid (2026-12-23).
