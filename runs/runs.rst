@@ -894,3 +894,99 @@ buffers that placement adds.
      - 6,155
      - 43,582
      - ``closure_pass.rst``
+   * - 2026-12-23 07:42
+     - adu_slice
+     - repairs on global routes with margins
+     - groute
+     - 0 (+0.005)
+     - 0
+     - -0.000
+     - 0
+     - not run
+     - 6,167
+     - 43,746
+     - ``repairs_before_routing.rst``
+   * - 2026-12-23 08:09
+     - adu_queue
+     - same
+     - groute
+     - 0 (+0.003)
+     - 0
+     - +0.000
+     - 0
+     - not run
+     - 11,108
+     - 78,803
+     - ``repairs_before_routing.rst``
+   * - 2026-12-23 08:32
+     - adu_top
+     - shared repairs, tree on the partitions
+     - groute
+     - 0 (+0.002)
+     - 0
+     - -0.001
+     - 0
+     - not run
+     - 3,215
+     - 23,059
+     - ``top_clock_balance.rst``
+   * - 2026-12-23 08:44
+     - adu_slice
+     - repairs on global routes with margins
+     - route
+     - 0 (+0.005)
+     - 0
+     - -0.000
+     - -
+     - 0
+     - 6,167
+     - 43,746
+     - ``repairs_before_routing.rst``
+   * - 2026-12-23 08:53
+     - adu_top
+     - tree on its port registers
+     - groute
+     - 0 (+0.025)
+     - 0
+     - +0.000
+     - 0
+     - not run
+     - 3,214
+     - 22,706
+     - ``top_clock_balance.rst``
+   * - 2026-12-23 09:00
+     - adu_slice
+     - same
+     - fill and extraction, whole run
+     - 0 (+0.011)
+     - 0
+     - +0.001
+     - -
+     - 0
+     - 6,167
+     - 43,746
+     - ``repairs_before_routing.rst``
+   * - 2026-12-23 09:13
+     - adu_slice
+     - east strap pair, slow clock pins buffered
+     - groute
+     - 0 (+0.016)
+     - 0
+     - +0.000
+     - 0
+     - not run
+     - 6,177
+     - 43,883
+     - ``repairs_before_routing.rst``
+   * - 2026-12-23 11:31
+     - adu_queue
+     - repairs on global routes with margins
+     - route (ten passes)
+     - 0 (+0.003)
+     - 0
+     - +0.000
+     - -
+     - 28
+     - 11,108
+     - 78,803
+     - ``repairs_before_routing.rst``

@@ -31,24 +31,25 @@ adu_slice,bench_four_core_writeback_per_kcycle,4000
 adu_slice,bench_issue_per_kcycle,3999
 adu_slice,bench_one_acc_issue_per_kcycle,4000
 adu_slice,bench_one_acc_writeback_per_kcycle,4000
-adu_slice,bench_ready_drop_issue_per_kcycle,3276
-adu_slice,bench_ready_drop_port_use_per_kcycle,926
-adu_slice,bench_ready_drop_writeback_per_kcycle,3269
+adu_slice,bench_ready_drop_issue_per_kcycle,3405
+adu_slice,bench_ready_drop_port_use_per_kcycle,977
+adu_slice,bench_ready_drop_writeback_per_kcycle,3399
 adu_slice,bench_result_latency_cycles,6
+adu_slice,bench_temperature_to_alarm_offset,4
 adu_slice,bench_wakeup_to_port_cycles,10
 adu_slice,bench_writeback_per_kcycle,3998
-adu_slice,cell_area_um2,6154.66
+adu_slice,cell_area_um2,6167.47
 adu_slice,core_area_um2,10753.3
 adu_slice,die_area_um2,11167.6
 adu_slice,excepted_endpoints,0
 adu_slice,exceptions,4
-adu_slice,hold_slack_ns,-0.011223
+adu_slice,hold_slack_ns,0.000815
 adu_slice,period_ns,1.176
-adu_slice,power_mw,32.2551
-adu_slice,setup_slack_ns,0.021781
+adu_slice,power_mw,32.2923
+adu_slice,setup_slack_ns,0.010744
 adu_slice,synth_cells,37897
 adu_slice,timed_endpoints,29024
-adu_slice,wire_length_um,272885
+adu_slice,wire_length_um,272878
 adu_top,bench_alarm_throttle_cycles,4
 adu_top,bench_cmd_latency_cycles,9
 adu_top,bench_four_core_issue_per_kcycle,4000

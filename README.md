@@ -39,10 +39,10 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- The queue partition's routes. Built again on 2026-12-23 with the RTL changes, the new grid and tree, its global route first sent the write data of the command queues' memories round the row of memories (one net of 65 um took 499 um of guides; setup -193 ps). With M5 and M6 given in full over the memories it read -37 ps, and the repair reached +10.2 ps, but the incremental global route after the repairs (510 hold buffers, 1,907 scan delay cells) ended with congestion (GRT-0116), also in a trial without the scan delay cells. It was not routed in this pass, and its finished layout of 2026-12-22 (setup -164.5 ps, hold -65.6 ps, slew, clock slew, 146 router markers, 31 LVS shorts) predates the RTL of 9c03c47. Its signal wire lies mostly inside the result buffers (45%) and the input buffers (28%), not on a bus between structures (`runs/closure_pass.rst`).
-- Hold before detailed routing. The slice's route stage left no router marker, but its ECO round rerouted 1,438 nets after repairing hold -11.2 ps and its router did not converge in four passes on 4 threads (9,212, 4,212 and 10,043 markers), so the slice was finished from its route stage: hold -11.2 ps on 30 endpoints at the register files' write data, slew on 35 pins up to 0.394 ns and clock slew 110.7 ps on one pin (whole run 2026-12-23 03:46). The 5 ps scan hold margin on global routes added 1,493 delay cells in the slice and did not remove the scan links' misses on extracted wires by itself.
-- The top. On the partitions' new views (the slice's route stage, the queue partition's tree stage) its global route met setup only to -26.2 ps after 2,756 hold buffers, below the route stage's 25 ps floor, so it was not routed; its finished layout of 2026-12-22 predates the tie-cell fix and keeps its 10 LVS shorts, 23 deck markers, hold -26.4 ps and port skew 92.2 ps.
-- Clocks across the levels. The top's tree now balances each partition on the mean of its port registers (+3.4 to +17.6 ps at SS on the new views), but the port registers themselves spread over 76 ps: the tree builder's delay buffers ahead of the clock gates of cores 4 and 5 clock their 285 registers about 60 ps late. Feeding those gates from ahead of the delay buffers (a trial) made the hold repair run out of buffers (RSZ-0060). The partitions' boundary registers spread over about 60 ps each.
+- The queue partition. Built again on 2026-12-23 with every repair on its global routes (setup +3.4 ps, hold +0.1 ps, no overflow; `runs/repairs_before_routing.rst`), its route stage ran ten passes in 2 h 32 min on 11 threads (peak 32.9 GB) and left 28 markers (56,876 after the first pass, 121 and 28 in the last two), so the pass cap, not convergence, ended it.
+- The slice. Its whole run of 2026-12-23 09:00 met setup (+10.7 ps), hold (+0.8 ps), slew, routing, DRC and LVS and missed clock slew on 3 pins (137.6 ps at TT against 60, a gated leaf spread over 40 um) and the VSS drop by 0.001% (0.501% at four clock buffers 4 um beyond the last strap pair). Both causes are fixed in the flow (clock pins over 80 ps at SS on the global routes get buffers, one more strap pair at the east edge).
+- The top. Its tree now balances its own port registers (30.1 ps at SS, was 82 ps) and its global route, with the partitions' repairs, meets setup +24.8 ps and hold on the partitions' clock-tree and global-route views (`runs/top_clock_balance.rst`). It was not routed in this pass, since it waits for the partitions' finished views; its finished layout of 2026-12-22 predates the tie-cell fix and keeps its 10 LVS shorts, 23 deck markers, hold -26.4 ps and port skew 92.2 ps.
+- Clocks across the levels. With the top balanced, the queue partition's own boundary registers spread over 73 ps after its clock pin (248.1 to 321.5 ps at SS), so they read -36 to +37 ps from the top's port-register mean against 30 ps. The same balancing inside the partition's tree is the next step.
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's analysis on the layout of 2026-12-22; the top grid was not changed in this pass. The own check `top_ir_drop` reads VDD 1.26% and VSS 1.31% with the currents spread along the partitions' pins.
 - The top's deck runs on a fifth of its windows by the command's rule (36 windows or a fifth, whichever is more); windows of other seeds have not been run.
 - The levels check fails at the top while the partitions' own runs are not signed off.
@@ -51,7 +51,6 @@ Open, in order of weight:
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk.
 - Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 are covered by the bench runs `slot_phase` and `config_order`, which pass at every level and fail on RTL copies with the partition slot one cycle early and with the input buffer's old condition (`doc/design_review.rst`).
 - Surviving mutants, each within the bars: in the queue partition one in slice 1's input buffer (entry 9 left out of the test for the oldest stored command at entry 4), which no bench run reaches; in the slice the ready history's reset in the slice input buffer, and at the top `committed == DEPTH` stuck at 1 in a slice input buffer's ready, both equivalent by the specification's reset and ready rules (chapter Design review, section Bench runs for surviving mutants).
-- The top's clock-tree and global-route scripts still repeat the partitions' repair steps.
 
 Closed: the specification set in `doc/`, with the measured size, the Murphi models (`make model`), the RTL of every level (frozen, with the changes listed above), review item 5.2, the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, complete whole sign-off runs of every level (2026-12-22), flat timing across the levels on the finished layouts, and the slice's routing, DRC, LVS and static drop with its new grid (2026-12-23).
 
