@@ -2,9 +2,9 @@
 
 Glassfish-ADU is the accelerator dispatch unit of a packet processor's core cluster. It takes coprocessor commands from eight cores, parks each one until its source register is no longer pending, queues it to one of four accelerators (hash lookup, checksum, pattern match, crypto) and writes the 64-bit result back into the issuing core's register file. It is built in ASAP7 at 850 MHz as a top level (`adu_top`) with four copies of the thread slice partition (`adu_slice`), one accelerator queue partition (`adu_queue`), 20 register-file macros and a droop and thermal sensor as a black box.
 
-![adu_slice routed in ten passes and finished from its route stage, 2026-12-23 03:45](runs/adu_slice/routed.png)
+![adu_slice routed in ten passes and finished from its route stage, 2026-12-23 08:50](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level was routed in detail, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`, `runs/route_passes.rst`). The closure pass of 2026-12-23 moved the fixes upstream of the router (`runs/closure_pass.rst`): constant output ports get tie cells of their own, the outlines are fixed, the partitions' grids leave the M3 tracks to the router, the clock trees use small leaf clusters and balanced levels, and every partition repairs setup and hold on its global routes. The slice's router then converged to no marker by itself, and its whole run (03:46) passes routing, DRC, LVS and static drop and misses hold by 11.2 ps, slew on 35 pins and clock slew on one pin. The queue partition, built again with the RTL changes for review items 5.2 and 5.7, reached its global route, whose incremental route after the repairs ended with congestion, so it was not routed in this pass; the top was built again to its global route on the partitions' new views, which met setup only to -26.2 ps. The finished layouts of the queue partition and the top are still those of 2026-12-22, which predate these changes.
+The design is not signed off. In the first full pass every level was routed in detail, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`, `runs/route_passes.rst`). The closure pass moved the fixes upstream of the router (`runs/closure_pass.rst`), and the pass of 2026-12-23 that followed did every repair on the global routes with the margins that extraction takes away (`runs/repairs_before_routing.rst`). The slice then routed to no marker and its whole run (09:00) met setup, hold, slew, routing, DRC and LVS, leaving clock slew on 3 pins and VSS drop 0.001% over its limit, both fixed in the flow since. The queue partition reached detailed routing for the first time on its current RTL, and its ten router passes left 28 markers. The top's tree now balances its own port registers, and its global route meets setup and hold on the partitions' new views (`runs/top_clock_balance.rst`); it was not routed, and its finished layout is still that of 2026-12-22.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change. Commit f41d96e: the queue partition ranks slices by the slot of the selecting cycle (review item 5.2). Commit 9c03c47: in the queue partition's input buffers a configuration command holds back the slot's class only when it is the oldest stored command (review item 5.7, from the independent review of the slot change).
 
@@ -21,13 +21,13 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 29 and 20, top 30 and 19, on the RTL of 9c03c47 with the pass_counter run's new episodes and the buffer_drain run | signoff bench and mutants of each level, 2026-12-23 09:38 to 10:04 |
-| setup at SS, 850 MHz, slice | no negative slack | +21.8 ps, finished from the route stage | signoff, adu_slice whole run 2026-12-23 03:46 |
+| setup at SS, 850 MHz, slice | no negative slack | +10.7 ps, finished from the route stage | signoff, adu_slice whole run 2026-12-23 09:00, commit 9e89b2b |
 | setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps after an ECO round that routed every net again; -164.5 ps on 1,565 endpoints (TNS -72.55 ns) on the ten-pass route with no ECO round; its build of 2026-12-23 read -1 ps after its tree and +10.2 ps after the repair on its global routes, whose incremental route then ended with congestion | signoff, adu_queue whole runs 09:16 (first full pass), 06:42 and 2026-12-22 18:55 |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
-| hold at FF | no negative slack | slice -11.2 ps on 30 endpoints, the register files' write data, finished from the route stage; queue -65.6 ps on 1,144 endpoints and top -26.4 ps on 40 endpoints, scan links, on the layouts of 2026-12-22; flat -65.6 ps in functional mode and -14.7 ps in shift mode, inside the queue partition | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; flat timing 2026-12-22 22:51 |
+| hold at FF | no negative slack | slice +0.8 ps (whole run 2026-12-23 09:00, commit 9e89b2b); queue -65.6 ps on 1,144 endpoints and top -26.4 ps on 40 endpoints, scan links, on the layouts of 2026-12-22; flat -65.6 ps in functional mode and -14.7 ps in shift mode, inside the queue partition | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; flat timing 2026-12-22 22:51 |
 | boundary registers against the top's registers | within 30 ps | finished layouts: worst 129.1 ps at SS and 90.9 ps at FF, at slice 2, whose clock pin the top's tree reaches 55 to 62 ps after the other slices' (463.1 ps at SS against 401.2 to 408.3); the queue partition's boundary registers -68.1 to -3.2 ps at SS; worst 65.2 ps at SS on an earlier trial tree (`runs/extracted_eco.rst`); the top's clock-tree stage on the partitions' new views (2026-12-23 02:19) balances them on the mean of its port registers, +3.4 to +17.6 ps from it at SS, while those registers spread from 590.0 to 666.5 ps | own check `clock_skew` on the finished layouts of 2026-12-22 (23:19) |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.498% VDD and 0.45% VSS with its new grid; queue 0.367% and top VDD 2.55% and VSS 4.22% on the layouts of 2026-12-22; the own check `top_ir_drop` read VDD 1.26% and VSS 1.31% and the own sum 4.72% against 2.0% on those layouts | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; own checks 2026-12-22 23:19 |
-| DRC and LVS | clean | slice clean (no router marker, no deck marker in its 36 windows, no LVS short); queue 6 deck markers and 31 shorts, top 23 deck markers (195 of 972 windows) and 10 shorts on the layouts of 2026-12-22 | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18 |
+| static IR drop | 1.5% top, 0.5% partition | slice 0.499% VDD and 0.501% VSS (whole run 2026-12-23 09:00), at the core's east edge, which the grid now covers with one more strap pair; queue 0.367% and top VDD 2.55% and VSS 4.22% on the layouts of 2026-12-22; the own check `top_ir_drop` read VDD 1.26% and VSS 1.31% and the own sum 4.72% against 2.0% on those layouts | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; own checks 2026-12-22 23:19 |
+| DRC and LVS | clean | slice clean (no router marker, no deck marker in its windows, no LVS short, whole run 2026-12-23 09:00); queue partition's route stage of 2026-12-23 left 28 router markers; queue 6 deck markers and 31 shorts, top 23 deck markers (195 of 972 windows) and 10 shorts on the layouts of 2026-12-22 | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
