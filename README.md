@@ -33,7 +33,7 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
 | south pins in spine order, west pins | 2,480 and 52 | 2,480 and 52, in order | own check, top placement |
 | scan chains | 4 per partition, 24 at the top | every chain shifts at 100 MHz | own check, placement |
-| M6 over slice 3 | below about 70% of its tracks | 22% | adu_top global route 01:10 |
+| M6 over slice 3 | below about 70% of its tracks | 25.6% at its western cut | adu_top global route 2026-12-23 08:53 (first route of the stage) |
 | placed cells | about 118,000 in the first plan; the specification now gives the measured size | slice 43,582 on its layout of 2026-12-23; queue 75,285 after its tree of 2026-12-23; 270,564 on the finished layouts of 2026-12-22 | `runs/first_placement.rst`, `runs/closure_pass.rst`; own check `cell_count` (2026-12-22 23:19) |
 
 ## Status
