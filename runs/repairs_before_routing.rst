@@ -115,8 +115,17 @@ Two new misses, each with its own cause:
 
 The slice was built again from its grid with both changes (global route
 09:14: setup +15.8 ps, hold +0.2 ps, no overflow). Its route stage ran beside the queue partition's on 8 threads at a lower
-priority, held stopped while the two did not fit in memory (09:32 to 11:31);
-its result follows below when it lands.
+priority, held stopped while the two did not fit in memory (09:32 to 11:31),
+and converged to no marker in its ten passes. Its whole run of 12:31 passed
+clock slew and the drop (the two fixes held) and left two misses of its own::
+
+    fail hold/func/FF: -0.000307 ns (at least 0), command_data_pin[0][131]_reg/QN to g_channel[1].u_input.g_entry[1].operand[3]_reg/D; 1 of 14235 endpoints miss
+    fail slew/func/FF: 14 pins over; worst _52665_/B 0.3336 ns (at most 0.32)
+
+Functional hold is repaired at no margin on the global routes, and slew
+with a fifth of its limit kept on the estimates; both are met on the
+estimates and missed on extraction by these few pins. They were not
+traced further in this pass.
 
 The queue partition's route stage started at 08:59 on 11 threads.
 It ran ten passes in 2 h 32 min (peak 32.9 GB) and left 28 markers::
@@ -131,11 +140,32 @@ It ran ten passes in 2 h 32 min (peak 32.9 GB) and left 28 markers::
     Short                5      1      0      6      0      1
 
 The count was still falling in the last passes, so the ten-pass cap ended
-the route, not a stall. The finishing stage reads this database as it is.
+the route, not a stall. The finishing stage read this database as it is,
+and the partition's whole run of 12:18 read::
+
+    item                  2026-12-22 18:55               2026-12-23 12:18
+    setup at SS           -164.5 ps, 1,565 endpoints     -81.9 ps, 603 endpoints (TNS -10.74 ns)
+    hold at FF            -65.6 ps, 1,144 endpoints      -2.2 ps, 24 scan links
+    slew at SS            313 pins, up to 0.495 ns       18 pins, up to 0.3446 ns
+    clock slew            216.6 ps on 24 pins            passes
+    static drop           0.367%                         0.439% VDD, 0.442% VSS
+    router markers        146, 52 shorts                 17 in 8 rule items, 9 shorts
+    DRC                   6 deck markers                 2 (M4 bends)
+    LVS                   31 shorts                      6 shorts
+
+    fail setup/func/SS: -0.081895 ns (at least 0), u_result_buffer0.entry_valid[5]_reg/QN to slice3_res1_data[0]_reg/D; 603 of 23329 endpoints miss, by 10.74 ns in all
+
+Its global routes had read +3.4 ps, so the extraction reads 85 ps worse than
+the estimates on the result buffers' paths to the slices' result ports. That
+gap is not yet traced. The global-route stage's rerun with the commit that
+added the slow clock pin buffers wrote a byte-identical database for this
+partition (md5 37722831...), so its route stage was not run again.
 
 Not run
 -------
 
 - The branch that routes the whole design again after congestion has not
   run at either partition on this build.
+- The queue partition's route with more than ten passes, and the cause of
+  its 85 ps gap between global-route estimate and extraction.
 - The ECO stage's rounds (``make <level>-eco``) were not run in this pass.

@@ -3,27 +3,28 @@ adu_queue,bench_alarm_throttle_cycles,4
 adu_queue,bench_cmd_latency_cycles,9
 adu_queue,bench_four_core_issue_per_kcycle,4000
 adu_queue,bench_four_core_writeback_per_kcycle,4000
-adu_queue,bench_issue_per_kcycle,3991
+adu_queue,bench_issue_per_kcycle,3999
 adu_queue,bench_one_acc_issue_per_kcycle,4000
 adu_queue,bench_one_acc_writeback_per_kcycle,4000
-adu_queue,bench_ready_drop_issue_per_kcycle,3310
-adu_queue,bench_ready_drop_port_use_per_kcycle,950
-adu_queue,bench_ready_drop_writeback_per_kcycle,3309
+adu_queue,bench_ready_drop_issue_per_kcycle,3405
+adu_queue,bench_ready_drop_port_use_per_kcycle,977
+adu_queue,bench_ready_drop_writeback_per_kcycle,3399
 adu_queue,bench_result_latency_cycles,6
+adu_queue,bench_temperature_to_alarm_offset,4
 adu_queue,bench_wakeup_to_port_cycles,10
-adu_queue,bench_writeback_per_kcycle,3991
-adu_queue,cell_area_um2,10451.4
+adu_queue,bench_writeback_per_kcycle,3998
+adu_queue,cell_area_um2,11107.8
 adu_queue,core_area_um2,21801.4
 adu_queue,die_area_um2,22394.9
 adu_queue,excepted_endpoints,0
 adu_queue,exceptions,4
-adu_queue,hold_slack_ns,-0.065565
+adu_queue,hold_slack_ns,-0.002164
 adu_queue,period_ns,1.176
-adu_queue,power_mw,87.3779
-adu_queue,setup_slack_ns,-0.164545
-adu_queue,synth_cells,59472
+adu_queue,power_mw,88.3079
+adu_queue,setup_slack_ns,-0.081895
+adu_queue,synth_cells,62376
 adu_queue,timed_endpoints,49158
-adu_queue,wire_length_um,805119
+adu_queue,wire_length_um,851935
 adu_slice,bench_alarm_throttle_cycles,4
 adu_slice,bench_cmd_latency_cycles,9
 adu_slice,bench_four_core_issue_per_kcycle,4000
@@ -38,18 +39,18 @@ adu_slice,bench_result_latency_cycles,6
 adu_slice,bench_temperature_to_alarm_offset,4
 adu_slice,bench_wakeup_to_port_cycles,10
 adu_slice,bench_writeback_per_kcycle,3998
-adu_slice,cell_area_um2,6167.47
+adu_slice,cell_area_um2,6176.7
 adu_slice,core_area_um2,10753.3
 adu_slice,die_area_um2,11167.6
 adu_slice,excepted_endpoints,0
 adu_slice,exceptions,4
-adu_slice,hold_slack_ns,0.000815
+adu_slice,hold_slack_ns,-0.000307
 adu_slice,period_ns,1.176
-adu_slice,power_mw,32.2923
-adu_slice,setup_slack_ns,0.010744
+adu_slice,power_mw,32.2888
+adu_slice,setup_slack_ns,0.013875
 adu_slice,synth_cells,37897
 adu_slice,timed_endpoints,29024
-adu_slice,wire_length_um,272878
+adu_slice,wire_length_um,272598
 adu_top,bench_alarm_throttle_cycles,4
 adu_top,bench_cmd_latency_cycles,9
 adu_top,bench_four_core_issue_per_kcycle,4000

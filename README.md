@@ -2,9 +2,9 @@
 
 Glassfish-ADU is the accelerator dispatch unit of a packet processor's core cluster. It takes coprocessor commands from eight cores, parks each one until its source register is no longer pending, queues it to one of four accelerators (hash lookup, checksum, pattern match, crypto) and writes the 64-bit result back into the issuing core's register file. It is built in ASAP7 at 850 MHz as a top level (`adu_top`) with four copies of the thread slice partition (`adu_slice`), one accelerator queue partition (`adu_queue`), 20 register-file macros and a droop and thermal sensor as a black box.
 
-![adu_slice routed in ten passes and finished from its route stage, 2026-12-23 08:50](runs/adu_slice/routed.png)
+![adu_slice routed in ten passes and finished from its route stage, 2026-12-23 12:30](runs/adu_slice/routed.png)
 
-The design is not signed off. In the first full pass every level was routed in detail, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`, `runs/route_passes.rst`). The closure pass moved the fixes upstream of the router (`runs/closure_pass.rst`), and the pass of 2026-12-23 that followed did every repair on the global routes with the margins that extraction takes away (`runs/repairs_before_routing.rst`). The slice then routed to no marker and its whole run (09:00) met setup, hold, slew, routing, DRC and LVS, leaving clock slew on 3 pins and VSS drop 0.001% over its limit, both fixed in the flow since. The queue partition reached detailed routing for the first time on its current RTL, and its ten router passes left 28 markers. The top's tree now balances its own port registers, and its global route meets setup and hold on the partitions' new views (`runs/top_clock_balance.rst`); it was not routed, and its finished layout is still that of 2026-12-22.
+The design is not signed off. In the first full pass every level was routed in detail, finished, streamed and judged by a whole sign-off run (`runs/first_full_pass.rst`, `runs/route_passes.rst`). The closure pass moved the fixes upstream of the router (`runs/closure_pass.rst`), and the pass of 2026-12-23 that followed did every repair on the global routes with the margins that extraction takes away (`runs/repairs_before_routing.rst`). The slice then routed to no marker, and its whole run (12:31) passes 26 checks and misses hold by 0.3 ps on one endpoint and slew at FF on 14 pins (0.3336 ns against 0.32). The queue partition reached detailed routing on its current RTL; its ten router passes left 28 markers, and its whole run (12:18) misses setup by 81.9 ps at SS on 603 endpoints, hold by 2.2 ps on 24 scan links, slew on 18 pins, with 6 LVS shorts and 2 deck markers, and passes its clock and drop checks. The top's tree now balances its own port registers, and its global route meets setup and hold on the partitions' new views (`runs/top_clock_balance.rst`); it was not routed, and its finished layout is still that of 2026-12-22.
 
 RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs a reason from a report, a review or a failing test, given in its commit message. Changed since: commit 1a42b66, the top's two assertions judged only once reset has acted (signoff's gate-level runs failed on them at the first clock edge); synthesis removes both, and the top's layout of the first full pass keeps its netlist from before that change. Commit f41d96e: the queue partition ranks slices by the slot of the selecting cycle (review item 5.2). Commit 9c03c47: in the queue partition's input buffers a configuration command holds back the slot's class only when it is the oldest stored command (review item 5.7, from the independent review of the slot change).
 
@@ -21,13 +21,13 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 29 and 20, top 30 and 19, on the RTL of 9c03c47 with the pass_counter run's new episodes and the buffer_drain run | signoff bench and mutants of each level, 2026-12-23 09:38 to 10:04 |
-| setup at SS, 850 MHz, slice | no negative slack | +10.7 ps, finished from the route stage | signoff, adu_slice whole run 2026-12-23 09:00, commit 9e89b2b |
-| setup at SS, 850 MHz, queue partition | no negative slack | -170 ps on 1,496 endpoints in the first full pass; -433.8 ps after an ECO round that routed every net again; -164.5 ps on 1,565 endpoints (TNS -72.55 ns) on the ten-pass route with no ECO round; its build of 2026-12-23 read -1 ps after its tree and +10.2 ps after the repair on its global routes, whose incremental route then ended with congestion | signoff, adu_queue whole runs 09:16 (first full pass), 06:42 and 2026-12-22 18:55 |
+| setup at SS, 850 MHz, slice | no negative slack | met at every corner, finished from the route stage | signoff, adu_slice whole run 2026-12-23 12:31, commit 997a127 (+10.7 ps at 09:00 on the earlier grid, commit 9e89b2b) |
+| setup at SS, 850 MHz, queue partition | no negative slack | -81.9 ps on 603 endpoints (TNS -10.74 ns), its global routes having read +3.4 ps; -164.5 ps on 1,565 endpoints on the layout of 2026-12-22 | signoff, adu_queue whole run 2026-12-23 12:18, commit 9e89b2b (its stages are byte-identical under 997a127) |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
-| hold at FF | no negative slack | slice +0.8 ps (whole run 2026-12-23 09:00, commit 9e89b2b); queue -65.6 ps on 1,144 endpoints and top -26.4 ps on 40 endpoints, scan links, on the layouts of 2026-12-22; flat -65.6 ps in functional mode and -14.7 ps in shift mode, inside the queue partition | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; flat timing 2026-12-22 22:51 |
+| hold at FF | no negative slack | slice -0.3 ps on one endpoint (+0.8 ps at 09:00 on the earlier grid); queue -2.2 ps on 24 scan links; top -26.4 ps on 40 endpoints, scan links, on its layout of 2026-12-22 | signoff, whole runs adu_slice 2026-12-23 12:31, adu_queue 2026-12-23 12:18, adu_top 2026-12-22 22:18 |
 | boundary registers against the top's registers | within 30 ps | finished layouts: worst 129.1 ps at SS and 90.9 ps at FF, at slice 2, whose clock pin the top's tree reaches 55 to 62 ps after the other slices' (463.1 ps at SS against 401.2 to 408.3); the queue partition's boundary registers -68.1 to -3.2 ps at SS; worst 65.2 ps at SS on an earlier trial tree (`runs/extracted_eco.rst`); the top's clock-tree stage on the partitions' new views (2026-12-23 02:19) balances them on the mean of its port registers, +3.4 to +17.6 ps from it at SS, while those registers spread from 590.0 to 666.5 ps | own check `clock_skew` on the finished layouts of 2026-12-22 (23:19) |
-| static IR drop | 1.5% top, 0.5% partition | slice 0.499% VDD and 0.501% VSS (whole run 2026-12-23 09:00), at the core's east edge, which the grid now covers with one more strap pair; queue 0.367% and top VDD 2.55% and VSS 4.22% on the layouts of 2026-12-22; the own check `top_ir_drop` read VDD 1.26% and VSS 1.31% and the own sum 4.72% against 2.0% on those layouts | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18; own checks 2026-12-22 23:19 |
-| DRC and LVS | clean | slice clean (no router marker, no deck marker in its windows, no LVS short, whole run 2026-12-23 09:00); queue partition's route stage of 2026-12-23 left 28 router markers; queue 6 deck markers and 31 shorts, top 23 deck markers (195 of 972 windows) and 10 shorts on the layouts of 2026-12-22 | signoff, whole runs adu_slice 2026-12-23 03:46, adu_queue 2026-12-22 18:55, adu_top 2026-12-22 22:18 |
+| static IR drop | 1.5% top, 0.5% partition | slice passes with its east strap pair (0.501% VSS at 09:00 before it); queue 0.439% VDD and 0.442% VSS; top VDD 2.55% and VSS 4.22% on its layout of 2026-12-22, where the own check `top_ir_drop` read VDD 1.26% and VSS 1.31% and the own sum 4.72% against 2.0% | signoff, whole runs adu_slice 2026-12-23 12:31, adu_queue 2026-12-23 12:18, adu_top 2026-12-22 22:18; own checks 2026-12-22 23:19 |
+| DRC and LVS | clean | slice clean (no router marker, no deck marker in its windows, no LVS short); queue 2 deck markers, 6 LVS shorts and 26 router markers with shorts; top 23 deck markers (195 of 972 windows) and 10 shorts on its layout of 2026-12-22 | signoff, whole runs adu_slice 2026-12-23 12:31, adu_queue 2026-12-23 12:18, adu_top 2026-12-22 22:18 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
 | channels between partitions | at most 12 um | 10.8 um | own check, top placement |
@@ -39,15 +39,15 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- The queue partition. Built again on 2026-12-23 with every repair on its global routes (setup +3.4 ps, hold +0.1 ps, no overflow; `runs/repairs_before_routing.rst`), its route stage ran ten passes in 2 h 32 min on 11 threads (peak 32.9 GB) and left 28 markers (56,876 after the first pass, 121 and 28 in the last two), so the pass cap, not convergence, ended it.
-- The slice. Its whole run of 2026-12-23 09:00 met setup (+10.7 ps), hold (+0.8 ps), slew, routing, DRC and LVS and missed clock slew on 3 pins (137.6 ps at TT against 60, a gated leaf spread over 40 um) and the VSS drop by 0.001% (0.501% at four clock buffers 4 um beyond the last strap pair). Both causes are fixed in the flow (clock pins over 80 ps at SS on the global routes get buffers, one more strap pair at the east edge).
+- The queue partition. Built again on 2026-12-23 with every repair on its global routes (setup +3.4 ps, hold +0.1 ps, no overflow; `runs/repairs_before_routing.rst`), its route stage ran ten passes in 2 h 32 min on 11 threads (peak 32.9 GB) and left 28 markers (56,876 after the first pass, 121 and 28 in the last two), so the pass cap, not convergence, ended it. Its whole run of 12:18 misses setup by 81.9 ps at SS on 603 endpoints (the result buffers' paths to the slices' result ports; its global routes read +3.4 ps, a gap not yet traced), hold by 2.2 ps on 24 scan links and slew on 18 pins up to 0.3446 ns, with 6 LVS shorts and 2 deck markers at the router's markers; clock slew, port skew and the drop (0.44%) pass.
+- The slice. Its whole run of 2026-12-23 09:00 met setup (+10.7 ps), hold (+0.8 ps), slew, routing, DRC and LVS and missed clock slew on 3 pins (137.6 ps at TT against 60, a gated leaf spread over 40 um) and the VSS drop by 0.001% (0.501% at four clock buffers 4 um beyond the last strap pair). Both causes are fixed in the flow (clock pins over 80 ps at SS on the global routes get buffers, one more strap pair at the east edge). Rebuilt with them, the slice routed to no marker again and its whole run of 12:31 passes clock slew and the drop, and misses hold by 0.3 ps on one endpoint and slew at FF on 14 pins (0.3336 ns against 0.32; 0.3152 ns at SS), both met on the global routes' estimates.
 - The top. Its tree now balances its own port registers (30.1 ps at SS, was 82 ps) and its global route, with the partitions' repairs, meets setup +24.8 ps and hold on the partitions' clock-tree and global-route views (`runs/top_clock_balance.rst`). It was not routed in this pass, since it waits for the partitions' finished views; its finished layout of 2026-12-22 predates the tie-cell fix and keeps its 10 LVS shorts, 23 deck markers, hold -26.4 ps and port skew 92.2 ps.
 - Clocks across the levels. With the top balanced, the queue partition's own boundary registers spread over 73 ps after its clock pin (248.1 to 321.5 ps at SS), so they read -36 to +37 ps from the top's port-register mean against 30 ps. The same balancing inside the partition's tree is the next step.
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's analysis on the layout of 2026-12-22; the top grid was not changed in this pass. The own check `top_ir_drop` reads VDD 1.26% and VSS 1.31% with the currents spread along the partitions' pins.
 - The top's deck runs on a fifth of its windows by the command's rule (36 windows or a fifth, whichever is more); windows of other seeds have not been run.
 - The levels check fails at the top while the partitions' own runs are not signed off.
 - The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; it then routes again from its first pass (once more in the slice on 2026-12-23).
-- Memory: the queue partition's router takes about 31 GB on 11 threads, so it runs alone; a router that would not fit beside another is held stopped outside the flow.
+- Memory: the queue partition's router takes about 33 GB on 11 threads. On 2026-12-23 the slice's router ran beside it at a lower priority with a swap file as a guard, held stopped from 09:32 to 11:31 while the two did not fit; that is outside the flow.
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk.
 - Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 are covered by the bench runs `slot_phase` and `config_order`, which pass at every level and fail on RTL copies with the partition slot one cycle early and with the input buffer's old condition (`doc/design_review.rst`).
 - Surviving mutants, each within the bars: in the queue partition one in slice 1's input buffer (entry 9 left out of the test for the oldest stored command at entry 4), which no bench run reaches; in the slice the ready history's reset in the slice input buffer, and at the top `committed == DEPTH` stuck at 1 in a slice input buffer's ready, both equivalent by the specification's reset and ready rules (chapter Design review, section Bench runs for surviving mutants).
