@@ -990,3 +990,27 @@ buffers that placement adds.
      - 11,108
      - 78,803
      - ``repairs_before_routing.rst``
+   * - 2026-12-23 12:18
+     - adu_queue
+     - repairs on global routes with margins
+     - fill and extraction, whole run
+     - -0.082
+     - -10.74
+     - -0.002
+     - -
+     - 28
+     - 11,108
+     - 78,803
+     - ``repairs_before_routing.rst``
+   * - 2026-12-23 12:31
+     - adu_slice
+     - east strap pair, slow clock pins buffered
+     - route, fill and extraction, whole run
+     - 0 (+0.014)
+     - 0
+     - -0.000
+     - -
+     - 0
+     - 6,177
+     - 43,883
+     - ``repairs_before_routing.rst``
