@@ -20,7 +20,7 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | accelerator result to core write-back | at most 7 cycles | 6 | bench latency |
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 29 and 20, top 30 and 19, on the RTL of 9c03c47 with the pass_counter run's new episodes and the buffer_drain run | signoff bench and mutants of each level, 2026-12-23 09:38 to 10:04 |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 29 and 20, top 30 and 19, on the RTL of 9c03c47 with the pass_counter run's new episodes and the buffer_drain run | signoff bench and mutants of each level, 2026-12-23 09:38 to 10:04, and the CI checks of commit 73ab994 (2026-12-23 12:56 to 13:05, same figures) |
 | setup at SS, 850 MHz, slice | no negative slack | met at every corner, finished from the route stage | signoff, adu_slice whole run 2026-12-23 12:31, commit 997a127 (+10.7 ps at 09:00 on the earlier grid, commit 9e89b2b) |
 | setup at SS, 850 MHz, queue partition | no negative slack | -81.9 ps on 603 endpoints (TNS -10.74 ns), its global routes having read +3.4 ps; -164.5 ps on 1,565 endpoints on the layout of 2026-12-22 | signoff, adu_queue whole run 2026-12-23 12:18, commit 9e89b2b (its stages are byte-identical under 997a127) |
 | setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
