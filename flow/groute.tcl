@@ -44,6 +44,31 @@ global_route -verbose -congestion_iterations 100 -congestion_report_file $build_
 estimate_parasitics -global_routing
 buffer_slow_clock_sinks 80 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix] route_clock_sink_buffer
 
+# The signal layers' capacitance for the repairs, scaled by level from the platform's values that
+# use_routing_layers set. On the queue partition's layout of 2026-12-23 (whole run of 12:18),
+# sign-off's extraction read the nets with 10 to 20 fF of estimated wire at 1.22 times their
+# global-route estimate and those over 20 fF at 1.23 (medians; flow/scripts/wire_estimates.py), and
+# the worst path's last two nets at about 1.5, so that setup read -81.9 ps where these estimates had
+# read +3.4 ps. The clock tree's sinks are judged above on the platform's values. The slice, whose
+# whole runs met setup, keeps them.
+#
+# Hold margins in ps for repair_on_routes (flow/repair.tcl). The queue partition's scan links missed
+# hold by 2.2 ps on 24 links at FF in that run with 5 ps, so they get 10. Its functional paths get
+# 3 ps, since the scaled capacitance lengthens the short nets too, whose extraction read below the
+# estimate (0.64 times at the median for nets under 2 fF).
+set groute_cap_scale [dict get {adu_slice 1.0 adu_queue 1.25} $level]
+set groute_hold_margin [dict get {adu_slice 0 adu_queue 3} $level]
+set groute_scan_hold_margin [dict get {adu_slice 5 adu_queue 10} $level]
+if {$groute_cap_scale != 1.0} {
+  set handle [open $platform_dir/setRC.tcl]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance \S+ -capacitance (\S+)} $line -> layer capacitance]} {
+      set_layer_rc -layer $layer -capacitance [expr {$capacitance * $groute_cap_scale}]
+    }
+  }
+  close $handle
+}
+
 # Repair on the global routes. Slew keeps a fifth of its limit: repaired at no margin, the slice's
 # finished layout missed slew on 35 pins (up to 0.394 ns at SS against 0.32).
 estimate_parasitics -global_routing

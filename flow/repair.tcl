@@ -338,16 +338,20 @@ proc route_repairs {} {
 }
 
 # Timing repair on the global routes, with hold margins for the change to extracted wires on the
-# scan links and the memories' inputs. Hold is repaired in one call or in rounds.
+# scan links and the memories' inputs. Hold is repaired in one call or in rounds. The global-route
+# stage may give other hold margins in ps (groute_hold_margin, groute_scan_hold_margin; 0 and 5 if
+# unset).
 proc repair_on_routes {hold_rounds} {
+  set hold_margin [expr {[info exists ::groute_hold_margin] ? $::groute_hold_margin : 0}]
+  set scan_hold_margin [expr {[info exists ::groute_scan_hold_margin] ? $::groute_scan_hold_margin : 5}]
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 10 -repair_tns 100
   if {$hold_rounds} {
-    repair_hold_rounds 0
+    repair_hold_rounds $hold_margin
   } else {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
   }
-  repair_scan_hold 5 HB1xp67_ASAP7_75t_R
+  repair_scan_hold $scan_hold_margin HB1xp67_ASAP7_75t_R
   repair_memory_hold 20 10 HB1xp67_ASAP7_75t_R
   return [route_repairs]
 }

@@ -43,9 +43,11 @@ if {$setup_slack < $setup_floor} {
 # counted from 0, is capped so that a level reaches a stream in a working day. The queue partition's
 # route takes about 31 GB on 11 threads, so it runs alone. The slice runs ten passes as well since
 # its grid leaves the M3 tracks to the router (its first routes stopped after three passes with
-# 2,399 markers, 972 of them at the supply via stacks).
+# 2,399 markers, 972 of them at the supply via stacks). The queue partition's ten passes of
+# 2026-12-23 left 28 markers with the count still falling (227, 121 and 28 in the last three), so it
+# runs fifteen; the router ends earlier once no marker is left.
 set route_threads [dict get {adu_slice 8 adu_queue 11 adu_top 6} $level]
-set route_end_iteration [dict get {adu_slice 9 adu_queue 9 adu_top 2} $level]
+set route_end_iteration [dict get {adu_slice 9 adu_queue 14 adu_top 2} $level]
 
 # antennas by the technology's rules, diodes if any are needed
 repair_antennas -iterations 5 -ratio_margin 20
