@@ -11,6 +11,10 @@ where the row says so). DRC is the count of the detailed router's markers.
 Area is the standard cell area without taps. The records beside this table
 give the cause and the fix of each run that decided something.
 
+A figure in parentheses is the worst endpoint's slack where the flow reports
+WNS as zero. Cell counts are placed cells without taps, and include the
+buffers that placement adds.
+
 .. list-table::
    :header-rows: 1
 
@@ -110,10 +114,6 @@ give the cause and the fix of each run that decided something.
      - 9,103
      - 60,440
      - ``throughput.rst``
-
-A figure in parentheses is the worst endpoint's slack where the flow reports
-WNS as zero. Cell counts are placed cells without taps, and include the
-buffers that placement adds.
    * - 2026-12-20 22:45
      - adu_queue
      - memories in one row, pins by bit
@@ -1014,3 +1014,51 @@ buffers that placement adds.
      - 6,177
      - 43,883
      - ``repairs_before_routing.rst``
+   * - 2026-12-23 13:53
+     - adu_queue
+     - capacitance scaled by 1.25 for the repairs, hold margins 3 ps and 10 ps on scan
+     - global route
+     - 0 (+0.010)
+     - 0
+     - +0.004
+     - 0
+     - -
+     - 11,116
+     - 78,950
+     - ``estimate_gap.rst``
+   * - 2026-12-23 17:36
+     - adu_queue
+     - as above, 11 threads, fifteen passes
+     - detailed route
+     - 0
+     - 0
+     - -0.014
+     - -
+     - 1
+     - 11,116
+     - 78,950
+     - ``estimate_gap.rst``
+   * - 2026-12-23 17:52
+     - adu_queue
+     - finished from the route stage (whole sign-off run 18:15)
+     - fill and extraction
+     - -0.051
+     - -2.99
+     - -0.011
+     - -
+     - 1
+     - 11,116
+     - 78,950
+     - ``estimate_gap.rst``
+   * - 2026-12-23 17:07
+     - adu_slice
+     - ECO stage's first round on the route stage of 12:21, stopped in its router's second pass
+     - ECO round 1
+     - -
+     - -
+     - -
+     - -
+     - 5,924
+     - -
+     - -
+     - ``estimate_gap.rst``

@@ -13,18 +13,18 @@ adu_queue,bench_result_latency_cycles,6
 adu_queue,bench_temperature_to_alarm_offset,4
 adu_queue,bench_wakeup_to_port_cycles,10
 adu_queue,bench_writeback_per_kcycle,3998
-adu_queue,cell_area_um2,11107.8
+adu_queue,cell_area_um2,11116.4
 adu_queue,core_area_um2,21801.4
 adu_queue,die_area_um2,22394.9
 adu_queue,excepted_endpoints,0
 adu_queue,exceptions,4
-adu_queue,hold_slack_ns,-0.002164
+adu_queue,hold_slack_ns,-0.010966
 adu_queue,period_ns,1.176
-adu_queue,power_mw,88.3079
-adu_queue,setup_slack_ns,-0.081895
+adu_queue,power_mw,88.2473
+adu_queue,setup_slack_ns,-0.050727
 adu_queue,synth_cells,62376
 adu_queue,timed_endpoints,49158
-adu_queue,wire_length_um,851935
+adu_queue,wire_length_um,850064
 adu_slice,bench_alarm_throttle_cycles,4
 adu_slice,bench_cmd_latency_cycles,9
 adu_slice,bench_four_core_issue_per_kcycle,4000
