@@ -124,6 +124,161 @@ proc insertion_delay_line {corner} {
     [expr {[lindex $latencies end] * 1e12}] [llength $latencies]]
 }
 
+# The registers that a port's net reaches through buffers and inverters alone, fed from an input or
+# feeding an output, as the cross-level skew check counts them.
+proc port_registers {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$direction eq "in" && ![$iterm isInputSignal] || $direction eq "out" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach other [$inst getITerms] {
+        if {($direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+          lappend found {*}[port_registers [$other getNet] $direction]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
+
+# the clock's arrival at the named registers in ps, midway between early and late
+proc register_arrivals {registers corner} {
+  set wanted [dict create]
+  foreach register $registers {
+    dict set wanted $register 1
+  }
+  set arrivals {}
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    if {[dict exists $wanted [$inst getName]]} {
+      lappend arrivals [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 63 "no clock arrival at the port registers"
+  }
+  return $arrivals
+}
+
+# Port registers clocked early against the latest twentieth of them get delay stages of the given
+# master, each placed as high in the register tree as every port register below it is early, so
+# that one buffer serves many. A stage is counted as the given delay at SS. Three rounds, each
+# legalized, since legalization moves the stages and their loads. Returns the stages added.
+# At the top the tree builder's own level balancing left the port registers spread over 82 ps at SS
+# (588.6 to 670.3 ps), with the gated trees of cores 4 and 5 behind a repeater on a long wire and
+# the result trees of accelerator port 2 the earliest. Its other settings did not narrow that (no
+# delay buffers: 80 ps; no insertion delay: 201 ps; its own wire buffering in place of the repair:
+# 122 ps).
+proc balance_port_registers {clock_net registers master stage} {
+  set ::port_clock_delays 0
+  estimate_parasitics -placement
+  set arrivals [lsort -real [register_arrivals $registers slow]]
+  set target [lindex $arrivals [expr {[llength $arrivals] * 19 / 20}]]
+  for {set round 0} {$round < 3} {incr round} {
+    set added [port_leaf_balance $clock_net $registers $target $stage $master]
+    puts [format "%d delay stages in front of port registers, towards %.1f ps" $added $target]
+    if {!$added} {
+      break
+    }
+    detailed_placement
+  }
+  return $::port_clock_delays
+}
+
+# one round of stages below the clock net towards the target arrival in ps at SS
+proc port_leaf_balance {clock_net registers target stage master} {
+  estimate_parasitics -placement
+  set wanted [dict create]
+  foreach register $registers {
+    dict set wanted $register 1
+  }
+  set need [dict create]
+  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    if {[dict exists $wanted [$inst getName]]} {
+      dict set need [$inst getName] [expr {int(round(($target - [dict get $corners slow] * 1e12) / $stage))}]
+    }
+  }
+  set added 0
+  foreach load [$clock_net getITerms] {
+    if {[$load isInputSignal]} {
+      incr added [balance_below $load $need 0 $master]
+    }
+  }
+  return $added
+}
+
+# The fewest stages that every port register below a clock input still needs, or "none". The walk
+# ends at macros, whose first output is a data pin: the partitions' memories and the top's
+# partitions and sensor hang on the tree.
+proc subtree_need {iterm need} {
+  set inst [$iterm getInst]
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name] || [string match DFF* $name]} {
+    if {[dict exists $need [$inst getName]]} {
+      return [dict get $need [$inst getName]]
+    }
+    return none
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return none
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return none
+  }
+  set least none
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set found [subtree_need $load $need]
+      if {$found ne "none" && ($least eq "none" || $found < $least)} {
+        set least $found
+      }
+    }
+  }
+  return $least
+}
+
+proc balance_below {iterm need done master} {
+  set least [subtree_need $iterm $need]
+  if {$least eq "none"} {
+    return 0
+  }
+  set added 0
+  set more [expr {$least - $done}]
+  if {$more >= 1} {
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    set loads [list $iterm]
+    for {set index 0} {$index < $more} {incr index} {
+      set name port_clock_delay$::port_clock_delays
+      set buffer [drive_loads $master $name ${name}_net CLOCK $net $loads $x $y]
+      incr ::port_clock_delays
+      set loads [list [$buffer findITerm A]]
+    }
+    incr added $more
+    set done $least
+  }
+  set inst [$iterm getInst]
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name] || [string match DFF* $name]} {
+    return $added
+  }
+  set output [$inst getFirstOutput]
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      incr added [balance_below $load $need $done $master]
+    }
+  }
+  return $added
+}
+
 # Repair after the tree on placement estimates, setup with a margin for the change to extracted
 # wires. Hold is repaired in one call or in rounds.
 proc repair_after_tree {hold_rounds} {

@@ -162,28 +162,7 @@ foreach iterm $partition_clocks {
   puts "$name: clock feed of [expr {$count + 1}] buffers over [format %.1f [expr {$length / 1000.0}]] um"
 }
 
-# The port registers are those that the core and accelerator ports reach through buffers alone, as
-# the cross-level skew check counts them.
-proc port_registers {net direction} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$direction eq "in" && ![$iterm isInputSignal] || $direction eq "out" && ![$iterm isOutputSignal]} {
-      continue
-    }
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      foreach other [$inst getITerms] {
-        if {($direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-          lappend found {*}[port_registers [$other getNet] $direction]
-        }
-      }
-    } elseif {[regexp {^(SDF|DFF)} $master]} {
-      lappend found [$inst getName]
-    }
-  }
-  return $found
-}
+# the port registers of the core and accelerator ports
 set top_port_registers {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(core|acc)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
@@ -195,21 +174,7 @@ puts "[llength $top_port_registers] port registers at the top"
 
 proc port_arrivals {corner} {
   global top_port_registers
-  set wanted [dict create]
-  foreach register $top_port_registers {
-    dict set wanted $register 1
-  }
-  set arrivals {}
-  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-    if {[dict exists $wanted [$inst getName]]} {
-      lappend arrivals [expr {[dict get $corners $corner] * 1e12}]
-    }
-  }
-  if {![llength $arrivals]} {
-    utl::error FLW 63 "no clock arrival at the top's port registers"
-  }
-  return $arrivals
+  return [register_arrivals $top_port_registers $corner]
 }
 
 proc port_mean {corner} {
@@ -240,108 +205,9 @@ proc stage_delay {stages} {
   return [expr {$total / [llength $stages]}]
 }
 
-# Port registers clocked early against the latest twentieth of them get delay stages, each placed as
-# high in the register tree as every port register below it is early, so that one buffer serves
-# many. The tree builder's own level balancing left them spread over 82 ps at SS (588.6 to 670.3
-# ps), with the gated trees of cores 4 and 5 behind a repeater on a long wire and the result trees
-# of accelerator port 2 the earliest. Its other settings did not narrow that (no delay buffers: 80
-# ps; no insertion delay: 201 ps; its own wire buffering in place of the repair: 122 ps).
-proc port_leaf_balance {target stage} {
-  global top_port_registers clock_net chain_heads
-  estimate_parasitics -placement
-  set wanted [dict create]
-  foreach register $top_port_registers {
-    dict set wanted $register 1
-  }
-  set need [dict create]
-  dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
-    if {[dict exists $wanted [$inst getName]]} {
-      dict set need [$inst getName] [expr {int(round(($target - [dict get $corners slow] * 1e12) / $stage))}]
-    }
-  }
-  set added 0
-  foreach load [$clock_net getITerms] {
-    if {[$load isInputSignal] && [$load getInst] ni [dict values $chain_heads]} {
-      incr added [balance_below $load $need 0]
-    }
-  }
-  return $added
-}
-
-# the fewest stages that every port register below a clock input still needs, or "none"
-proc subtree_need {iterm need} {
-  set inst [$iterm getInst]
-  set name [[$inst getMaster] getName]
-  if {[string match SDF* $name] || [string match DFF* $name]} {
-    if {[dict exists $need [$inst getName]]} {
-      return [dict get $need [$inst getName]]
-    }
-    return none
-  }
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    return none
-  }
-  set least none
-  foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      set found [subtree_need $load $need]
-      if {$found ne "none" && ($least eq "none" || $found < $least)} {
-        set least $found
-      }
-    }
-  }
-  return $least
-}
-
-proc balance_below {iterm need done} {
-  global stage_count
-  set least [subtree_need $iterm $need]
-  if {$least eq "none"} {
-    return 0
-  }
-  set added 0
-  set more [expr {$least - $done}]
-  if {$more >= 1} {
-    lassign [$iterm getAvgXY] found x y
-    set net [$iterm getNet]
-    set loads [list $iterm]
-    for {set index 0} {$index < $more} {incr index} {
-      set buffer [clock_buffer port_clock_delay$stage_count $net $loads $x $y]
-      incr stage_count
-      set loads [list [$buffer findITerm A]]
-    }
-    incr added $more
-    set done $least
-  }
-  set inst [$iterm getInst]
-  set name [[$inst getMaster] getName]
-  if {[string match SDF* $name] || [string match DFF* $name]} {
-    return $added
-  }
-  set output [$inst getFirstOutput]
-  foreach load [[$output getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      incr added [balance_below $load $need $done]
-    }
-  }
-  return $added
-}
-
-# a clock buffer stage measures about 17 ps at SS
-set stage_count 0
-estimate_parasitics -placement
-set arrivals [lsort -real [port_arrivals slow]]
-set port_target [lindex $arrivals [expr {[llength $arrivals] * 19 / 20}]]
-for {set round 0} {$round < 3} {incr round} {
-  set added [port_leaf_balance $port_target 17.0]
-  puts [format "%d delay stages in front of port registers, towards %.1f ps" $added $port_target]
-  if {!$added} {
-    break
-  }
-  detailed_placement
-}
+# Early port registers get delay stages in the register tree. The partitions' feeds hang on the clock
+# net beside it, and the walk ends at each partition.
+balance_port_registers $clock_net $top_port_registers $clock_buffer_master 17.0
 
 # Delay stages go in front of the register tree until no partition is reached late, then in front
 # of each partition's feed until its boundary registers are within half a stage of the mean of the
