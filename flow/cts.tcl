@@ -65,6 +65,29 @@ dict for {memory pins} $memories {
 }
 detailed_placement
 
+# Boundary registers clocked early get delay stages in the register tree, as at the top, since the
+# top's tree can only place the partition as a whole against its own port registers. The target is
+# half a stage below the latest of them, so that a lifted register lands within a stage of the
+# latest and none passes it by more than half a stage. At the top's target, the latest twentieth,
+# the queue partition's input registers at 336 ps took one stage and reached 363 ps, and the hold
+# delay that their input ports then needed at FF left setup at -16.2 ps on them. The queue
+# partition's stages measured 14.6 to 25.2 ps at SS, 19.1 ps at the median.
+set_propagated_clock [all_clocks]
+set boundary_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getNet] eq "NULL" || [regexp {^(clk|scan_|test_mode)} [$bterm getName]]} {
+    continue
+  }
+  lappend boundary_registers {*}[port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]]
+}
+set boundary_registers [lsort -unique $boundary_registers]
+estimate_parasitics -placement
+set arrivals [lsort -real [register_arrivals $boundary_registers slow]]
+set stage 19.0
+set target [expr {[lindex $arrivals end] - $stage / 2}]
+set delay_stages [balance_port_registers $clock_net $boundary_registers [$db findMaster [lindex $clock_buffers 0]] $stage $target]
+puts "[llength $boundary_registers] boundary registers, $delay_stages delay stages"
+
 # port budgets follow the tree, so the constraints are read again with it in place
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
@@ -89,6 +112,10 @@ sta::redirect_file_end
 set handle [open $build_dir/5_cts_clock.txt a]
 foreach corner {slow fast} {
   puts $handle [insertion_delay_line $corner]
+  set arrivals [lsort -real [register_arrivals $boundary_registers $corner]]
+  puts $handle [format "%s boundary registers: min %.1f ps, mean %.1f ps, max %.1f ps over %d registers" $corner \
+    [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end] \
+    [llength $arrivals]]
 }
 close $handle
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 3 > $build_dir/5_cts_paths.txt
@@ -96,6 +123,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_tns -min -digits 3
 
 write_note cts
 write_db $build_dir/5_cts.odb

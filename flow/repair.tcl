@@ -166,20 +166,13 @@ proc register_arrivals {registers corner} {
   return $arrivals
 }
 
-# Port registers clocked early against the latest twentieth of them get delay stages of the given
+# Port registers clocked early against a target arrival at SS (in ps) get delay stages of the given
 # master, each placed as high in the register tree as every port register below it is early, so
-# that one buffer serves many. A stage is counted as the given delay at SS. Three rounds, each
-# legalized, since legalization moves the stages and their loads. Returns the stages added.
-# At the top the tree builder's own level balancing left the port registers spread over 82 ps at SS
-# (588.6 to 670.3 ps), with the gated trees of cores 4 and 5 behind a repeater on a long wire and
-# the result trees of accelerator port 2 the earliest. Its other settings did not narrow that (no
-# delay buffers: 80 ps; no insertion delay: 201 ps; its own wire buffering in place of the repair:
-# 122 ps).
-proc balance_port_registers {clock_net registers master stage} {
+# that one buffer serves many. A register gets as many stages as the whole number nearest its lag
+# over the given stage delay. Three rounds, each legalized, since legalization moves the stages and
+# their loads. Returns the stages added.
+proc balance_port_registers {clock_net registers master stage target} {
   set ::port_clock_delays 0
-  estimate_parasitics -placement
-  set arrivals [lsort -real [register_arrivals $registers slow]]
-  set target [lindex $arrivals [expr {[llength $arrivals] * 19 / 20}]]
   for {set round 0} {$round < 3} {incr round} {
     set added [port_leaf_balance $clock_net $registers $target $stage $master]
     puts [format "%d delay stages in front of port registers, towards %.1f ps" $added $target]

@@ -205,9 +205,17 @@ proc stage_delay {stages} {
   return [expr {$total / [llength $stages]}]
 }
 
-# Early port registers get delay stages in the register tree. The partitions' feeds hang on the clock
-# net beside it, and the walk ends at each partition.
-balance_port_registers $clock_net $top_port_registers $clock_buffer_master 17.0
+# Port registers clocked early against the latest twentieth of them get delay stages in the
+# register tree, a stage taken as 17 ps at SS. The tree builder's own level balancing left them
+# spread over 82 ps at SS (588.6 to 670.3 ps), with the gated trees of cores 4 and 5 behind a
+# repeater on a long wire and the result trees of accelerator port 2 the earliest. Its other
+# settings did not narrow that (no delay buffers: 80 ps; no insertion delay: 201 ps; its own wire
+# buffering in place of the repair: 122 ps). The partitions' feeds hang on the clock net beside the
+# register tree, and the walk ends at each partition.
+estimate_parasitics -placement
+set arrivals [lsort -real [port_arrivals slow]]
+set port_target [lindex $arrivals [expr {[llength $arrivals] * 19 / 20}]]
+balance_port_registers $clock_net $top_port_registers $clock_buffer_master 17.0 $port_target
 
 # Delay stages go in front of the register tree until no partition is reached late, then in front
 # of each partition's feed until its boundary registers are within half a stage of the mean of the
