@@ -1014,3 +1014,75 @@ buffers that placement adds.
      - 6,177
      - 43,883
      - ``repairs_before_routing.rst``
+   * - 2026-12-23 13:37
+     - adu_slice
+     - boundary registers not balanced
+     - clock tree
+     - 0 (+0.027)
+     - 0
+     - -0.004
+     - -
+     - not run
+     - 6,011
+     - 41,369
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 13:46
+     - adu_queue
+     - boundary registers not balanced
+     - clock tree
+     - -0.001
+     - -0.00
+     - -0.004
+     - -
+     - not run
+     - 10,872
+     - 75,285
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 13:56
+     - adu_slice
+     - boundary registers to the latest twentieth
+     - clock tree
+     - 0 (+0.027)
+     - 0
+     - -0.003
+     - -
+     - not run
+     - 6,006
+     - 41,274
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 14:09
+     - adu_queue
+     - boundary registers to the latest twentieth
+     - clock tree
+     - -0.016
+     - -0.04
+     - -0.004
+     - -
+     - not run
+     - 10,924
+     - 75,624
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 15:28
+     - adu_queue
+     - boundary registers to half a stage below the latest
+     - clock tree
+     - -0.001
+     - -0.00
+     - -0.004
+     - -
+     - not run
+     - 10,896
+     - 75,444
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 15:36
+     - adu_slice
+     - boundary registers to half a stage below the latest
+     - clock tree
+     - 0 (+0.027)
+     - 0
+     - -0.003
+     - -
+     - not run
+     - 6,017
+     - 41,383
+     - ``partition_clock_balance.rst``
