@@ -67,8 +67,8 @@ detailed_placement
 
 # Boundary registers clocked early get delay stages in the register tree, as at the top, since the
 # top's tree can only place the partition as a whole against its own port registers. The target is
-# half a stage below the latest of them, so that a lifted register lands within a stage of the
-# latest and none passes it by more than half a stage. At the top's target, the latest twentieth,
+# half a stage below the latest of them, so that a lifted register is meant to land within half a
+# stage of the target. At the top's target, the latest twentieth,
 # the queue partition's input registers at 336 ps took one stage and reached 363 ps, and the hold
 # delay that their input ports then needed at FF left setup at -16.2 ps on them. The queue
 # partition's stages measured 14.6 to 25.2 ps at SS, 19.1 ps at the median.
