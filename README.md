@@ -42,7 +42,7 @@ Open, in order of weight:
 - The queue partition. Its global routes of 08:09 read setup +3.4 ps and its whole run of 12:18 read -81.9 ps. Sign-off's extraction reads its long nets' capacitance 1.22 to 1.23 times the global-route estimate (medians), so its global-route repairs now read the signal layers' capacitance scaled by 1.25, with 3 ps of functional and 10 ps of scan hold margin, and its route stage runs up to fifteen passes (`runs/estimate_gap.rst`). Rebuilt so, its global routes read +10.2 ps, its router left one marker (3 h 38 min on 11 threads, peak 32.6 GB), and its whole run of 18:15 misses setup by 50.7 ps at SS on 223 endpoints (still the result buffers' paths to the slices' result ports), hold by 11.0 ps at FF on 139 scan links, slew on 46 pins up to 0.405 ns, and routing and LVS on one M3 short to VSS. Clocks, drop and the deck pass. The scan-link hold and the slew got worse with the new settings and were not traced.
 - The slice. Its whole run of 2026-12-23 09:00 met setup (+10.7 ps), hold (+0.8 ps), slew, routing, DRC and LVS and missed clock slew on 3 pins (137.6 ps at TT against 60, a gated leaf spread over 40 um) and the VSS drop by 0.001% (0.501% at four clock buffers 4 um beyond the last strap pair). Both causes are fixed in the flow (clock pins over 80 ps at SS on the global routes get buffers, one more strap pair at the east edge). Rebuilt with them, the slice routed to no marker again and its whole run of 12:31 passes clock slew and the drop, and misses hold by 0.3 ps on one endpoint and slew at FF on 14 pins (0.3336 ns against 0.32; 0.3152 ns at SS), both met on the global routes' estimates. The slow pins are the far loads of one 50-load net on 88 um of M2 and M3, whose extracted slew is three times its estimate. The ECO stage's first round on that layout (17:07) added 203 buffers and rerouted 812 nets, and its router still read 5,190 markers in its second pass when it was stopped for time (`runs/estimate_gap.rst`).
 - The top. Its tree now balances its own port registers (30.1 ps at SS, was 82 ps) and its global route, with the partitions' repairs, meets setup +24.8 ps and hold on the partitions' clock-tree and global-route views (`runs/top_clock_balance.rst`). It was not routed in this pass, since it waits for the partitions' finished views; its finished layout of 2026-12-22 predates the tie-cell fix and keeps its 10 LVS shorts, 23 deck markers, hold -26.4 ps and port skew 92.2 ps.
-- Clocks across the levels. With the top balanced, the queue partition's own boundary registers spread over 73 ps after its clock pin (248.1 to 321.5 ps at SS), so they read -36 to +37 ps from the top's port-register mean against 30 ps. The same balancing inside the partition's tree is the next step.
+- Clocks across the levels. With the top balanced, the queue partition's own boundary registers spread over 73 ps after its clock pin (248.1 to 321.5 ps at SS), so they read -36 to +37 ps from the top's port-register mean against 30 ps. The partitions' clock-tree stage now balances their boundary registers with the top's procs, now shared in `flow/repair.tcl`: on the stage's estimates the queue's spread fell from 66.0 to 34.6 ps at SS, and the slice's stayed at about 22 ps (`runs/partition_clock_balance.rst`). No partition has been routed with it, and the top's stage, whose script now calls the shared procs, has not run again, so the partitions' layouts and figures above come from the flow before it (commit 373712f).
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's analysis on the layout of 2026-12-22; the top grid was not changed in this pass. The own check `top_ir_drop` reads VDD 1.26% and VSS 1.31% with the currents spread along the partitions' pins.
 - The top's deck runs on a fifth of its windows by the command's rule (36 windows or a fifth, whichever is more); windows of other seeds have not been run.
 - The levels check fails at the top while the partitions' own runs are not signed off.
