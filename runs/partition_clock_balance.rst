@@ -140,3 +140,30 @@ queue partition and was not measured on the slice.
 Hold at the stage was repaired in one call, as before. The stage's figures
 for the wires of global route, routing and extraction were not taken, and the
 top's clock-tree stage was not run on the new partition trees.
+
+Routed slice and global-routed queue partition
+----------------------------------------------
+
+Both partitions were built again from their clock trees with the flow of
+commit 6e76da2 (make's 4 threads; the trees above ran with 3 and read the same
+figures). The slice's global route (18:48) met setup and read hold -1 ps, with
+no overflow; its router converged to no marker in seven passes (12,252, 1,666,
+1,190, 8, 1, 1, 0), against four before. Its sign-off run of 19:56 (the whole
+run of 20:12 repeats it with ``--record``) passes routing, DRC, LVS, clocks,
+drop and, now, slew, and misses hold on the input ports' paths only::
+
+    item                 12:31 (before)                19:56 (balanced)
+    setup at SS          +13.9 ps                      +44.0 ps
+    hold at FF           -0.3 ps, 1 endpoint           -3.4 ps, 12 endpoints
+    hold at SS / TT      not kept                      -1.4 ps on 3 / -0.2 ps on 2
+    slew                 14 pins at FF, 0.3336 ns      passes
+
+    fail hold/func/FF: -0.003395 ns (at least 0), res0_data[2] to g_channel[0].u_input.result_data[2]_reg/D; 12 of 14235 endpoints miss, by 0.01731 ns in all
+
+The balancing clocks the input registers later, and the port budgets count
+from the mean arrival at the boundary registers, so hold on the input ports
+is a few ps tighter than the repairs on the global routes left it. The
+queue partition's global route (19:16) read setup +10.2 ps and hold +4.1 ps
+with no overflow (79,231 cells); it was not routed. The boundary registers'
+spread on the routed slice was not measured apart from sign-off's clock
+checks, which pass.

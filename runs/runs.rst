@@ -1134,3 +1134,51 @@ buffers that placement adds.
      - 6,017
      - 41,383
      - ``partition_clock_balance.rst``
+   * - 2026-12-23 18:48
+     - adu_slice
+     - boundary registers balanced in the clock-tree stage
+     - global route
+     - 0
+     - 0
+     - -0.001
+     - 0
+     - -
+     - 6,153
+     - 43,493
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 19:53
+     - adu_slice
+     - as above, 8 threads, seven passes
+     - detailed route
+     - 0
+     - 0
+     - -0.001
+     - -
+     - 0
+     - 6,153
+     - 43,493
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 19:55
+     - adu_slice
+     - finished from the route stage (sign-off runs 19:56 and 20:12)
+     - fill and extraction
+     - 0
+     - 0
+     - -0.004
+     - -
+     - 0
+     - 6,153
+     - 43,493
+     - ``partition_clock_balance.rst``
+   * - 2026-12-23 19:16
+     - adu_queue
+     - boundary registers balanced in the clock-tree stage
+     - global route
+     - 0 (+0.010)
+     - 0
+     - +0.004
+     - 0
+     - -
+     - 11,148
+     - 79,231
+     - ``partition_clock_balance.rst``
