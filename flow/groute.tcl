@@ -52,22 +52,20 @@ buffer_slow_clock_sinks 80 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_
 # read +3.4 ps. The clock tree's sinks are judged above on the platform's values. The slice, whose
 # whole runs met setup, keeps them.
 #
-# Hold margins in ps for repair_on_routes (flow/repair.tcl). The queue partition's scan links missed
-# hold by 2.2 ps on 24 links at FF in that run with 5 ps, so they get 10. Its functional paths get
-# 3 ps, since the scaled capacitance lengthens the short nets too, whose extraction read below the
-# estimate (0.64 times at the median for nets under 2 fF).
+# Margins in ps for repair_on_routes (flow/repair.tcl). The queue partition's routed layout of
+# 18:15, repaired here to setup +10.2 ps on the scaled capacitance, read -50.7 ps at sign-off, 61 ps
+# below, so its setup repair aims 40 ps above the limit. Its scan links missed hold by 2.2 ps on 24
+# links at FF in the run of 12:18 with 5 ps and by 11.0 ps on 139 with 10 ps at 18:15, where hold was
+# repaired on the scaled capacitance too, so they get 10 ps on the platform's values. Its functional
+# paths get 3 ps. The slice's input ports' registers, clocked later since the clock-tree stage
+# balances the boundary registers, read hold -1 ps here and -3.4 ps at FF at sign-off (whole run of
+# 20:12), so they get 6 ps.
 set groute_cap_scale [dict get {adu_slice 1.0 adu_queue 1.25} $level]
+set groute_setup_margin [dict get {adu_slice 10 adu_queue 40} $level]
 set groute_hold_margin [dict get {adu_slice 0 adu_queue 3} $level]
 set groute_scan_hold_margin [dict get {adu_slice 5 adu_queue 10} $level]
-if {$groute_cap_scale != 1.0} {
-  set handle [open $platform_dir/setRC.tcl]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance \S+ -capacitance (\S+)} $line -> layer capacitance]} {
-      set_layer_rc -layer $layer -capacitance [expr {$capacitance * $groute_cap_scale}]
-    }
-  }
-  close $handle
-}
+set groute_input_hold_margin [dict get {adu_slice 6 adu_queue 0} $level]
+signal_cap_scale $groute_cap_scale
 
 # Repair on the global routes. Slew keeps a fifth of its limit: repaired at no margin, the slice's
 # finished layout missed slew on 35 pins (up to 0.394 ns at SS against 0.32).
@@ -78,12 +76,30 @@ if {[route_repairs]} {
 } else {
   set overflow [repair_timing_on_routes $build_dir/5_route_congestion.rpt 0]
 }
+
+# Slew once more after the timing repairs, whose buffers and smaller cells the first slew repair
+# did not see: the queue partition's layout of 18:15 missed slew on 46 pins (up to 0.405 ns at SS
+# against 0.32) where this stage's estimates had met it.
+if {$overflow eq "0"} {
+  signal_cap_scale $groute_cap_scale
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin 20
+  if {[route_repairs]} {
+    set overflow congested
+  }
+  signal_cap_scale 1.0
+}
 check_placement
 
+# setup on the scaled capacitance, hold on the platform's
+signal_cap_scale $groute_cap_scale
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 report_tns -digits 3
+signal_cap_scale 1.0
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3
 
 write_note groute $overflow
 set handle [open $build_dir/5_groute_overflow.txt w]

@@ -485,15 +485,63 @@ proc route_repairs {} {
   return 0
 }
 
+# The input ports' registers get a hold margin the same way, in front of the register inputs that the
+# input ports reach. The slice, whose boundary registers the clock-tree stage clocks later, read
+# hold -1 ps on those paths on its global routes and -3.4 ps at FF at sign-off (whole run of
+# 2026-12-23 20:12), on 12 endpoints and nowhere else.
+proc repair_input_hold {margin setup_floor cell} {
+  set pins [get_pins -quiet [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]]
+  if {![llength $pins]} {
+    return 0
+  }
+  return [repair_pin_hold $pins $margin $setup_floor $cell input]
+}
+
+# The signal layers' capacitance at the given multiple of the platform's values, where it is not
+# there already. The global-route stage may scale it for setup (groute_cap_scale).
+proc signal_cap_scale {scale} {
+  if {![info exists ::signal_cap_base]} {
+    set ::signal_cap_base {}
+    set ::signal_cap_now 1.0
+    set handle [open $::platform_dir/setRC.tcl]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance \S+ -capacitance (\S+)} $line -> layer capacitance]} {
+        dict set ::signal_cap_base $layer $capacitance
+      }
+    }
+    close $handle
+  }
+  if {$scale == $::signal_cap_now} {
+    return
+  }
+  dict for {layer capacitance} $::signal_cap_base {
+    set_layer_rc -layer $layer -capacitance [expr {$capacitance * $scale}]
+  }
+  set ::signal_cap_now $scale
+}
+
 # Timing repair on the global routes, with hold margins for the change to extracted wires on the
-# scan links and the memories' inputs. Hold is repaired in one call or in rounds. The global-route
-# stage may give other hold margins in ps (groute_hold_margin, groute_scan_hold_margin; 0 and 5 if
-# unset).
+# scan links, the memories' inputs and the input ports' registers. Hold is repaired in one call or
+# in rounds. The global-route stage may give other margins in ps (groute_setup_margin,
+# groute_hold_margin, groute_scan_hold_margin, groute_input_hold_margin; 10, 0, 5 and 0 if unset)
+# and a capacitance scale for the setup repair (groute_cap_scale, 1 if unset). Hold is repaired on
+# the platform's capacitance: the scale fits long wires, and the short nets of hold paths read
+# below the estimate at sign-off (flow/groute.tcl).
 proc repair_on_routes {hold_rounds} {
+  set setup_margin [expr {[info exists ::groute_setup_margin] ? $::groute_setup_margin : 10}]
   set hold_margin [expr {[info exists ::groute_hold_margin] ? $::groute_hold_margin : 0}]
   set scan_hold_margin [expr {[info exists ::groute_scan_hold_margin] ? $::groute_scan_hold_margin : 5}]
+  set input_hold_margin [expr {[info exists ::groute_input_hold_margin] ? $::groute_input_hold_margin : 0}]
+  set cap_scale [expr {[info exists ::groute_cap_scale] ? $::groute_cap_scale : 1.0}]
+  if {$cap_scale != 1.0} {
+    signal_cap_scale $cap_scale
+  }
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {$cap_scale != 1.0} {
+    signal_cap_scale 1.0
+    estimate_parasitics -global_routing
+  }
   if {$hold_rounds} {
     repair_hold_rounds $hold_margin
   } else {
@@ -501,6 +549,9 @@ proc repair_on_routes {hold_rounds} {
   }
   repair_scan_hold $scan_hold_margin HB1xp67_ASAP7_75t_R
   repair_memory_hold 20 10 HB1xp67_ASAP7_75t_R
+  if {$input_hold_margin > 0} {
+    repair_input_hold $input_hold_margin 10 HB1xp67_ASAP7_75t_R
+  }
   return [route_repairs]
 }
 
@@ -524,9 +575,14 @@ proc repair_timing_on_routes {congestion_report hold_rounds} {
       set congested [repair_on_routes $hold_rounds]
     }
   }
+  set cap_scale [expr {[info exists ::groute_cap_scale] ? $::groute_cap_scale : 1.0}]
   for {set round 2} {!$congested && $overflow == 0 && $round <= 3} {incr round} {
+    signal_cap_scale $cap_scale
     estimate_parasitics -global_routing
-    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= -1e-12} {
+    set setup [sta::worst_slack_cmd max]
+    signal_cap_scale 1.0
+    estimate_parasitics -global_routing
+    if {$setup >= 0 && [sta::worst_slack_cmd min] >= -1e-12} {
       break
     }
     set congested [repair_on_routes $hold_rounds]
