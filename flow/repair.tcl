@@ -490,7 +490,16 @@ proc route_repairs {} {
 # hold -1 ps on those paths on its global routes and -3.4 ps at FF at sign-off (whole run of
 # 2026-12-23 20:12), on 12 endpoints and nowhere else.
 proc repair_input_hold {margin setup_floor cell} {
-  set pins [get_pins -quiet [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]]
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  puts "input hold: [llength $pins] register inputs from the input ports below $margin ps"
   if {![llength $pins]} {
     return 0
   }
