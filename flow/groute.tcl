@@ -59,9 +59,9 @@ buffer_slow_clock_sinks 80 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_
 # repaired on the scaled capacitance too, so they get 10 ps on the platform's values. Its functional
 # paths get 3 ps. The slice's input ports' registers, clocked later since the clock-tree stage
 # balances the boundary registers, read hold -1 ps here and -3.4 ps at FF at sign-off (whole run of
-# 20:12), so they get 6 ps. Its functional paths get 2 ps: at no margin the repairs, which run again
-only while more than 1 ps of hold is missed, left -0.64 ps on a path from a pin register with 51 ps
-of clock skew (21:55).
+# 20:12), so they get 6 ps. Its functional paths get 2 ps: at no margin the repairs, which run
+# again only while more than 1 ps of hold is missed, left -0.64 ps on a path from a pin register
+# with 51 ps of clock skew (21:55).
 set groute_cap_scale [dict get {adu_slice 1.0 adu_queue 1.25} $level]
 set groute_setup_margin [dict get {adu_slice 10 adu_queue 40} $level]
 set groute_hold_margin [dict get {adu_slice 2 adu_queue 3} $level]
