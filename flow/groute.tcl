@@ -52,18 +52,20 @@ buffer_slow_clock_sinks 80 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_
 # read +3.4 ps. The clock tree's sinks are judged above on the platform's values. The slice, whose
 # whole runs met setup, keeps them.
 #
-# Margins in ps for repair_on_routes (flow/repair.tcl). The queue partition's routed layout of
-# 18:15, repaired here to setup +10.2 ps on the scaled capacitance, read -50.7 ps at sign-off, 61 ps
-# below, so its setup repair aims 40 ps above the limit. Its scan links missed hold by 2.2 ps on 24
-# links at FF in the run of 12:18 with 5 ps and by 11.0 ps on 139 with 10 ps at 18:15, where hold was
-# repaired on the scaled capacitance too, so they get 10 ps on the platform's values. Its functional
-# paths get 3 ps. The slice's input ports' registers, clocked later since the clock-tree stage
-# balances the boundary registers, read hold -1 ps here and -3.4 ps at FF at sign-off (whole run of
-# 20:12), so they get 6 ps. Its functional paths get 2 ps: at no margin the repairs, which run
-# again only while more than 1 ps of hold is missed, left -0.64 ps on a path from a pin register
-# with 51 ps of clock skew (21:55).
+# Margins in ps for repair_on_routes (flow/repair.tcl). Until 2026-12-23 23:13 the scale was set
+# with the capacitance alone, which set the signal layers' resistance to zero; the queue partition's
+# global routes of that run read +23.8 ps so and -43.2 ps with the resistance (flow/repair.tcl,
+# signal_cap_scale). With the platform's resistance and capacitance, the run of 12:18 read +3.4 ps on
+# these estimates and -81.9 ps at sign-off, and the scale of 1.25 moves that run's worst path by 99
+# ps, about the whole gap, so the queue partition's setup repair keeps 10 ps, as the slice's does.
+# Its scan links missed hold by 2.2 ps on 24 links at FF in the run of 12:18 with 5 ps, so they get
+# 10 ps; hold is repaired on the platform's values. Its functional paths get 3 ps. The slice's input
+# ports' registers, clocked later since the clock-tree stage balances the boundary registers, read
+# hold -1 ps here and -3.4 ps at FF at sign-off (whole run of 20:12), so they get 6 ps. Its
+# functional paths get 2 ps: at no margin the repairs, which run again only while more than 1 ps of
+# hold is missed, left -0.64 ps on a path from a pin register with 51 ps of clock skew (21:55).
 set groute_cap_scale [dict get {adu_slice 1.0 adu_queue 1.25} $level]
-set groute_setup_margin [dict get {adu_slice 10 adu_queue 40} $level]
+set groute_setup_margin [dict get {adu_slice 10 adu_queue 10} $level]
 set groute_hold_margin [dict get {adu_slice 2 adu_queue 3} $level]
 set groute_scan_hold_margin [dict get {adu_slice 5 adu_queue 10} $level]
 set groute_input_hold_margin [dict get {adu_slice 6 adu_queue 0} $level]

@@ -507,24 +507,32 @@ proc repair_input_hold {margin setup_floor cell} {
 }
 
 # The signal layers' capacitance at the given multiple of the platform's values, where it is not
-# there already. The global-route stage may scale it for setup (groute_cap_scale).
+# there already. The global-route stage may scale it for setup (groute_cap_scale). Each layer gets
+# the platform's resistance with it: set_layer_rc with -capacitance alone sets the layer's
+# resistance to zero, which on the queue partition's global routes of 23:13 read setup +17.8 ps on
+# the platform's capacitance, against -43.2 ps with the resistance kept.
 proc signal_cap_scale {scale} {
-  if {![info exists ::signal_cap_base]} {
-    set ::signal_cap_base {}
+  if {![info exists ::signal_rc_base]} {
+    set ::signal_rc_base {}
     set ::signal_cap_now 1.0
     set handle [open $::platform_dir/setRC.tcl]
     foreach line [split [read $handle] \n] {
-      if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance \S+ -capacitance (\S+)} $line -> layer capacitance]} {
-        dict set ::signal_cap_base $layer $capacitance
+      if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer \
+          resistance capacitance]} {
+        dict set ::signal_rc_base $layer [list $resistance $capacitance]
       }
     }
     close $handle
+    if {[dict size $::signal_rc_base] != 8} {
+      error "signal_cap_scale: [dict size $::signal_rc_base] of the 8 layers M2 to M9 in setRC.tcl"
+    }
   }
   if {$scale == $::signal_cap_now} {
     return
   }
-  dict for {layer capacitance} $::signal_cap_base {
-    set_layer_rc -layer $layer -capacitance [expr {$capacitance * $scale}]
+  dict for {layer rc} $::signal_rc_base {
+    lassign $rc resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
   }
   set ::signal_cap_now $scale
 }

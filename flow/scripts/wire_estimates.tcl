@@ -21,8 +21,8 @@ if {[info exists ::env(SPEF)]} {
   if {[info exists ::env(CAP_SCALE)]} {
     set handle [open $platform_dir/setRC.tcl]
     foreach line [split [read $handle] \n] {
-      if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance \S+ -capacitance (\S+)} $line -> layer capacitance]} {
-        set_layer_rc -layer $layer -capacitance [expr {$capacitance * $::env(CAP_SCALE)}]
+      if {[regexp {^set_layer_rc -layer (M[2-9]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $::env(CAP_SCALE)}]
       }
     }
     close $handle
