@@ -523,8 +523,8 @@ proc signal_cap_scale {scale} {
       }
     }
     close $handle
-    if {[dict size $::signal_rc_base] != 8} {
-      error "signal_cap_scale: [dict size $::signal_rc_base] of the 8 layers M2 to M9 in setRC.tcl"
+    if {[lsort [dict keys $::signal_rc_base]] ne {M2 M3 M4 M5 M6 M7}} {
+      error "signal_cap_scale: layers [dict keys $::signal_rc_base] in setRC.tcl, not M2 to M7"
     }
   }
   if {$scale == $::signal_cap_now} {

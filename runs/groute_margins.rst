@@ -1,0 +1,100 @@
+Global-route margins by kind of path
+====================================
+
+Runs of 2026-12-23 from 21:04 on a new machine, every level built again from
+synthesis on commits ``8abb4f4`` to ``fb0e758``. The partitions' stages up to
+the clock tree gave the figures of the earlier runs (slice 41,383 cells and
+queue partition 75,444 cells after the tree, as at 15:36 and 15:28).
+
+Cause
+-----
+
+Three misses of the whole runs of 18:15 (queue partition) and 20:12 (slice)
+were each a kind of path that the global-route repairs judged with one margin
+for all:
+
+- The queue partition's scan links missed hold by 11.0 ps at FF on 139 links
+  with a 10 ps scan margin, where they had missed by 2.2 ps on 24 links with
+  5 ps before the signal layers' capacitance was scaled by 1.25. The scale,
+  which fits the long wires of setup paths, had been applied to the hold
+  repair too, and sign-off's extraction reads the short nets of hold paths at
+  0.64 times the estimate (median of the nets under 2 fF,
+  ``estimate_gap.rst``). So hold was judged on wires about twice as slow as
+  the extracted ones.
+- The queue partition's setup read +10.2 ps on the scaled estimates and
+  -50.7 ps at sign-off on the same layout, 61 ps apart, on the result
+  buffers' paths to the result port registers.
+- The slice's input ports' registers read hold -1 ps on the global routes and
+  -3.4 ps at FF at sign-off on 12 endpoints. The repair loop runs again only
+  while more than 1 ps of hold is missed, and the input ports' paths had no
+  margin of their own.
+- The queue partition's slew was repaired once, before the timing repairs,
+  whose buffers and smaller cells it then did not see; the whole run of 18:15
+  read slew up to 0.405 ns at SS on 46 pins.
+
+Fix
+---
+
+``flow/repair.tcl`` and ``flow/groute.tcl``:
+
+- setup is repaired on the scaled capacitance and hold on the platform's
+  (``signal_cap_scale``), and the repair loop judges each the same way;
+- the queue partition's setup repair aimed 40 ps above the limit in the run
+  of 23:13 (10 ps before, and again after it, see below); the slice keeps 10
+  ps;
+- the registers that the input ports reach get delay cells in front of their
+  inputs while their hold slack is below a margin (``repair_input_hold``): 6
+  ps at the slice, none at the queue partition;
+- the slice's functional hold margin is 2 ps (none before): at no margin its
+  repairs left -0.64 ps on a path from a pin register with 51 ps of clock
+  skew (21:55);
+- slew is repaired once more after the timing repairs, on the scaled
+  capacitance.
+
+Global routes
+-------------
+
+::
+
+    level       run     setup (SS)   hold (FF)   overflow   cells    setup repair
+    adu_slice   18:48   met          -1 ps       0          43,493   10 ps margin
+    adu_slice   22:17   +28.9 ps     +2.1 ps     0          43,507   10 ps margin
+    adu_queue   19:16   +10.2 ps     +4.1 ps     0          79,231   10 ps margin, hold on the scale
+    adu_queue   23:13   +23.8 ps     +4.1 ps     0          79,700   40 ps margin, hold unscaled
+
+The slice's input ports' registers took 4 delay cells (4 inputs below 6 ps).
+The queue partition's setup repair met its 40 ps margin in its first round
+(35 minutes, 893 cells resized and 71 buffers, from -121.6 ps), and the
+legalization of 2,568 scan delay cells and 732 hold buffers moved cells up to
+17.8 um, after which its second round ended at +23.8 ps. Repaired on the
+platform's capacitance, the scan links took 2,568 delay cells at a 10 ps
+margin.
+
+The scale without the resistance
+--------------------------------
+
+The queue partition's route stage refused the global routes of 23:13: on the
+platform's wire values it read setup -43.2 ps, below its 25 ps floor, where
+the global-route stage had ended at +23.8 ps. The same database, loaded
+again, reads::
+
+    wire values set                                              worst setup (SS)   TNS
+    platform's, from use_routing_layers                          -43.2 ps           -0.16 ns
+    the platform's capacitance again with set_layer_rc -capacitance   +17.8 ps
+    platform's resistance, capacitance x 1.1                     -81.3 ps           -0.50 ns
+    platform's resistance, capacitance x 1.25                    -141.7 ps          -2.51 ns
+
+Setting a layer's capacitance alone with ``set_layer_rc`` left the signal
+layers without their resistance. Every repair on the scaled capacitance,
+since commit ``373712f``, therefore ran on resistance-free wires, at the
+queue partition only (the slice keeps the platform's values and never called
+it). That accounts for the queue partition's whole run of 18:15: its worst
+path's long last nets read about 1.5 times the estimate, and slew was missed
+on 46 pins where the estimates had met it.
+
+Fix (commit ``fb0e758``): ``signal_cap_scale`` sets each layer's resistance
+with its capacitance, and fails unless it finds the six signal layers M2 to M7 in
+the platform's file. With the resistance kept, the scale of 1.25 moves the
+worst path by 99 ps on these routes, about the whole gap of the run of 12:18
+(+3.4 ps on the platform's values at global route, -81.9 ps at sign-off), so
+the queue partition's setup margin is 10 ps again.
