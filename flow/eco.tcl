@@ -49,6 +49,15 @@ set setup_margin 10
 set hold_margin 5
 set slew_margin 20
 
+# What a level's rounds repair. "all" is every repair below. "input hold" is the hold margin on the
+# input ports' registers alone (repair_input_hold, flow/repair.tcl), on the constraints read again
+# on the extracted wires: the slice's whole run of 2026-12-24 00:17 missed only hold, by 0.9 ps at FF
+# on 3 input ports' paths, where its global-route stage had read each of them above its 6 ps
+# margin, on a reference register chosen before any wire was estimated. Its round of all repairs
+# on the layout of 12:21 changed 812 nets, and their route did not converge.
+set eco_scope [dict get {adu_slice {input hold} adu_queue all adu_top all} $level]
+set input_hold_margin 3
+
 # The router's threads, pinned by level, and its last pass. The slice's router takes 4 threads,
 # about 11 GB, so that it fits in memory beside the queue partition's route stage (about 31 GB on
 # 11 threads).
@@ -111,67 +120,80 @@ proc design_is_routed {args} {
 # Clock leaves that reach far (see buffer_far_clock_leaves), registers more than 25 um from their
 # leaf's driver; the global-route stage does the same on its placement
 set round_prefix [dict get {1 {} 2 eco2_} $eco_round]
-set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix]
-buffer_far_clock_leaves 25000 $clock_buffer_master ${round_prefix}clock_leaf_buffer
+if {$eco_scope eq "all"} {
+  set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix]
+  buffer_far_clock_leaves 25000 $clock_buffer_master ${round_prefix}clock_leaf_buffer
 
-# Signal nets whose slew misses its limit on the extracted wires. repair_design below judges every
-# net on its placement estimate, which read the slice's 29-load net9131 (a BUFx24 over about 160 um
-# of wire) as met, where sign-off read 0.382 ns at FF against 0.32. Such a net's loads more than
-# 20 um from its driver get buffers by group; the repairs below then size them.
-set split_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary_suffix]
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
-set slow_nets [dict create]
-foreach line [split $slew_report \n] {
-  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set slow_nets [$net getName] $net
+  # Signal nets whose slew misses its limit on the extracted wires. repair_design below judges every
+  # net on its placement estimate, which read the slice's 29-load net9131 (a BUFx24 over about 160 um
+  # of wire) as met, where sign-off read 0.382 ns at FF against 0.32. Such a net's loads more than
+  # 20 um from its driver get buffers by group; the repairs below then size them.
+  set split_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary_suffix]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::teeStringEnd]
+  set slow_nets [dict create]
+  foreach line [split $slew_report \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set slow_nets [$net getName] $net
+      }
     }
   }
+  set split_groups 0
+  set split_nets 0
+  dict for {net_name net} $slow_nets {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set iterm
+    }]
+    set added [buffer_far_loads $net $loads 20000 $split_buffer_master ${round_prefix}slew_split_buffer $split_groups]
+    incr split_groups $added
+    incr split_nets [expr {$added > 0}]
+  }
+  puts "[dict size $slow_nets] signal nets miss their slew limit on the extracted wires; $split_nets of\
+    them have loads over 20 um from their driver: $split_groups buffers added"
+
+  # timing before the repairs, on the extracted wires
+  puts "before the repairs, on the extracted wires:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+
+  repair_design -slew_margin $slew_margin
+
+  # Port budgets count from the mean clock arrival at the registers (the SDC's reference pin), which
+  # is found when the constraints are read. They are read again here, on the extracted wires with
+  # the new clock-leaf buffers estimated by the repair above, as sign-off reads them. Read only once,
+  # before any parasitics, the slice's input hold read +5 ps in this stage and -25 ps at sign-off,
+  # whose reference register is clocked 38 ps before the capturing one.
+  read_constraints constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  # Buffer removal merges two nets' global routes, which stopped the queue partition's setup repair
+  # with GRT-0703 (no routing segment at a pin position), so buffers are kept.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_hold_rounds $hold_margin
+} else {
+  puts "before the repairs, on the extracted wires:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  read_constraints constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  puts "constraints read again on the extracted wires:"
+  report_worst_slack -min -digits 3
+  report_checks -path_delay min -format end -group_path_count 10
+  repair_input_hold $input_hold_margin 10 HB1xp67_ASAP7_75t_R
 }
-set split_groups 0
-set split_nets 0
-dict for {net_name net} $slow_nets {
-  set loads [lmap iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set iterm
-  }]
-  set added [buffer_far_loads $net $loads 20000 $split_buffer_master ${round_prefix}slew_split_buffer $split_groups]
-  incr split_groups $added
-  incr split_nets [expr {$added > 0}]
-}
-puts "[dict size $slow_nets] signal nets miss their slew limit on the extracted wires; $split_nets of\
-  them have loads over 20 um from their driver: $split_groups buffers added"
-
-# timing before the repairs, on the extracted wires
-puts "before the repairs, on the extracted wires:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators
-
-repair_design -slew_margin $slew_margin
-
-# Port budgets count from the mean clock arrival at the registers (the SDC's reference pin), which
-# is found when the constraints are read. They are read again here, on the extracted wires with
-# the new clock-leaf buffers estimated by the repair above, as sign-off reads them. Read only once,
-# before any parasitics, the slice's input hold read +5 ps in this stage and -25 ps at sign-off,
-# whose reference register is clocked 38 ps before the capturing one.
-read_constraints constraints/$level.func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-# Buffer removal merges two nets' global routes, which stopped the queue partition's setup repair
-# with GRT-0703 (no routing segment at a pin position), so buffers are kept.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_hold_rounds $hold_margin
 rename design_is_routed {}
 rename database_is_routed design_is_routed
 puts "after the repairs, changed nets on placement estimates:"
