@@ -82,18 +82,32 @@ if {[route_repairs]} {
 }
 
 # Slew once more after the timing repairs, whose buffers and smaller cells the first slew repair
-# did not see: the queue partition's layout of 18:15 missed slew on 46 pins (up to 0.405 ns at SS
-# against 0.32) where this stage's estimates had met it.
+# did not see, and then timing again: on the queue partition's global routes of 2026-12-24 01:14,
+# 13 pins missed slew after the timing repairs (up to 0.406 ns at SS against 0.32, as at sign-off
+# on its layout of 18:15), and the 24 buffers that mended them moved cells by up to 19.7 um in
+# their legalization, after which setup read -41.1 ps and hold -14.1 ps.
+# Timing is repaired again only where the slew repair changed a cell.
+proc cell_masters {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]
+}
 if {$overflow eq "0"} {
   signal_cap_scale $groute_cap_scale
   estimate_parasitics -global_routing
   report_check_types -max_slew -max_capacitance -violators
+  set masters_before [cell_masters]
   repair_design -slew_margin 20
+  set slew_changed [expr {[cell_masters] ne $masters_before}]
   if {[route_repairs]} {
     set overflow congested
   }
   signal_cap_scale 1.0
+  if {$slew_changed && $overflow eq "0"} {
+    set overflow [repair_timing_on_routes $build_dir/5_route_congestion.rpt 0]
+  }
 }
+signal_cap_scale $groute_cap_scale
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 check_placement
 
 # setup on the scaled capacitance, hold on the platform's
