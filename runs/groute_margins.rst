@@ -98,3 +98,40 @@ the platform's file. With the resistance kept, the scale of 1.25 moves the
 worst path by 99 ps on these routes, about the whole gap of the run of 12:18
 (+3.4 ps on the platform's values at global route, -81.9 ps at sign-off), so
 the queue partition's setup margin is 10 ps again.
+
+Queue partition on the scale with the resistance
+------------------------------------------------
+
+Global routes of 2026-12-24 01:14 (commit ``0633507``). The setup repair
+started at -126.2 ps on the scaled capacitance with the resistance and met its
+10 ps margin in its first round (650 cells resized, 62 buffers); hold, scan
+hold (2,594 delay cells) and memory hold followed, and two more rounds held
+setup at +10.1 ps and hold at +3.0 ps. The second slew repair then found 13
+pins over the limit (up to 0.406 ns at SS, the figure of the whole run of
+18:15) and added 24 buffers, whose legalization moved cells by up to 19.7 um,
+after which setup read -41.1 ps on the scaled capacitance and hold -14.1 ps.
+The stage now repairs timing again where the slew repair changed a cell
+(commit ``637993a``); that run had not ended when this record was written.
+The queue partition was not routed in this pass: its route stage takes
+about three and a half hours.
+
+Slice: whole run and ECO round
+------------------------------
+
+The slice, routed to no marker in ten passes (00:10, 1 h 48 min on 8 threads
+beside the queue partition's stages), was finished from its route stage and
+judged by a whole run at 00:17 (recorded): 27 checks pass, setup +36.8 ps at
+SS, and hold misses by 0.9 ps at FF on 3 input ports' paths (res1_tag[3] to
+``g_channel[1].u_input.result_tag[3]_reg/D`` the worst; -3.4 ps on 12 at
+20:12). Sign-off's input budgets count from its reference register
+(``u_pool.entry_operand[1114]_reg``, clocked 20 ps before the capturing
+register at FF), and the global-route stage reads the constraints, and with
+them its reference register, before any wire is estimated.
+
+The ECO stage's round on that layout (commit ``387f628``) repairs only the
+input ports' registers, to 3 ps on the constraints read again on the
+extracted wires. Read so, the worst hold went from +0.455 ps to -1.014 ps;
+9 inputs took a delay cell, and 34 nets changed (25 with wires). Its router
+stopped once with DRT-1231 on an unchanged register's scan enable
+(``u_pool.entry_operand[1427]_reg/SE``) in its first pass, and the stage's
+retry took that cell's nets' wires up and routed again.

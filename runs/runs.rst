@@ -1182,3 +1182,75 @@ buffers that placement adds.
      - 11,148
      - 79,231
      - ``partition_clock_balance.rst``
+   * - 2026-12-23 22:17
+     - adu_slice
+     - margins by kind of path (commit fdf44e8)
+     - global route
+     - 0 (+0.029)
+     - 0
+     - +0.002
+     - 0
+     - -
+     - 6,160
+     - 43,507
+     - ``groute_margins.rst``
+   * - 2026-12-24 00:10
+     - adu_slice
+     - as above, 8 threads, ten passes
+     - detailed route
+     - 0
+     - 0
+     - +0.002
+     - -
+     - 0
+     - 6,160
+     - 43,507
+     - ``groute_margins.rst``
+   * - 2026-12-24 00:12
+     - adu_slice
+     - finished from the route stage (sign-off run 00:17)
+     - fill and extraction
+     - 0
+     - 0
+     - -0.001
+     - -
+     - 0
+     - 6,160
+     - 43,507
+     - ``groute_margins.rst``
+   * - 2026-12-23 23:13
+     - adu_queue
+     - margins by kind of path, setup margin 40 ps, scale without resistance
+     - global route
+     - 0 (+0.024 scaled; -0.043 with the resistance)
+     - 0
+     - +0.004
+     - 0
+     - -
+     - 11,182
+     - 79,700
+     - ``groute_margins.rst``
+   * - 2026-12-24 01:14
+     - adu_queue
+     - scale with the resistance (commit 0633507)
+     - global route
+     - -0.041 (scaled, after the second slew repair)
+     - -0.14
+     - -0.014
+     - 0
+     - -
+     - 11,283
+     - 80,974
+     - ``groute_margins.rst``
+   * - 2026-12-24 00:50
+     - adu_top
+     - partition views of the slice's finished layout and the queue partition's tree
+     - global route
+     - 0
+     - 0
+     - 0.000
+     - 0
+     - -
+     - 3,217
+     - 22,652
+     - ``groute_margins.rst``
