@@ -85,13 +85,14 @@ $(PARTITIONS:%=build/%/5_eco.sig): build/%/5_eco.sig: build/%/5_route.odb FORCE
 $(PARTITIONS:%=build/%/5_eco2.sig): build/%/5_eco2.sig: build/%/5_eco.odb FORCE
 	@$(SIGNATURE) $@ $< flow/eco.tcl flow/extract.tcl flow/repair.tcl $(SHARED) flow/$*/settings.tcl constraints/$*.func.sdc
 
-# The finishing stage reads the route stage's database at the queue partition. Setup, hold and slew
-# are repaired on the global routes with the margins that extraction needs, and the ECO stage's
-# reroute of the changed nets, after every repair, did not converge at either partition (the slice's
-# router left 9,212, 4,212 and 10,043 markers in its passes). The slice's finishing stage reads its
-# first ECO round, which repairs hold on the input ports' registers alone (flow/eco.tcl). The
-# rounds stay available as make <level>-eco and -eco2.
-ECO_LAST_adu_slice := 5_eco
+# The finishing stage reads the route stage's database at each partition. Setup, hold and slew are
+# repaired on the global routes with the margins that extraction needs, and the ECO stage's reroute
+# of the changed nets did not converge at either partition: after every repair the slice's router
+# left 9,212, 4,212 and 10,043 markers in its passes, and its round of the input ports' hold alone
+# (9 delay cells, 34 nets changed) left 1,151 markers after its first pass and 1,145 partway
+# through its second on 2026-12-24, when it was stopped. The rounds stay available as
+# make <level>-eco and -eco2.
+ECO_LAST_adu_slice := 5_route
 ECO_LAST_adu_queue := 5_route
 
 .SECONDEXPANSION:

@@ -54,7 +54,10 @@ set slew_margin 20
 # on the extracted wires: the slice's whole run of 2026-12-24 00:17 missed only hold, by 0.9 ps at FF
 # on 3 input ports' paths, where its global-route stage had read each of them above its 6 ps
 # margin, on a reference register chosen before any wire was estimated. Its round of all repairs
-# on the layout of 12:21 changed 812 nets, and their route did not converge.
+# on the layout of 12:21 changed 812 nets, and their route did not converge. Neither did this
+# round's on the layout of 2026-12-24 00:10 (34 nets changed; 1,151 markers after the router's
+# first pass, 1,145 partway through its second, when it was stopped), so the slice finishes from its
+# route stage (Makefile, ECO_LAST_adu_slice).
 set eco_scope [dict get {adu_slice {input hold} adu_queue all adu_top all} $level]
 set input_hold_margin 3
 

@@ -135,3 +135,23 @@ extracted wires. Read so, the worst hold went from +0.455 ps to -1.014 ps;
 stopped once with DRT-1231 on an unchanged register's scan enable
 (``u_pool.entry_operand[1427]_reg/SE``) in its first pass, and the stage's
 retry took that cell's nets' wires up and routed again.
+Its router then left 1,151 markers after its first pass and 1,145 at 40% of
+its second (02:12), so the round was stopped as not converging and the slice
+finishes from its route stage; the hold miss stays open. The cause of so many
+markers from 25 rerouted nets was not traced. The next step is upstream: read
+the constraints again on the estimated wires in the global-route stage, where
+the input margin is applied.
+
+The top on these views
+----------------------
+
+The top was built again from synthesis on the slice's finished views (00:12)
+and the queue partition's clock-tree views (00:01):
+
+- global route (00:50): setup and hold met, no overflow, 22,652 cells;
+- route stage (01:34): 279 markers after three passes, 41 minutes on 6
+  threads, peak 15.7 GB;
+- ECO stage, first round: setup -28.3 ps and hold -38.9 ps on the extracted
+  wires, +20.5 ps and +5.0 ps on estimates after its repairs, 5,640 nets
+  changed (3,341 with wires); its route had not ended when this pass
+  ended, and no whole run was made on the top.
