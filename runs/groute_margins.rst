@@ -111,7 +111,15 @@ pins over the limit (up to 0.406 ns at SS, the figure of the whole run of
 18:15) and added 24 buffers, whose legalization moved cells by up to 19.7 um,
 after which setup read -41.1 ps on the scaled capacitance and hold -14.1 ps.
 The stage now repairs timing again where the slew repair changed a cell
-(commit ``637993a``); that run had not ended when this record was written.
+(commit ``637993a``). Run so (02:27), the repeated rounds read +10.1 ps in
+each repair and hold +3.0 ps, but the stage ended at setup -41.3 ps on the
+scaled capacitance (TNS -0.13 ns). The worst path ends at a memory's write
+data (``u_command_queue2.u_ram_high.u_macro/wdata_in[38]``) through a hold
+buffer and a memory hold delay cell (``memory_hold929681``, 82.6 ps at SS
+with a 97.6 ps slew). The memory and scan delay cells are kept or taken out
+on the setup slack that the hold repair reads, which is now on the
+platform's capacitance, so a cell that costs setup only on the scaled one is
+kept. Next: judge the delay cells' setup floor on the scaled capacitance.
 The queue partition was not routed in this pass: its route stage takes
 about three and a half hours.
 

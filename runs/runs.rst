@@ -1254,3 +1254,15 @@ buffers that placement adds.
      - 3,217
      - 22,652
      - ``groute_margins.rst``
+   * - 2026-12-24 02:27
+     - adu_queue
+     - timing repaired again after the second slew repair (commit 637993a)
+     - global route
+     - -0.041 (scaled)
+     - -0.13
+     - +0.003
+     - 0
+     - -
+     - 11,283
+     - 80,976
+     - ``groute_margins.rst``
