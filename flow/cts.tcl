@@ -90,12 +90,9 @@ puts "[llength $boundary_registers] boundary registers, $delay_stages delay stag
 
 # port budgets follow the tree, so the constraints are read again with it in place
 set ::clock_tree_built 1
-read_constraints constraints/$level.func.sdc
-
 # scan_en is left free in this session so that the QN to SI links of the shift mode get hold
 # repair; its own paths are constant in both modes and are not timed
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+read_func_constraints_scan_free
 
 # setup and hold repair at both corners
 repair_after_tree 0

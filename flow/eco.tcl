@@ -31,9 +31,7 @@ if {$level eq "adu_top"} {
 }
 read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
-read_constraints constraints/$level.func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+read_func_constraints_scan_free
 use_routing_layers
 set_wire_rc -clock -layer M5
 
@@ -178,9 +176,7 @@ if {$eco_scope eq "all"} {
   # the new clock-leaf buffers estimated by the repair above, as sign-off reads them. Read only once,
   # before any parasitics, the slice's input hold read +5 ps in this stage and -25 ps at sign-off,
   # whose reference register is clocked 38 ps before the capturing one.
-  read_constraints constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  read_func_constraints_scan_free
   # Buffer removal merges two nets' global routes, which stopped the queue partition's setup repair
   # with GRT-0703 (no routing segment at a pin position), so buffers are kept.
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
@@ -189,9 +185,7 @@ if {$eco_scope eq "all"} {
   puts "before the repairs, on the extracted wires:"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  read_constraints constraints/$level.func.sdc
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  read_func_constraints_scan_free
   puts "constraints read again on the extracted wires:"
   report_worst_slack -min -digits 3
   report_checks -path_delay min -format end -group_path_count 10

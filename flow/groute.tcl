@@ -9,9 +9,7 @@ foreach corner {slow fast} {
 }
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/$level.func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+read_func_constraints_scan_free
 use_routing_layers
 set_wire_rc -clock -layer M5
 
@@ -43,6 +41,13 @@ global_route -verbose -congestion_iterations 100 -congestion_report_file $build_
 # estimates (187 ps at SS here against 137.6 ps at sign-off on the same pin), hence 80 ps.
 estimate_parasitics -global_routing
 buffer_slow_clock_sinks 80 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$primary_suffix] route_clock_sink_buffer
+
+# The constraints again, on the estimated clock wires with the sink buffers above: the port budgets
+# count from the register nearest the mean clock arrival, which the SDC finds when it is read. Read
+# only before the wires were estimated, the slice's input hold read +2.1 ps here and -0.9 ps at FF
+# at sign-off (whole run of 2026-12-24 00:17, 3 endpoints), and read again on extracted wires in
+# the ECO stage it moved from +0.455 to -1.014 ps.
+read_func_constraints_scan_free
 
 # The signal layers' capacitance for the repairs, scaled by level from the platform's values that
 # use_routing_layers set. On the queue partition's layout of 2026-12-23 (whole run of 12:18),

@@ -450,6 +450,64 @@ proc repair_pin_hold {pins margin setup_floor cell label} {
   return [expr {$total - $removed}]
 }
 
+# The delay cells of repair_pin_hold with the given labels whose loads' setup slack is below the
+# floor (in ps) on the present parasitics are taken out, one at a time, each load judged again
+# after the last removal. repair_pin_hold judges setup on the platform's capacitance, and where the
+# global-route stage scales it for setup, a cell kept so can miss there: on the queue partition's
+# global routes of 2026-12-24 02:27 the worst path (setup -41.3 ps on the scaled capacitance) ended
+# at a memory's write-data input through a memory delay cell of 82.6 ps. Returns the number taken
+# out.
+proc release_hold_cells {labels setup_floor} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach label $labels {
+      if {[string match ${label}_hold* $name]} {
+        lappend names $name
+      }
+    }
+  }
+  set released 0
+  foreach name $names {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set inner NULL
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inner [$iterm getNet]
+      }
+    }
+    set loads {}
+    set worst INF
+    foreach iterm [$inner getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst eq "INF" || $worst >= $setup_floor} {
+      continue
+    }
+    set outer [[$buffer findITerm A] getNet]
+    foreach load $loads {
+      $load disconnect
+      $load connect $outer
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
+    incr released
+  }
+  puts "[join $labels { and }] hold: $released of [llength $names] delay cells taken out below $setup_floor ps of setup"
+  return $released
+}
+
 # Scan links get a hold margin from delay cells in front of the scan input alone, which no
 # functional path crosses, so setup keeps its slack. The routed levels missed hold by 15 to 66 ps on
 # scan links only, after a repair at no margin on estimated wires.
@@ -537,6 +595,16 @@ proc signal_cap_scale {scale} {
   set ::signal_cap_now $scale
 }
 
+# The functional constraints with the scan enable left free, so that the shift mode's links get
+# hold repair: read by the global-route and ECO stages, and again wherever the clock's wires
+# change, since the port budgets count from the register nearest the mean clock arrival, found when
+# the constraints are read.
+proc read_func_constraints_scan_free {} {
+  read_constraints constraints/$::level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
 # Timing repair on the global routes, with hold margins for the change to extracted wires on the
 # scan links, the memories' inputs and the input ports' registers. Hold is repaired in one call or
 # in rounds. The global-route stage may give other margins in ps (groute_setup_margin,
@@ -568,6 +636,13 @@ proc repair_on_routes {hold_rounds} {
   repair_memory_hold 20 10 HB1xp67_ASAP7_75t_R
   if {$input_hold_margin > 0} {
     repair_input_hold $input_hold_margin 10 HB1xp67_ASAP7_75t_R
+  }
+  if {$cap_scale != 1.0} {
+    signal_cap_scale $cap_scale
+    estimate_parasitics -global_routing
+    release_hold_cells {memory input} 10
+    signal_cap_scale 1.0
+    estimate_parasitics -global_routing
   }
   return [route_repairs]
 }

@@ -12,9 +12,7 @@ read_db $build_dir/5_cts.odb
 # temp_word as in the floorplan
 suppress_message STA 1554
 set ::clock_tree_built 1
-read_constraints constraints/$level.func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+read_func_constraints_scan_free
 use_routing_layers
 set_wire_rc -clock -layer M5
 
@@ -80,8 +78,10 @@ save_image -area [list 0 0 [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 10
 
 # Repair on the global routes as in the partitions, hold in rounds (see repair_hold_rounds). The
 # top's incremental routes after its repairs have ended on overflow on M6 (GRT-0116) where the whole
-# route before them had none, so the shared repair routes the design again in full then.
+# route before them had none, so the shared repair routes the design again in full then. The
+# constraints are read again on the estimated clock wires, as in the partitions' global-route stage.
 estimate_parasitics -global_routing
+read_func_constraints_scan_free
 repair_design -slew_margin 20
 if {[route_repairs]} {
   set overflow congested
