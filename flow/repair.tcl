@@ -451,61 +451,55 @@ proc repair_pin_hold {pins margin setup_floor cell label} {
 }
 
 # The delay cells of repair_pin_hold with the given labels whose loads' setup slack is below the
-# floor (in ps) on the present parasitics are taken out, one at a time, each load judged again
-# after the last removal. repair_pin_hold judges setup on the platform's capacitance, and where the
-# global-route stage scales it for setup, a cell kept so can miss there: on the queue partition's
-# global routes of 2026-12-24 02:27 the worst path (setup -41.3 ps on the scaled capacitance) ended
-# at a memory's write-data input through a memory delay cell of 82.6 ps. Returns the number taken
-# out.
+# floor (in ps) on the present parasitics are taken out. repair_pin_hold judges setup on the
+# platform's capacitance, and where the global-route stage scales it for setup, a cell kept so can
+# miss there: on the queue partition's global routes of 2026-12-24 02:27 the worst path (setup
+# -41.3 ps on the scaled capacitance) ended at a memory's write-data input through a memory delay
+# cell of 82.6 ps. All are judged first and then taken out together by the resizer: taken out one
+# at a time by odb, with timing read between, the queue partition's stage stopped in OpenSTA's
+# required-time search (signal 11, 10:52). Returns the number taken out.
 proc release_hold_cells {labels setup_floor} {
   set block [ord::get_db_block]
+  set total 0
   set names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    set labelled 0
     foreach label $labels {
       if {[string match ${label}_hold* $name]} {
-        lappend names $name
+        set labelled 1
       }
     }
-  }
-  set released 0
-  foreach name $names {
-    set buffer [$block findInst $name]
-    if {$buffer eq "NULL"} {
+    if {!$labelled} {
       continue
     }
-    set inner NULL
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inner [$iterm getNet]
+    incr total
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
       }
-    }
-    set loads {}
-    set worst INF
-    foreach iterm [$inner getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slack [get_property $pin slack_max]
-        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
-          set worst $slack
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set slack [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slack_max]
+        if {$slack ne "INF" && $slack < $setup_floor} {
+          lappend names $name
+          break
         }
       }
     }
-    if {$worst eq "INF" || $worst >= $setup_floor} {
-      continue
-    }
-    set outer [[$buffer findITerm A] getNet]
-    foreach load $loads {
-      $load disconnect
-      $load connect $outer
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $inner
-    incr released
   }
-  puts "[join $labels { and }] hold: $released of [llength $names] delay cells taken out below $setup_floor ps of setup"
-  return $released
+  set names [lsort -unique $names]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  set left [llength [lmap name $names {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}]]
+  if {$left} {
+    error "release_hold_cells: $left of [llength $names] delay cells still in place after remove_buffers"
+  }
+  puts "[join $labels { and }] hold: [llength $names] of $total delay cells taken out below $setup_floor ps of setup"
+  return [llength $names]
 }
 
 # Scan links get a hold margin from delay cells in front of the scan input alone, which no
