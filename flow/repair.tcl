@@ -427,19 +427,16 @@ proc repair_pin_hold {pins margin setup_floor cell label} {
         lappend kept $pin
         continue
       }
-      set load [sta::sta_to_db_pin $pin]
-      set inner [$load getNet]
-      set buffer NULL
-      foreach iterm [$inner getITerms] {
+      set buffer {}
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-          set buffer [$iterm getInst]
+          set buffer [[$iterm getInst] getName]
         }
       }
-      set outer [[$buffer findITerm A] getNet]
-      $load disconnect
-      $load connect $outer
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $inner
+      if {$buffer eq ""} {
+        error "repair_pin_hold: no delay cell in front of [get_full_name $pin]"
+      }
+      remove_buffers $buffer
       incr removed
     }
     set pins $kept
