@@ -163,3 +163,60 @@ and the queue partition's clock-tree views (00:01):
   wires, +20.5 ps and +5.0 ps on estimates after its repairs, 5,640 nets
   changed (3,341 with wires); its route had not ended when this pass
   ended, and no whole run was made on the top.
+
+Constraints on the estimated wires, delay cells on the scale
+------------------------------------------------------------
+
+Runs of 2026-12-24 from 08:45 on a new machine, every partition built again
+from synthesis (commits ``5b7b751`` to ``b6110ec``).
+
+The global-route stage now reads the constraints again once the clock's
+wires are estimated, as sign-off reads them on the extracted wires, so that
+the input budgets count from the same reference register. On the slice's
+global routes (09:19) that found 23 input ports' register inputs below the
+6 ps margin, where the stage of 22:17 had found 4, and each took a delay
+cell. Setup read +32.6 ps and hold +2.1 ps (43,531 cells).
+
+The queue partition's memory and input delay cells are judged again on the
+scaled capacitance after the hold repairs (``release_hold_cells``), and taken
+out where a load's setup slack is below 10 ps. Its first run stopped with
+signal 11 in OpenSTA's required-time search (10:52) right after the memory
+hold repair, where the cells were taken out one at a time through odb with
+timing read between. On the slice's placement the same odb removal of 7
+memory delay cells left the worst hold at -10.421 ps, against -3.985 ps
+before they were inserted, so the timing graph did not match the netlist.
+The cells are now all judged first and taken out by ``remove_buffers``, which
+gives back -3.985 ps; ``repair_pin_hold`` takes its own cells out the same
+way. Both were tested on the slice's placement with setup floors that keep
+every cell and none.
+
+The slice routed to no marker in seven passes (12,152, 1,627, 1,112, 10, 2,
+2 and 0; 1 h 58 min on 8 threads, peak 16.5 GB, 11:31) and was finished from
+its route stage (11:34): setup +38.6 ps and hold +1.1 ps on the finishing
+stage's extraction, scan links +1.1 ps.
+
+The queue partition's global routes of 13:19 (commit ``b6110ec``), after 3 h
+20 min with its tree (setup repair from -126.2 ps, 2,594 scan delay cells):
+
+::
+
+    run     setup (SS, scaled)   TNS        hold (FF)   cells
+    02:27   -41.3 ps             -0.13 ns   +3.0 ps     80,976
+    13:19   -19.1 ps             -0.04 ns   +3.5 ps     80,983
+
+Each round of the repair loop took out 18 to 30 memory delay cells (of 378
+to 412) on the scaled capacitance, and each round's setup repair met its
+10 ps margin (+10.1 ps in the last). The stage still ends at -19.1 ps on 3
+endpoints (``pin_word[110]_reg/D`` the worst), since the last round's
+``repair_timing -hold``, which judges setup on the platform's capacitance,
+mended 1 ps of hold there by resizing 2 cells and one hold buffer. The next
+step is to judge that repair's setup on the scale as well, for example by
+giving it the scale's gap as its setup margin. The queue partition was not
+routed in this pass, since its route stage takes about three and a half
+hours.
+
+The slice's whole run of 14:34 (recorded) gives SIGNOFF PASS: 28 checks
+pass, setup +38.6 ps at SS and hold +1.1 ps at FF in both modes, no router
+or deck marker and no LVS short. Its first whole run on this layout (14:19)
+failed only on the stale pending row for the input hold miss, which no
+longer failed, and was stopped once that showed; the row was removed.

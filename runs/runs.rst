@@ -1266,3 +1266,63 @@ buffers that placement adds.
      - 11,283
      - 80,976
      - ``groute_margins.rst``
+   * - 2026-12-24 09:19
+     - adu_slice
+     - constraints read again on the estimated clock wires (commit 5b7b751)
+     - global route
+     - +0.033
+     - 0
+     - +0.002
+     - 0
+     - -
+     - 6,162
+     - 43,531
+     - ``groute_margins.rst``
+   * - 2026-12-24 10:52
+     - adu_queue
+     - delay cells judged on the scaled capacitance, taken out through odb (commit 5b7b751)
+     - global route, stopped by signal 11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``groute_margins.rst``
+   * - 2026-12-24 11:31
+     - adu_slice
+     - as at 09:19, 8 threads, seven passes
+     - detailed route
+     - 0
+     - 0
+     - +0.002
+     - -
+     - 0
+     - 6,162
+     - 43,531
+     - ``groute_margins.rst``
+   * - 2026-12-24 11:34
+     - adu_slice
+     - finished from the route stage (sign-off run 14:34)
+     - fill and extraction
+     - +0.039
+     - 0
+     - +0.001
+     - -
+     - 0
+     - 6,162
+     - 43,531
+     - ``groute_margins.rst``
+   * - 2026-12-24 13:19
+     - adu_queue
+     - delay cells taken out with remove_buffers (commit b6110ec)
+     - global route
+     - -0.019 (scaled)
+     - -0.04
+     - +0.003
+     - 0
+     - -
+     - 11,285
+     - 80,983
+     - ``groute_margins.rst``

@@ -39,18 +39,18 @@ adu_slice,bench_result_latency_cycles,6
 adu_slice,bench_temperature_to_alarm_offset,4
 adu_slice,bench_wakeup_to_port_cycles,10
 adu_slice,bench_writeback_per_kcycle,3998
-adu_slice,cell_area_um2,6160.21
+adu_slice,cell_area_um2,6161.68
 adu_slice,core_area_um2,10753.3
 adu_slice,die_area_um2,11167.6
 adu_slice,excepted_endpoints,0
 adu_slice,exceptions,4
-adu_slice,hold_slack_ns,-0.000867
+adu_slice,hold_slack_ns,0.001066
 adu_slice,period_ns,1.176
-adu_slice,power_mw,32.4109
-adu_slice,setup_slack_ns,0.03677
+adu_slice,power_mw,32.4124
+adu_slice,setup_slack_ns,0.038634
 adu_slice,synth_cells,37897
 adu_slice,timed_endpoints,29024
-adu_slice,wire_length_um,272165
+adu_slice,wire_length_um,272145
 adu_top,bench_alarm_throttle_cycles,4
 adu_top,bench_cmd_latency_cycles,9
 adu_top,bench_four_core_issue_per_kcycle,4000
