@@ -217,6 +217,6 @@ hours.
 
 The slice's whole run of 14:34 (recorded) gives SIGNOFF PASS: 28 checks
 pass, setup +38.6 ps at SS and hold +1.1 ps at FF in both modes, no router
-or deck marker and no LVS short. Its first whole run on this layout (14:19)
+or deck marker and no LVS short. Its first whole run on this layout (started 13:58)
 failed only on the stale pending row for the input hold miss, which no
 longer failed, and was stopped once that showed; the row was removed.
