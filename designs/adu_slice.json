@@ -64,7 +64,7 @@
       "+test=one_acc_per_slice +seed=1",
       "+test=full +seed=1",
       "+test=reset +seed=1..2",
-      "+test=queue_order,config_order,buffer_drain +seed=1",
+      "+test=queue_order,config_order,buffer_drain,buffer_refill +seed=1",
       "+test=pass_counter,oldest_select,slot_phase +seed=1"
     ]
   },

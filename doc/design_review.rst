@@ -393,10 +393,62 @@ the slot's class as if the configuration command were the oldest, so the
 accelerator command waits past its slot. It is not equivalent. Entry 9 is
 written only while entries 0 to 8 are in use, and entry 4 must then be
 emptied and written again while entries 0 to 3 stay in use and the command in
-entry 9 outlasts every other older one. No run of the bench builds that
+entry 9 outlasts every other older one. None of the runs above builds that
 history. A monitor in a copy of the bench counted no cycle with an
 accelerator command in entry 9 as the oldest and a configuration command in
-entry 4 as the next oldest over the whole list of runs.
+entry 4 as the next oldest over their whole list.
+
+The buffer_refill run builds that history in slice 1's buffer. A lone read of
+slice 1 finds the configuration path idle and leaves from the pin flop in the
+cycle in which it arrives, so its reply gives the block's fixed delay. The
+other slices then keep the path busy with reads of their own, and slice 1's
+reads leave one in every eighth cycle. Ten reads fill entries 0 to 8, three
+more take entries 1 to 3 once the reads there have left, X for queue K takes
+entry 9, and the read C takes entry 4 once the read there has left. When the
+last read ahead of X leaves, X is the oldest stored command and C the next
+oldest. The other slot holders of queue K write a command into it in each of
+their slots, so X can be written only in a slot of slice 1. By the chapter
+Specification (section Input buffers) it must be written in the first of them
+from the second cycle after that read left. The bench finds that cycle from
+the read's reply and checks that X shows before every command written into
+queue K after it. Twelve episodes cover every queue at every slot phase,
+except the four in which X arrives in its own slot and leaves from the pin
+flop.
+
+On the current RTL all twelve episodes pass with X written in the cycle in
+which it is due, and a monitor in a copy of the bench saw X in entry 9 as the
+oldest and C in entry 4 as the next oldest stored command in each of them.
+With entry 9 left out of the test for entry 4 in slice 1's buffer, all twelve
+fail with X written 8 cycles late, the first with "buffer refill: X for queue
+0, due by cycle 131 after the release, shown in cycle 141 after a command of
+slice 2 written in cycle 134". Signoff's checks with the run added to every
+level's list of runs gave the following, with the same draw of mutants as
+above. The bench runs together take 5.4 to 6.6 seconds at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signoff run, 2026-12-24
+     - bench and coverage
+     - mutants caught, all and control
+     - survivors
+   * - ``adu_queue``
+     - 14:48, bench, coverage and mutants
+     - every run passes, 100% of lines and branches
+     - 30 of 30, 20 of 20
+     - none
+   * - ``adu_slice``
+     - 14:59, bench and mutants
+     - every run passes
+     - 30 of 30, 19 of 20
+     - the ready history's reset in the slice input buffer
+   * - ``adu_top``
+     - 15:02, bench and mutants
+     - every run passes
+     - 30 of 30, 19 of 20
+     - ``committed == DEPTH`` stuck at 1 in the ready of a slice input
+       buffer
 
 The survivor in the slice input buffer drops the reset of the ready history,
 the last three values of ``chK_cmd_ready``. The chapter Interface (section

@@ -3831,6 +3831,177 @@ module adu_tb;
     $display("buffer drain: commands drained in consecutive cycles in %0d of 128 episodes", drained_in_a_row);
   endtask
 
+  // input buffer refill
+  // slice 1 fills entries 0 to 8 of its input buffer with configuration reads while the other
+  // slices keep the configuration path busy, so that one of its reads leaves in every eighth
+  // cycle. three more reads take entries 1 to 3 once the reads there have left, X for queue K
+  // takes entry 9, and the read C takes entry 4 once the read there has left. when the last read
+  // ahead of X leaves, X is the oldest stored command and C in entry 4 the next. the other slot
+  // holders of queue K write a command into it in each of their slots, so X must be written at
+  // the first slot of its own from the second cycle after that read left
+  int refill_labels [$];
+  longint refill_arrival [$];
+  int refill_checked;
+
+  task automatic refill_episode(int queue, int phase);
+    int label_lone;
+    int labels_ahead [$];
+    longint arrival_ahead [$];
+    int label_x;
+    int label_c;
+    longint start;
+    longint last_left;
+    longint deadline;
+    int reply_delay;
+    int later;
+    int late;
+    command_record record_x;
+    command_record record_lone;
+
+    start = cycle + 12;
+    while (partition_slot(start) != phase) begin
+      start++;
+    end
+
+    // other slices: reads from cycle start + 1, and the slot holders' commands for queue K
+    refill_labels.delete();
+    refill_arrival.delete();
+    for (int other = 0; other < 4; other++) begin
+      int index;
+      if (other == 1) begin
+        continue;
+      end
+      for (int read = 0; read < 16; read++) begin
+        longint arrival;
+        arrival = (read < 3) ? start + 1 + read : start + 8 * (read - 2);
+        void'(push(2 * other + 1, config_command(read % THREADS, 40 + read / THREADS, 1'b0, ADDRESS_ID, '0),
+                   arrival - PARTITION_ARRIVAL));
+      end
+      index = 0;
+      for (longint arrival = start + 28; arrival <= start + 124; arrival++) begin
+        if ((other + partition_slot(arrival)) % 4 == queue) begin
+          refill_labels.push_back(push(2 * other, make_command(queue, index % THREADS, 8 + index / THREADS, 1'b0, 0),
+                                       arrival - PARTITION_ARRIVAL));
+          refill_arrival.push_back(arrival);
+          index++;
+        end
+      end
+    end
+
+    // slice 1: a lone read, ten reads, three reads, X and C
+    // the lone read finds the configuration path idle and leaves from the pin flop in the cycle
+    // it arrives, so its reply gives the block's fixed delay, and the other slices' reads then
+    // take the path in turn until slice 1's next read leaves in cycle start + 8
+    label_lone = push(3, config_command(0, 19, 1'b0, ADDRESS_ID, '0), start - PARTITION_ARRIVAL);
+    for (int read = 0; read < 10; read++) begin
+      labels_ahead.push_back(push(3, config_command((read + 1) % THREADS, 20 + (read + 1) / THREADS, 1'b0, ADDRESS_ID,
+                                                    '0), start + 1 + read - PARTITION_ARRIVAL));
+      arrival_ahead.push_back(start + 1 + read);
+    end
+    for (int read = 0; read < 3; read++) begin
+      labels_ahead.push_back(push(3, config_command(read + 2, 24, 1'b0, ADDRESS_ID, '0),
+                                  start + 33 + read - PARTITION_ARRIVAL));
+      arrival_ahead.push_back(start + 33 + read);
+    end
+    label_x = push(2, make_command(queue, 0, 30, 1'b0, 0), start + 37 - PARTITION_ARRIVAL);
+    label_c = push(2, config_command(0, 31, 1'b0, ADDRESS_ID, '0), start + 38 - PARTITION_ARRIVAL);
+
+    wait_done(label_lone, 600, "lone configuration read");
+    foreach (labels_ahead[index]) begin
+      wait_done(labels_ahead[index], 600, "configuration read ahead of X");
+    end
+    wait_done(label_x, 600, "X");
+    wait_done(label_c, 600, "C");
+    foreach (refill_labels[index]) begin
+      wait_done(refill_labels[index], 600, "command for queue K");
+    end
+    wait_cycles(4);
+
+    // preconditions
+    record_lone = record_of(label_lone);
+    if (record_lone == null || record_lone.transfer_cycle != start - PARTITION_ARRIVAL) begin
+      fail("buffer refill precondition: lone read not transferred in its cycle");
+      return;
+    end
+    foreach (labels_ahead[index]) begin
+      command_record record;
+      record = record_of(labels_ahead[index]);
+      if (record == null || record.transfer_cycle != arrival_ahead[index] - PARTITION_ARRIVAL) begin
+        fail($sformatf("buffer refill precondition: read %0d ahead of X not transferred in its cycle", index));
+        return;
+      end
+    end
+    record_x = record_of(label_x);
+    if (record_x == null || record_x.transfer_cycle != start + 37 - PARTITION_ARRIVAL) begin
+      fail("buffer refill precondition: X not transferred in its cycle");
+      return;
+    end
+    foreach (refill_labels[index]) begin
+      command_record record;
+      record = record_of(refill_labels[index]);
+      if (record != null && record.transfer_cycle != refill_arrival[index] - PARTITION_ARRIVAL) begin
+        fail($sformatf("buffer refill precondition: command of core %0d for queue %0d presented for cycle %0d, transferred in %0d",
+                       record.core, queue, refill_arrival[index] - PARTITION_ARRIVAL, record.transfer_cycle));
+        return;
+      end
+    end
+
+    // X is written by the deadline and so shows before every command written into queue K after it
+    reply_delay = int'(record_lone.writeback_cycle - start);
+    last_left = record_of(labels_ahead[labels_ahead.size() - 1]).writeback_cycle - reply_delay;
+    deadline = last_left + 2;
+    while ((1 + partition_slot(deadline)) % 4 != queue) begin
+      deadline++;
+    end
+    later = 0;
+    late = 0;
+    foreach (refill_labels[index]) begin
+      command_record other;
+      if (refill_arrival[index] <= deadline) begin
+        continue;
+      end
+      other = record_of(refill_labels[index]);
+      later++;
+      if (other != null && other.issued && other.port_cycle < record_x.port_cycle) begin
+        if (late == 0) begin
+          fail($sformatf("buffer refill: X for queue %0d, due by cycle %0d after the release, shown in cycle %0d after a command of slice %0d written in cycle %0d",
+                         queue, deadline - release_at, record_x.port_cycle - release_at, other.core / 2,
+                         refill_arrival[index] - release_at));
+        end
+        late++;
+      end
+    end
+    if (later < 2) begin
+      fail($sformatf("buffer refill precondition: %0d commands for queue %0d written after the deadline of X", later,
+                     queue));
+    end
+    refill_checked++;
+    $display("buffer refill: queue %0d, lone read in cycle %0d after the release with slot U %0d, last read ahead of X left in %0d, X due by %0d, shown in %0d",
+             queue, start - release_at, phase, last_left - release_at, deadline - release_at,
+             record_x.port_cycle - release_at);
+  endtask
+
+  // every queue at every slot phase, except where X arrives in its own slot and is written from
+  // the pin flop
+  task automatic test_buffer_refill();
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 2);
+    end
+    refill_checked = 0;
+    for (int queue = 0; queue < ACCELERATORS; queue++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        if ((1 + phase + 37) % 4 == queue) begin
+          continue;
+        end
+        refill_episode(queue, phase);
+        drain(600);
+      end
+    end
+    $display("buffer refill: X checked in %0d of 12 episodes", refill_checked);
+  endtask
+
   function automatic void check_test_end();
     int stale;
     if (model.outstanding > 0) begin
@@ -3866,6 +4037,7 @@ module adu_tb;
       "config_order": test_config_order();
       "slot_phase": test_slot_phase();
       "buffer_drain": test_buffer_drain();
+      "buffer_refill": test_buffer_refill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_test_end();
