@@ -130,7 +130,8 @@ clock gate is open while ``scan_en`` is 1.
 
 The scan inputs are driven as by a ``BUFx2_ASAP7_75t_R`` and the outputs load
 4 fF. In mode ``shift`` the core and accelerator ports keep their functional
-budgets.
+budgets. In mode ``shift`` every flop holds scan data and no functional rule
+holds, so mode ``func`` begins with a reset.
 
 Pins
 ----

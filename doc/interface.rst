@@ -255,9 +255,11 @@ Credits
 
 Each accelerator holds ``RESULT_CREDITS`` (8) result credits after its own
 reset. It may raise ``accM_res_valid`` only while it holds a credit, and it
-spends one for each result. The unit returns one credit by a one-cycle pulse
+spends one for each result. An accelerator may return its results in any
+order. The unit returns one credit by a one-cycle pulse
 on ``accM_res_credit`` for each result that leaves its result buffer, at most
-one per cycle. The unit sends no pulses at start-up or during reset. An
+one per cycle. A credit returned by a pulse in cycle *p* may be spent from
+cycle *p*. The unit sends no pulses at start-up or during reset. An
 accelerator that leaves its own reset after the unit still starts with its 8
 credits. An accelerator must never be reset without the unit.
 
@@ -355,7 +357,8 @@ Registers
 The sticky alarm is set in every cycle in which the registered alarm is high.
 A rising edge is a cycle in which the registered alarm is high after a cycle in
 which it was low. The registered alarm is not reset, so an alarm that is
-already high when reset ends counts no edge. A read returns the register's value before any change made in the same
+already high when reset ends counts no edge. An access acts on its register 6
+cycles before its reply is on the core's write-back port. A read returns the register's value before any change made in the same
 cycle. A write to a read-only register is ignored.
 
 Where a hardware event and a clearing write meet in one cycle, the event wins.
@@ -369,12 +372,13 @@ Where a hardware event and a clearing write meet in one cycle, the event wins.
    * - STATUS[1]
      - alarm high, write of 1 to bit 1
      - bit stays set
-   * - STATUS[2]
-     - reserved-target command, write of 1 to bit 2
-     - bit stays set
    * - ALARM_COUNT
      - rising edge, any write
      - count becomes 1
+
+A reserved-target command acts on STATUS[2] in the cycle in which the
+configuration block takes it, like an access, so it and a clearing write act
+in the order in which they reach the block.
 
 Sensor interface
 ----------------
@@ -411,7 +415,9 @@ otherwise.
    * - issue
      - one command per cycle from each slice, 4 per cycle for the unit when
        threads are independent, each core's commands are spread evenly over
-       the four accelerators and each accelerator takes one per cycle, at
+       the four accelerators (each group of four consecutive commands of a
+       core, counted from its first, names every accelerator once) and each
+       accelerator takes one per cycle, at
        least 3,990 per 1,000 cycles over a steady window
      - ``issue_per_kcycle``
    * - write-back
@@ -443,7 +449,8 @@ otherwise.
    * - credit return
      - a result on the port in cycle *r* returns its credit on
        ``accM_res_credit`` in cycle *r+4* at the earliest, later if it waits
-       for its core channel
+       for its core channel or behind the pulses of results released before
+       it or with it
      -
 
 Reset
@@ -552,10 +559,11 @@ follows.
      - the event wins (see Registers)
    * - a configuration read and a hardware update of one register in one cycle
      - the read returns the value before the update
-   * - configuration commands of different threads
+   * - configuration commands, of one thread or of different threads
      - executed in the order in which they reach the configuration block,
        which within one slice is that slice's issue order and across slices
-       is free
+       is free, so a thread orders two of its own configuration commands
+       only through a register dependence
    * - results of different threads
      - the order is free
    * - results of one thread

@@ -171,7 +171,8 @@ FIFO after reset. The accelerator holds ``RESULT_CREDITS`` (8) result credits
 after its own reset, and the unit sends no start-up pulses.
 
 The configuration block in the top takes every request in the cycle after
-the queue drives it and drives the reply from a flop within two cycles.
+the queue drives it. It reads or writes the register in the cycle in which it
+takes the request and drives the reply from a flop in the next cycle.
 
 Latency budgets
 ---------------

@@ -219,7 +219,8 @@ Accept
 The slice accepts at most one command per cycle from its two buffer heads,
 alternating between the channels when both heads can be accepted. A head is
 accepted when the pool has a free entry, its thread holds fewer than
-``PARK_PER_THREAD`` parked entries and its ``rd`` is not pending. The ``rd``
+``PARK_PER_THREAD`` parked entries and its ``rd`` is not pending. An entry stops
+counting against ``PARK_PER_THREAD`` from the cycle after its select. The ``rd``
 check reads the scoreboard as it stands at the start of the cycle, so a bit
 cleared by a broadcast lets the head be accepted from the next cycle. This
 keeps the result compare out of the accept decision and is one cycle later
@@ -294,7 +295,8 @@ The issue policy depends on the slot signals from the top.
   room.
 - A pass counter counts every issue that passed over an older ready entry
   whose target had room. When it reaches 4, the next issue takes the oldest
-  ready entry with room, whatever its target, and the counter clears.
+  ready entry with room, whatever its target, and the counter clears, which it
+  does only then and at reset.
 - With ``issue_oldest`` high the slice issues the oldest ready entry with
   room.
 - With ``issue_stop`` high the slice issues nothing in that cycle.
@@ -377,8 +379,9 @@ In every cycle the buffer offers up to two commands, of different classes:
   When that class holds nothing, or when the oldest stored command is a
   configuration command, the oldest eligible stored command is offered
   instead, and failing that the oldest stored command of all. A stored
-  command is eligible when it is a configuration command or when the slot
-  holder of its queue has no command for that queue.
+  command is eligible when it is a configuration command or when the slice
+  that holds its queue's slot in the cycle of the offer had no command for
+  that queue, stored or on its pin flop, two cycles before the offer.
 
 The stored offer is chosen in the cycle before, from the buffer's contents in
 that cycle, and held in a register as a one-hot entry index and its class, so
@@ -390,9 +393,8 @@ with and without the offered command. The arbitration result only picks
 among them. An offer to the queue whose slot the slice holds is always
 granted, so that command is left out of the choice at once. Any other offered
 command that leaves can leave its class empty for the next cycle, in which
-case the buffer offers no stored command. Which queues the slot holders want
-is registered from two cycles before the offer, because it only steers the
-choice.
+case the buffer offers no stored command. Eligibility is taken from
+registers, because it only steers the choice.
 
 A command that loses the queue write arbitration therefore does not hold back
 the commands of other classes. A stored command for an accelerator is offered
@@ -405,7 +407,10 @@ offered until the configuration path takes it.
 Only a configuration command that arrived before an accelerator command can
 hold it back. The configuration path takes at most one command in every other
 cycle, round-robin over the slices, so at most three commands of other slices
-go ahead of an offered one. A configuration command that is the oldest stored
+go ahead of an offered one. Every round-robin choice in the unit gives the
+lowest priority to the requester granted last and moves on every grant that it
+makes, the slot holder's included; after reset the lowest index comes first. A
+configuration reply's grant does not move a channel arbiter's order. A configuration command that is the oldest stored
 command in cycle *n* therefore leaves by cycle *n+7*, and the next one of
 the same slice at most 8 cycles after it. The leaving command still counts in
 the choice made in its own cycle, so the slot's class is offered again from
@@ -483,10 +488,10 @@ Result buffers and channel arbiters
 
 Each accelerator's results enter a result buffer of ``RESULT_CREDITS`` (8)
 entries. Any buffered result may leave as soon as its core channel is free, so
-one busy channel does not hold up results for the others. Each buffer releases
-at most one result per cycle, which matches the one result per cycle that its
-accelerator can send, and every release sends one credit pulse towards
-``accM_res_credit``.
+one busy channel does not hold up results for the others. A buffer can release
+results for several channels in one cycle. It counts the credit pulses that it
+owes and sends one in every cycle while any is owed, so a pulse reaches
+``accM_res_credit`` 2 cycles after its release at the earliest.
 
 One arbiter for each of the eight core channels takes at most one result per
 cycle and drives it to the slice as ``sliceS_resK`` with the thread and ``rd``
@@ -498,7 +503,9 @@ Configuration path
 ~~~~~~~~~~~~~~~~~~
 
 Commands for targets 4 to 7 leave their buffers for the configuration block,
-at most one in every other cycle, round-robin over the slices, and the
+at most one in every other cycle, taking an offered command in every cycle
+that does not follow one in which it took one, round-robin over the slices,
+and the
 configuration block takes every one. The block replies after a fixed delay,
 so replies reach the partition at least two cycles apart. A reply wins
 its channel arbiter in the cycle in which it is on the partition's pin flop,
@@ -573,7 +580,9 @@ throttle is active, slice S holds ``issue_stop`` in every cycle whose slot T
 differs from S and ``issue_oldest`` in every cycle whose slot T equals S.
 Only the slot's owner issues, one command in each cycle at most, and it takes
 the oldest ready entry with room. A configuration write that clears the forced
-throttle is therefore issued like any other command in its slice's slot.
+throttle is therefore issued like any other command in its slice's slot. A
+write of ``CONTROL`` governs the selects from the second cycle after it acts,
+as the alarm does from E+2.
 
 Alarm path
 ~~~~~~~~~~

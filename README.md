@@ -10,7 +10,7 @@ RTL freeze: the RTL is frozen at commit 8b7937f. A later change to `rtl/` needs 
 
 ## Targets and measured results
 
-Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage and mutant runs, and from the own checks in `tests/`. Each row names its run; figures of 2026-12-22 come from commit 8637bed's RTL and flow, those of 2026-12-23 from the RTL of commit 9c03c47.
+Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage and mutant runs, and from the own checks in `tests/`. Each row names its run; figures of 2026-12-22 come from commit 8637bed's RTL and flow, those of 2026-12-23 from the RTL of commit 9c03c47. Figures marked estimate rest on the memories' abstract models: timing through the register files on their typical-corner Liberty models, and the drop on their fixed supply currents (specification, section Layers and power).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -21,12 +21,12 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 30 and 20, top 30 and 19, on the RTL of 9c03c47 with the buffer_refill run | signoff bench and mutants of each level with the same draw, 2026-12-24 14:48 (queue, with coverage), 14:59 (slice) and 15:02 (top) |
-| setup at SS, 850 MHz, slice | no negative slack | +38.6 ps (+36.8 ps at 2026-12-24 00:17) | signoff, adu_slice whole run 2026-12-24 14:34, commit b6110ec |
-| setup at SS, 850 MHz, queue partition | no negative slack | -50.7 ps on 223 endpoints (TNS -3.00 ns), its global routes with the scaled capacitance having read +10.2 ps; -81.9 ps on 603 endpoints at 12:18 before the scale | signoff, adu_queue whole run 2026-12-23 18:15, commit 373712f |
-| setup at SS, 850 MHz, top | no negative slack | met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
-| hold at FF | no negative slack | slice +1.1 ps (-0.9 ps on 3 input-port endpoints at 2026-12-24 00:17); queue -11.0 ps on 139 scan links (-2.2 ps on 24 at 12:18); top -26.4 ps on 40 endpoints, scan links, on its layout of 2026-12-22 | signoff, whole runs adu_slice 2026-12-24 14:34, adu_queue 2026-12-23 18:15, adu_top 2026-12-22 22:18 |
+| setup at SS, 850 MHz, slice | no negative slack | estimate: +38.6 ps (+36.8 ps at 2026-12-24 00:17) | signoff, adu_slice whole run 2026-12-24 14:34, commit b6110ec |
+| setup at SS, 850 MHz, queue partition | no negative slack | estimate: -50.7 ps on 223 endpoints (TNS -3.00 ns), its global routes with the scaled capacitance having read +10.2 ps; -81.9 ps on 603 endpoints at 12:18 before the scale | signoff, adu_queue whole run 2026-12-23 18:15, commit 373712f |
+| setup at SS, 850 MHz, top | no negative slack | estimate: met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
+| hold at FF | no negative slack | estimate: slice +1.1 ps (-0.9 ps on 3 input-port endpoints at 2026-12-24 00:17); queue -11.0 ps on 139 scan links (-2.2 ps on 24 at 12:18); top -26.4 ps on 40 endpoints, scan links, on its layout of 2026-12-22 | signoff, whole runs adu_slice 2026-12-24 14:34, adu_queue 2026-12-23 18:15, adu_top 2026-12-22 22:18 |
 | boundary registers against the top's registers | within 30 ps | finished layouts: worst 129.1 ps at SS and 90.9 ps at FF, at slice 2, whose clock pin the top's tree reaches 55 to 62 ps after the other slices' (463.1 ps at SS against 401.2 to 408.3); the queue partition's boundary registers -68.1 to -3.2 ps at SS; worst 65.2 ps at SS on an earlier trial tree (`runs/extracted_eco.rst`); the top's clock-tree stage on the partitions' new views (2026-12-23 02:19) balances them on the mean of its port registers, +3.4 to +17.6 ps from it at SS, while those registers spread from 590.0 to 666.5 ps | own check `clock_skew` on the finished layouts of 2026-12-22 (23:19) |
-| static IR drop | 1.5% top, 0.5% partition | slice passes with its east strap pair (0.501% VSS at 2026-12-23 09:00 before it); queue 0.442% on VDD and VSS; top VDD 2.55% and VSS 4.22% on its layout of 2026-12-22, where the own check `top_ir_drop` read VDD 1.26% and VSS 1.31% and the own sum 4.72% against 2.0% | signoff, whole runs adu_slice 2026-12-24 14:34, adu_queue 2026-12-23 18:15, adu_top 2026-12-22 22:18; own checks 2026-12-22 23:19 |
+| static IR drop | 1.5% top, 0.5% partition | estimate: slice passes with its east strap pair (0.501% VSS at 2026-12-23 09:00 before it); queue 0.442% on VDD and VSS; top VDD 2.55% and VSS 4.22% on its layout of 2026-12-22, where the own check `top_ir_drop` read VDD 1.26% and VSS 1.31% and the own sum 4.72% against 2.0% | signoff, whole runs adu_slice 2026-12-24 14:34, adu_queue 2026-12-23 18:15, adu_top 2026-12-22 22:18; own checks 2026-12-22 23:19 |
 | DRC and LVS | clean | slice clean (no router marker, no deck marker in its windows, no LVS short, whole run 2026-12-24 14:34); queue no deck marker, one router marker and one LVS short (an M3 short to VSS); top 23 deck markers (195 of 972 windows) and 10 shorts on its layout of 2026-12-22 | signoff, whole runs adu_slice 2026-12-24 00:17, adu_queue 2026-12-23 18:15, adu_top 2026-12-22 22:18 |
 | SLVT share | at most 28% | 0% at every level | own check, placement |
 | starting utilization | 54% slice, 52% queue | 53.4%, 52.3% | floorplan with scan flops |
