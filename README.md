@@ -45,7 +45,7 @@ Open, in order of weight:
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's analysis on the layout of 2026-12-22; the top grid was not changed in this pass. The own check `top_ir_drop` reads VDD 1.26% and VSS 1.31% with the currents spread along the partitions' pins.
 - The top's deck runs on a fifth of its windows by the command's rule (36 windows or a fifth, whichever is more); windows of other seeds have not been run.
 - The levels check fails at the top while the partitions' own runs are not signed off.
-- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; it then routes again from its first pass (once more in the slice on 2026-12-23). Its incremental route did not converge on the slice's layout of 2026-12-24 00:12 either (1,151 markers after its first pass for 34 changed nets), and the cause was not traced, so the partitions finish from their route stage.
+- The ECO stage's router can stop with DRT-1231 on a pin of an unchanged cell; it then routes again from its first pass (once more in the slice on 2026-12-23). Its incremental route did not converge on the slice's layout of 2026-12-24 00:12 either (1,151 markers after its first pass for 34 changed nets). In OpenROAD's public source of the detailed router (the main loop of FlexDR, read in a version that may differ from the one installed), the router runs the first three passes of a database that holds wires in an incremental mode that routes only the nets without wires and leaves every other net as it is; only from the fourth pass does it rip up nets at the markers, and the stage's last pass is the fourth. A run of the stage on the slice's layout of 2026-12-24 11:31 with its last pass at 14 (one delay cell, two nets changed, 4 threads) was at 70% of its first pass after 44 minutes with 416 markers, and was stopped there for memory: an incremental pass costs about as much as a pass of the full route. The partitions therefore finish from their route stage.
 - Memory: the queue partition's router takes about 33 GB on 11 threads. On 2026-12-23 the slice's router ran beside it at a lower priority with a swap file as a guard, held stopped from 09:32 to 11:31 while the two did not fit; that is outside the flow.
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk.
 - Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 are covered by the bench runs `slot_phase` and `config_order`, which pass at every level and fail on RTL copies with the partition slot one cycle early and with the input buffer's old condition (`doc/design_review.rst`).
