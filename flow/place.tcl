@@ -7,6 +7,52 @@ use_routing_layers
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 check_macros
 
+# The flops that input ports drive alone (D pin, no other load), each set at the point of the core
+# nearest its pin, on the row and site grid, and held there (FIRM) for global placement. Returns them.
+proc hold_port_flops_at_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set flops {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    set x [expr {$row_x + int(round(double($x - $row_x) / $site_width)) * $site_width}]
+    set y [expr {$row_y + int(round(double($y - $row_y) / $row_height)) * $row_height}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend flops $inst
+  }
+  return $flops
+}
+
 # global placement, without the synthesis buffers
 remove_buffers
 set routability {}
@@ -15,9 +61,28 @@ if {[info exists place_routability_driven] && $place_routability_driven} {
   set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
   set routability -routability_driven
 }
+# Every partition input is captured by a flop next to its pin (chapter Partition boundaries, section
+# Timing convention), and the port's budget leaves that path about 350 ps. Placed by its loads, the
+# queue partition's pin flop of slice3_iss_data[110] stood 161 um east of its pin (global routes of
+# 2026-12-24 13:19), where the path missed setup by 19.1 ps on the scaled capacitance after the hold
+# repair's delay cell, and each setup repair that took the cell out left hold to the next hold
+# repair. A level that sets place_port_flops holds each flop that an input port drives alone at the
+# nearest point of the core to its pin during global placement; legalization then moves it as
+# little as it must. No level sets it yet: in the queue partition's trial of 2026-12-24 (869 flops
+# held) placement read +27.7 ps (+24.0 ps without), but the clock-tree stage's hold repair put 7,103
+# delay cells (3,766 without), three of them on the port path of slice3_iss_data[43], which then
+# read hold +74.1 ps at FF and setup -54.6 ps at SS on placement estimates (runs/groute_margins.rst).
+set port_flops {}
+if {[info exists place_port_flops] && $place_port_flops} {
+  set port_flops [hold_port_flops_at_pins]
+  puts "[llength $port_flops] input ports' flops held at their pins during global placement"
+}
 utl::teeStringBegin
 global_placement -timing_driven {*}$routability -density $place_density
 set log [utl::teeStringEnd]
+foreach inst $port_flops {
+  $inst setPlacementStatus PLACED
+}
 set overflow [lindex [regexp -all -inline -line {^\s*\d+\s+\|\s+([0-9.]+)\s+\|} $log] end]
 
 # scan chains stitched by placement: equal bands from north to south, each run east along its

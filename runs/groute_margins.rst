@@ -220,3 +220,52 @@ pass, setup +38.6 ps at SS and hold +1.1 ps at FF in both modes, no router
 or deck marker and no LVS short. Its first whole run on this layout (started 13:58)
 failed only on the stale pending row for the input hold miss, which no
 longer failed, and was stopped once that showed; the row was removed.
+
+Input ports' flops at their pins (trial)
+----------------------------------------
+
+Read on the queue partition's global routes of 13:19 (a session of its own,
+signal layers' capacitance scaled by 1.25): the worst path runs from the pin
+``slice3_iss_data[110]`` on the west edge through a repeater and a hold
+delay cell (``HB2xp67``, 147.6 ps at SS into 10.4 fF) to
+``pin_word[110]_reg``, which placement put at x = 161.9 um, beside its loads
+and 161 um from its pin. On the platform's capacitance the same endpoint
+reads setup +13.9 ps and hold +49.0 ps at FF. The specification has every
+partition input captured by a flop next to its pin (chapter Partition
+boundaries, section Timing convention).
+
+The placement stage can now hold each flop that an input port drives alone
+(D pin, no other load; 869 in the queue partition) at the nearest point of
+the core to its pin during global placement (``place_port_flops``). A trial
+of the queue partition with it, in a build folder of its own on commit
+``014985f`` with that change:
+
+::
+
+    stage        run     setup (SS)           TNS        hold (FF)   cells
+    placement    17:33   +27.7 ps             0          +9.4 ps     63,777
+    clock tree   17:58   -49.9 ps             -0.28 ns   -11.1 ps    74,131
+
+    placement of 09:01 without it: setup +24.0 ps, 65,150 cells
+    clock tree of 11:18 without it: setup -1.0 ps, 3,766 hold delay cells
+
+At the clock tree the hold repair put 7,103 delay cells, and the worst setup
+paths are the port paths: ``slice3_iss_data[43]`` reaches its flop through
+three ``HB2xp67`` cells and the port buffer, 253 ps at SS. Read again on the
+tree's database with the constraints read after it, that path has hold
++74.1 ps at FF and setup -54.6 ps at SS; without the three cells its hold
+would be about -32 ps by the sum of its other delays, so one or two cells
+would do. Why the stage's repair put three was not traced. Its global-route
+stage ran for over two hours and had not ended when this pass ended, so the
+trial has no figure past the tree, and no level sets ``place_port_flops``.
+
+The queue partition's route stage on the global routes of 13:19 was started
+at 15:56 beside the trial and the ECO trial below, and stopped at 19:36 in its
+third pass (58,736 markers after the first, 19,869 after the second), since
+its passes and the whole run could not end in this pass.
+
+The ECO stage on the slice's layout of 11:31 (a build folder of its own, its
+last router pass at 14 in place of 3): one input-hold delay cell, two nets
+changed. Its router's first pass stood at 70% after 44 minutes on 4 threads
+with 416 markers, and it was stopped there, since the machine's memory ran
+short beside the queue partition's route.

@@ -1326,3 +1326,27 @@ buffers that placement adds.
      - 11,285
      - 80,983
      - ``groute_margins.rst``
+   * - 2026-12-24 17:33
+     - adu_queue
+     - trial: input ports' flops held at their pins (place_port_flops)
+     - place
+     - 0 (+0.028)
+     - 0
+     - +0.009
+     - 0.0995
+     - -
+     - 9,355
+     - 63,777
+     - ``groute_margins.rst``
+   * - 2026-12-24 17:58
+     - adu_queue
+     - trial: input ports' flops held at their pins (place_port_flops)
+     - clock tree
+     - -0.050
+     - -0.28
+     - -0.011
+     - -
+     - -
+     - 10,705
+     - 74,131
+     - ``groute_margins.rst``
