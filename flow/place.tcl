@@ -71,7 +71,8 @@ if {[info exists place_routability_driven] && $place_routability_driven} {
 # little as it must. No level sets it yet: in the queue partition's trial of 2026-12-24 (869 flops
 # held) placement read +27.7 ps (+24.0 ps without), but the clock-tree stage's hold repair put 7,103
 # delay cells (3,766 without), three of them on the port path of slice3_iss_data[43], which then
-# read hold +74.1 ps at FF and setup -54.6 ps at SS on placement estimates (runs/groute_margins.rst).
+# read hold +74.1 ps at FF and setup -54.6 ps at SS on placement estimates, and the global-route
+# stage's incremental route after its first slew repair stopped with GRT-0232 (runs/groute_margins.rst).
 set port_flops {}
 if {[info exists place_port_flops] && $place_port_flops} {
   set port_flops [hold_port_flops_at_pins]

@@ -256,8 +256,12 @@ tree's database with the constraints read after it, that path has hold
 +74.1 ps at FF and setup -54.6 ps at SS; without the three cells its hold
 would be about -32 ps by the sum of its other delays, so one or two cells
 would do. Why the stage's repair put three was not traced. Its global-route
-stage ran for over two hours and had not ended when this pass ended, so the
-trial has no figure past the tree, and no level sets ``place_port_flops``.
+stage routed without overflow (957,033 um of wire against 985,136 um without
+the trial, M2 at 59.1% against 64.1%), but the incremental route after its
+first slew repair (159 buffers in 93 nets) stopped with GRT-0232 (routing
+congestion too high) after 2 h 50 min (20:49), so the trial has no figure
+past the tree. Where that congestion stood was not read. No level sets
+``place_port_flops``.
 
 The queue partition's route stage on the global routes of 13:19 was started
 at 15:56 beside the trial and the ECO trial below, and stopped at 19:36 in its

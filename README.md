@@ -39,7 +39,7 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 ## Status
 
 Open, in order of weight:
-- The queue partition. Its global routes of 08:09 read setup +3.4 ps and its whole run of 12:18 read -81.9 ps. Its global-route repairs then read the signal layers' capacitance scaled by 1.25 (`runs/estimate_gap.rst`), and its whole run of 18:15 misses setup by 50.7 ps at SS on 223 endpoints (the result buffers' paths to the slices' result ports), hold by 11.0 ps at FF on 139 scan links, slew on 46 pins up to 0.405 ns, and routing and LVS on one M3 short to VSS; clocks, drop and the deck pass. That scale was set with `set_layer_rc -capacitance` alone, which left the signal layers without their resistance: on the same global routes setup reads +17.8 ps so and -43.2 ps with the resistance. The scale now keeps each layer's resistance, hold is repaired on the platform's values, and the setup margin is 10 ps (`runs/groute_margins.rst`). On the new scale the repairs met setup +10.1 ps and hold +3.0 ps, and a second slew repair then mended 13 pins up to 0.406 ns, whose buffers' legalization left setup -41.1 ps and hold -14.1 ps (01:14). The stage now repairs timing again after it, and still ends at setup -41.3 ps on the scaled capacitance (02:27): a memory hold delay cell on a write-data input is kept on the setup slack read on the platform's capacitance. The memory and input delay cells are now judged again on the scaled capacitance and taken out below 10 ps of setup; the global routes of 2026-12-24 13:19 so read setup -19.1 ps on 3 endpoints (TNS -0.04 ns) and hold +3.5 ps. The last miss comes from the generic hold repair, which judges setup on the platform's capacitance (`runs/groute_margins.rst`). On those global routes the worst path ends at a pin flop that placement put 161 um from its pin, where the specification has it next to its pin. A trial that holds the input ports' flops at their pins during global placement (`place_port_flops` in `flow/place.tcl`) read setup +27.7 ps at placement (+24.0 ps without) and -49.9 ps after the clock tree, whose hold repair put three delay cells on the worst port path where one or two would do; its global route had not ended when this pass ended, and no level uses it yet (`runs/groute_margins.rst`). Next: trace that hold repair, then judge the generic hold repair's setup on the scale too, then route. The queue partition has not been routed on these settings: its route stage on the global routes of 13:19 was stopped in its third pass (19,869 markers after the second), since it could not end in this pass; it takes about three and a half hours and 33 GB on 11 threads when alone.
+- The queue partition. Its global routes of 08:09 read setup +3.4 ps and its whole run of 12:18 read -81.9 ps. Its global-route repairs then read the signal layers' capacitance scaled by 1.25 (`runs/estimate_gap.rst`), and its whole run of 18:15 misses setup by 50.7 ps at SS on 223 endpoints (the result buffers' paths to the slices' result ports), hold by 11.0 ps at FF on 139 scan links, slew on 46 pins up to 0.405 ns, and routing and LVS on one M3 short to VSS; clocks, drop and the deck pass. That scale was set with `set_layer_rc -capacitance` alone, which left the signal layers without their resistance: on the same global routes setup reads +17.8 ps so and -43.2 ps with the resistance. The scale now keeps each layer's resistance, hold is repaired on the platform's values, and the setup margin is 10 ps (`runs/groute_margins.rst`). On the new scale the repairs met setup +10.1 ps and hold +3.0 ps, and a second slew repair then mended 13 pins up to 0.406 ns, whose buffers' legalization left setup -41.1 ps and hold -14.1 ps (01:14). The stage now repairs timing again after it, and still ends at setup -41.3 ps on the scaled capacitance (02:27): a memory hold delay cell on a write-data input is kept on the setup slack read on the platform's capacitance. The memory and input delay cells are now judged again on the scaled capacitance and taken out below 10 ps of setup; the global routes of 2026-12-24 13:19 so read setup -19.1 ps on 3 endpoints (TNS -0.04 ns) and hold +3.5 ps. The last miss comes from the generic hold repair, which judges setup on the platform's capacitance (`runs/groute_margins.rst`). On those global routes the worst path ends at a pin flop that placement put 161 um from its pin, where the specification has it next to its pin. A trial that holds the input ports' flops at their pins during global placement (`place_port_flops` in `flow/place.tcl`) read setup +27.7 ps at placement (+24.0 ps without) and -49.9 ps after the clock tree, whose hold repair put three delay cells on the worst port path where one or two would do; its global-route stage routed without overflow, but its incremental route after the first slew repair stopped with GRT-0232 (congestion too high), and no level uses it yet (`runs/groute_margins.rst`). Next: trace that hold repair, then judge the generic hold repair's setup on the scale too, then route. The queue partition has not been routed on these settings: its route stage on the global routes of 13:19 was stopped in its third pass (19,869 markers after the second), since it could not end in this pass; it takes about three and a half hours and 33 GB on 11 threads when alone.
 - The top. Its tree now balances its own port registers (30.1 ps at SS, was 82 ps) and its global route, with the partitions' repairs, meets setup +24.8 ps and hold on the partitions' clock-tree and global-route views (`runs/top_clock_balance.rst`). It was not routed in this pass, since it waits for the partitions' finished views; its finished layout of 2026-12-22 predates the tie-cell fix and keeps its 10 LVS shorts, 23 deck markers, hold -26.4 ps and port skew 92.2 ps. On 2026-12-24 it was built again from synthesis on the slice's finished views and the queue partition's clock-tree views: its global route met setup and hold (00:50), its route stage left 279 markers after three passes (41 minutes on 6 threads, peak 15.7 GB), and its ECO stage's first round read setup -28.3 ps and hold -38.9 ps on the extracted wires, repaired them to +20.5 ps and +5.0 ps on estimates and changed 5,640 nets; that round's route was stopped when this pass ended, and no whole run was made on that layout.
 - Clocks across the levels. With the top balanced, the queue partition's own boundary registers spread over 73 ps after its clock pin (248.1 to 321.5 ps at SS), so they read -36 to +37 ps from the top's port-register mean against 30 ps. The partitions' clock-tree stage now balances their boundary registers with the top's procs, now shared in `flow/repair.tcl`: on the stage's estimates the queue's spread fell from 66.0 to 34.6 ps at SS, and the slice's stayed at about 22 ps (`runs/partition_clock_balance.rst`). The slice has been routed with it (figures above); the queue partition only to global route, so its figures above come from the flow before it (commit 373712f). The top's stage, whose script now calls the shared procs, ran again on 2026-12-24 (00:30) on the slice's finished views and the queue partition's clock-tree views; the own check `clock_skew` was not run on it.
 - The top's static drop: VDD 2.55% and VSS 4.22% against 1.5% in signoff's analysis on the layout of 2026-12-22; the top grid was not changed in this pass. The own check `top_ir_drop` reads VDD 1.26% and VSS 1.31% with the currents spread along the partitions' pins.
