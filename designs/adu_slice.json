@@ -65,7 +65,7 @@
       "+test=full +seed=1",
       "+test=reset +seed=1..2",
       "+test=queue_order,config_order,buffer_drain,buffer_refill +seed=1",
-      "+test=pass_counter,oldest_select,slot_phase +seed=1"
+      "+test=pass_counter,oldest_select,slot_phase,queue_claim +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4002,6 +4002,107 @@ module adu_tb;
     $display("buffer refill: X checked in %0d of 12 episodes", refill_checked);
   endtask
 
+  // queue claims
+  // slice S stores P for queue K and, a cycle later, Q for queue J, where J is the queue that S holds
+  // when P arrives in cycle a and K the one that it holds in cycle a + 3. the slot holders of K in
+  // cycles a and a + 1 and the holder of J in cycle a + 1 write commands that arrive then, so P and
+  // Q both lose and are stored. the holder of K in cycle a + 2 has a command for K on its pin flop
+  // in cycle a, so K is claimed for cycle a + 2, while the holder of J then had nothing for J. S
+  // holds neither queue in cycle a + 2, so Q is its oldest eligible stored command and is written
+  // then. the holder of J in cycle a + 3 writes R into J in that cycle, and a queue keeps the order
+  // of its writes, so Q must show at the port before R. offering P instead loses it to the holder
+  // of K and leaves Q for the slot of S at J in cycle a + 4, after R
+  int claim_checked;
+
+  task automatic claim_episode(int slice, int phase);
+    int label_p;
+    int label_q;
+    int label_r;
+    int labels [$];
+    longint planned [$];
+    longint start;
+    longint arrival;
+    int queue_k;
+    int queue_j;
+    command_record record_q;
+    command_record record_r;
+
+    start = cycle + 4;
+    while (partition_slot(start + PARTITION_ARRIVAL) != phase) begin
+      start++;
+    end
+    arrival = start + PARTITION_ARRIVAL;
+    queue_k = (slice + phase + 3) % 4;
+    queue_j = (slice + phase) % 4;
+
+    // the holders of K in cycles a, a + 1 and a + 2 are slices S + 3, S + 2 and S + 1, and those
+    // of J in cycles a + 1, a + 2 and a + 3 are slices S + 3, S + 2 and S + 1
+    label_p = push(2 * slice, make_command(queue_k, 0, 30, 1'b0, 0), start);
+    label_q = push(2 * slice, make_command(queue_j, 1, 30, 1'b0, 0), start + 1);
+    labels.push_back(label_p);
+    planned.push_back(start);
+    labels.push_back(label_q);
+    planned.push_back(start + 1);
+    labels.push_back(push(2 * ((slice + 3) % 4), make_command(queue_k, 2, 30, 1'b0, 0), start));
+    planned.push_back(start);
+    labels.push_back(push(2 * ((slice + 3) % 4), make_command(queue_j, 3, 30, 1'b0, 0), start + 1));
+    planned.push_back(start + 1);
+    labels.push_back(push(2 * ((slice + 2) % 4), make_command(queue_k, 4, 30, 1'b0, 0), start + 1));
+    planned.push_back(start + 1);
+    labels.push_back(push(2 * ((slice + 1) % 4), make_command(queue_k, 5, 30, 1'b0, 0), start));
+    planned.push_back(start);
+    label_r = push(2 * ((slice + 1) % 4), make_command(queue_j, 6, 30, 1'b0, 0), start + 3);
+    labels.push_back(label_r);
+    planned.push_back(start + 3);
+
+    foreach (labels[index]) begin
+      wait_done(labels[index], 300, "command of the claim episode");
+    end
+    wait_cycles(4);
+
+    foreach (labels[index]) begin
+      command_record record;
+      record = record_of(labels[index]);
+      if (record == null || !record.issued || record.transfer_cycle != planned[index]) begin
+        fail($sformatf("queue claim precondition: command %0d of the episode of slice %0d not transferred in cycle %0d",
+                       index, slice, planned[index] - release_at));
+        return;
+      end
+    end
+
+    record_q = record_of(label_q);
+    record_r = record_of(label_r);
+    if (record_r.port_cycle < record_q.port_cycle) begin
+      fail($sformatf("queue claim: slice %0d's Q for queue %0d, due in cycle %0d after the release while queue %0d was claimed, shown in cycle %0d after R of slice %0d written in cycle %0d",
+                     slice, queue_j, arrival + 2 - release_at, queue_k, record_q.port_cycle - release_at,
+                     (slice + 1) % 4, arrival + 3 - release_at));
+    end
+    claim_checked++;
+    $display("queue claim: slice %0d, P for queue %0d and Q for queue %0d on the pin flop from cycle %0d after the release with slot U %0d, Q shown in %0d, R in %0d",
+             slice, queue_k, queue_j, arrival - release_at, phase, record_q.port_cycle - release_at,
+             record_r.port_cycle - release_at);
+  endtask
+
+  // every slice at every slot phase
+  task automatic test_queue_claim();
+    cycle_limit = 8000;
+    start_run();
+    for (int accelerator = 0; accelerator < ACCELERATORS; accelerator++) begin
+      set_latency(accelerator, 2, 2);
+    end
+    claim_checked = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        claim_episode(slice, phase);
+        drain(600);
+      end
+    end
+    $display("queue claim: Q checked in %0d of 16 episodes", claim_checked);
+    if (claim_checked < 16) begin
+      fail($sformatf("queue claim precondition: only %0d of 16 episodes completed", claim_checked));
+    end
+  endtask
+
   function automatic void check_test_end();
     int stale;
     if (model.outstanding > 0) begin
@@ -4038,6 +4139,7 @@ module adu_tb;
       "slot_phase": test_slot_phase();
       "buffer_drain": test_buffer_drain();
       "buffer_refill": test_buffer_refill();
+      "queue_claim": test_queue_claim();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_test_end();
