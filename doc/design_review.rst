@@ -477,40 +477,46 @@ An input buffer's ``queue_wanted`` flags the queues for which its slice has a
 command, stored or on the pin flop, and the queue partition registers them as
 the claims of the slices that hold each queue's slot two cycles later. The
 claims only steer which stored command a buffer offers (chapter
-Specification, section Input buffers). With the OR of that flag made an AND,
-no queue is ever claimed and every stored command is eligible. On a copy of
-the RTL with that change every other run of the list passes at the top's and
-the queue partition's benches: their checks bound orders and waits that hold
-with either choice of offer.
+Specification, section Input buffers), and the checks of the other runs bound
+orders and waits that hold with either choice of offer.
 
-The queue_claim run builds a case in which the choice shows at the
+The queue_claim run builds cases in which the choice shows at the
 accelerator ports. Slice S sends P for queue K, which reaches the partition's
 pin flop in cycle *a*, and Q for queue J in cycle *a* + 1, where J is the
 queue whose slot S holds in cycle *a* and K the one it holds in cycle
 *a* + 3. The slot holders of K in cycles *a* and *a* + 1 and the holder of J
 in cycle *a* + 1 send commands that arrive in those cycles, so P and Q both
-lose and are stored. The holder of K in cycle *a* + 2 has a command for K on
-its pin flop in cycle *a*, so K is claimed for cycle *a* + 2, while the holder
-of J in that cycle had nothing for J. S holds neither queue in cycle *a* + 2,
-so Q is its oldest eligible stored command and must be written then. The
-holder of J in cycle *a* + 3 writes R into J in that cycle, and a queue keeps
-the order of its writes, so the bench checks that Q shows at its port before
-R. Offering P instead loses it to the holder of K and leaves Q for the slot of
-S at J in cycle *a* + 4, after R. Sixteen episodes cover every slice at every
-slot phase, and each first checks that its seven commands were transferred in
-their planned cycles.
+lose and are stored. The holder of K in cycle *a* + 2 has a command C for K in
+cycle *a*, so K is claimed for cycle *a* + 2, while the holder of J in that
+cycle had nothing for J. S holds neither queue in cycle *a* + 2, so Q is its
+oldest eligible stored command and must be written then. The holder of J in
+cycle *a* + 3 writes R into J in that cycle, and a queue keeps the order of
+its writes, so the bench checks that Q shows at its port before R. Offering P
+instead loses it to the holder of K and leaves Q for the slot of S at J in
+cycle *a* + 4, after R.
 
-On the current RTL all sixteen episodes pass, with Q shown in cycle *a* + 4
-and R in cycle *a* + 5. On a copy of the RTL outside the repository with the
-AND (one line of the module, so in all four buffers), the top's and the queue
-partition's benches fail all sixteen, with Q shown in cycle *a* + 6 after R,
-the first with "queue claim: slice 0's Q for queue 0, due in cycle 26 after
-the release while queue 3 was claimed, shown in cycle 30 after R of slice 1
-written in cycle 27". The copy is not kept. Signoff's checks with the run
-added to the last run of every level's list gave the following on
-2026-12-25, with the draw of mutants of the runs above. The bench runs
-together take 5.0 to 5.5 seconds at each level, timed from the bench's own
-command files.
+The claim comes in two kinds of episode. In a pin episode C is on the pin flop
+of its slice in cycle *a*. In a stored episode C arrives in cycle *a* - 1,
+together with P0 of S for K; S holds K then and writes P0, so C is stored and,
+with nothing for K on its slice's pin flop in cycle *a*, claims K as a stored
+command alone. The run has 32 episodes, each kind at every slice and every
+slot phase, and each episode first checks that its commands were transferred
+in their planned cycles.
+
+On the current RTL every episode passes, with Q shown in cycle *a* + 4 and R
+in cycle *a* + 5. On copies of the RTL outside the repository, changing one
+line of the input buffer module (so all four buffers), the top's and the queue
+partition's benches fail this run and pass every other. With the OR of
+``queue_wanted`` made an AND no queue is claimed: the 16 pin episodes and the
+first 4 stored ones fail, and the bench stops there at its limit of 20 errors.
+With the flag cut to its pin term (``queue_wanted = pin_first[3:0]``) the 16
+stored episodes fail and the 16 pin episodes pass. A failed episode shows Q in
+cycle *a* + 6, after R. Signoff's checks with the run in the last run of every
+level's list gave the following on 2026-12-25, with the draw of mutants of the
+runs above. With the stored episodes, that run ends at 12 us of simulated time
+instead of 11 us; the bench runs of a level together took 5.0 to 6.8 seconds
+of wall time, read from the simulator's own report with the three levels'
+checks running side by side.
 
 .. list-table::
    :header-rows: 1
@@ -521,24 +527,21 @@ command files.
      - mutants caught, all and control
      - survivors
    * - ``adu_queue``
-     - 18:44, bench, coverage and mutants
+     - 19:40, bench, coverage and mutants
      - every run passes, 100% of lines and branches
      - 30 of 30, 20 of 20
      - none
    * - ``adu_slice``
-     - 18:44, bench and mutants
+     - 19:40, bench and mutants
      - every run passes
      - 30 of 30, 19 of 20
      - the ready history's reset in the slice input buffer
    * - ``adu_top``
-     - 18:44, bench and mutants
+     - 19:40, bench and mutants
      - every run passes
      - 30 of 30, 19 of 20
      - ``committed == DEPTH`` stuck at 1 in the ready of a slice input
        buffer
 
-The draw of mutants does not hold this change, so the counts above do not
-show the run at work; the copy of the RTL does. The run reaches only the
-claim that a pin command makes for a queue whose slot its slice holds two
-cycles later. A claim made by a stored command alone is not checked by an
-episode of its own.
+The draw of mutants does not hold these changes, so the counts above do not
+show the run at work; the copies of the RTL do.

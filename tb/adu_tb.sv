@@ -4006,15 +4006,19 @@ module adu_tb;
   // slice S stores P for queue K and, a cycle later, Q for queue J, where J is the queue that S holds
   // when P arrives in cycle a and K the one that it holds in cycle a + 3. the slot holders of K in
   // cycles a and a + 1 and the holder of J in cycle a + 1 write commands that arrive then, so P and
-  // Q both lose and are stored. the holder of K in cycle a + 2 has a command for K on its pin flop
-  // in cycle a, so K is claimed for cycle a + 2, while the holder of J then had nothing for J. S
-  // holds neither queue in cycle a + 2, so Q is its oldest eligible stored command and is written
-  // then. the holder of J in cycle a + 3 writes R into J in that cycle, and a queue keeps the order
-  // of its writes, so Q must show at the port before R. offering P instead loses it to the holder
-  // of K and leaves Q for the slot of S at J in cycle a + 4, after R
+  // Q both lose and are stored. the holder of K in cycle a + 2 has a command for K in cycle a, so K
+  // is claimed for cycle a + 2, while the holder of J then had nothing for J. S holds neither queue
+  // in cycle a + 2, so Q is its oldest eligible stored command and is written then. the holder of J
+  // in cycle a + 3 writes R into J in that cycle, and a queue keeps the order of its writes, so Q
+  // must show at the port before R. offering P instead loses it to the holder of K and leaves Q for
+  // the slot of S at J in cycle a + 4, after R.
+  // with by_stored clear, the claiming command C is on the pin flop of the holder of K in cycle a.
+  // with by_stored set, C arrives in cycle a - 1 together with P0 of S for K, which S writes as the
+  // holder of K then, so C is stored and, with nothing for K on that pin flop in cycle a, claims K
+  // as a stored command alone
   int claim_checked;
 
-  task automatic claim_episode(int slice, int phase);
+  task automatic claim_episode(int slice, int phase, bit by_stored);
     int label_p;
     int label_q;
     int label_r;
@@ -4026,7 +4030,13 @@ module adu_tb;
     int queue_j;
     command_record record_q;
     command_record record_r;
+    string claim_kind;
 
+    if (by_stored) begin
+      claim_kind = "stored";
+    end else begin
+      claim_kind = "pin";
+    end
     start = cycle + 4;
     while (partition_slot(start + PARTITION_ARRIVAL) != phase) begin
       start++;
@@ -4049,8 +4059,15 @@ module adu_tb;
     planned.push_back(start + 1);
     labels.push_back(push(2 * ((slice + 2) % 4), make_command(queue_k, 4, 30, 1'b0, 0), start + 1));
     planned.push_back(start + 1);
-    labels.push_back(push(2 * ((slice + 1) % 4), make_command(queue_k, 5, 30, 1'b0, 0), start));
-    planned.push_back(start);
+    if (by_stored) begin
+      labels.push_back(push(2 * ((slice + 1) % 4), make_command(queue_k, 5, 30, 1'b0, 0), start - 1));
+      planned.push_back(start - 1);
+      labels.push_back(push(2 * slice, make_command(queue_k, 7, 30, 1'b0, 0), start - 1));
+      planned.push_back(start - 1);
+    end else begin
+      labels.push_back(push(2 * ((slice + 1) % 4), make_command(queue_k, 5, 30, 1'b0, 0), start));
+      planned.push_back(start);
+    end
     label_r = push(2 * ((slice + 1) % 4), make_command(queue_j, 6, 30, 1'b0, 0), start + 3);
     labels.push_back(label_r);
     planned.push_back(start + 3);
@@ -4064,8 +4081,8 @@ module adu_tb;
       command_record record;
       record = record_of(labels[index]);
       if (record == null || !record.issued || record.transfer_cycle != planned[index]) begin
-        fail($sformatf("queue claim precondition: command %0d of the episode of slice %0d not transferred in cycle %0d",
-                       index, slice, planned[index] - release_at));
+        fail($sformatf("queue claim precondition: command %0d of the %s episode of slice %0d not transferred in cycle %0d",
+                       index, claim_kind, slice, planned[index] - release_at));
         return;
       end
     end
@@ -4073,17 +4090,17 @@ module adu_tb;
     record_q = record_of(label_q);
     record_r = record_of(label_r);
     if (record_r.port_cycle < record_q.port_cycle) begin
-      fail($sformatf("queue claim: slice %0d's Q for queue %0d, due in cycle %0d after the release while queue %0d was claimed, shown in cycle %0d after R of slice %0d written in cycle %0d",
-                     slice, queue_j, arrival + 2 - release_at, queue_k, record_q.port_cycle - release_at,
-                     (slice + 1) % 4, arrival + 3 - release_at));
+      fail($sformatf("queue claim: slice %0d's Q for queue %0d, due in cycle %0d after the release while queue %0d was claimed by a %s command, shown in cycle %0d after R of slice %0d written in cycle %0d",
+                     slice, queue_j, arrival + 2 - release_at, queue_k, claim_kind,
+                     record_q.port_cycle - release_at, (slice + 1) % 4, arrival + 3 - release_at));
     end
     claim_checked++;
-    $display("queue claim: slice %0d, P for queue %0d and Q for queue %0d on the pin flop from cycle %0d after the release with slot U %0d, Q shown in %0d, R in %0d",
-             slice, queue_k, queue_j, arrival - release_at, phase, record_q.port_cycle - release_at,
-             record_r.port_cycle - release_at);
+    $display("queue claim: slice %0d, claim by a %s command, P for queue %0d and Q for queue %0d on the pin flop from cycle %0d after the release with slot U %0d, Q shown in %0d, R in %0d",
+             slice, claim_kind, queue_k, queue_j, arrival - release_at, phase,
+             record_q.port_cycle - release_at, record_r.port_cycle - release_at);
   endtask
 
-  // every slice at every slot phase
+  // every slice at every slot phase, with the claim made by a pin command and by a stored one
   task automatic test_queue_claim();
     cycle_limit = 8000;
     start_run();
@@ -4091,15 +4108,17 @@ module adu_tb;
       set_latency(accelerator, 2, 2);
     end
     claim_checked = 0;
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int phase = 0; phase < 4; phase++) begin
-        claim_episode(slice, phase);
-        drain(600);
+    for (int by_stored = 0; by_stored < 2; by_stored++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          claim_episode(slice, phase, by_stored[0]);
+          drain(600);
+        end
       end
     end
-    $display("queue claim: Q checked in %0d of 16 episodes", claim_checked);
-    if (claim_checked < 16) begin
-      fail($sformatf("queue claim precondition: only %0d of 16 episodes completed", claim_checked));
+    $display("queue claim: Q checked in %0d of 32 episodes", claim_checked);
+    if (claim_checked < 32) begin
+      fail($sformatf("queue claim precondition: only %0d of 32 episodes completed", claim_checked));
     end
   endtask
 

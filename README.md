@@ -20,7 +20,7 @@ Figures come from the runs in `runs/runs.rst`, from signoff's bench, coverage an
 | accelerator result to core write-back | at most 7 cycles | 6 | bench latency |
 | droop alarm to one issue per cycle | at most 4 cycles | 4 | bench alarm |
 | line and branch coverage | at least 90% at each level | 100% and 100% at each level | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 30 and 20, top 30 and 19, on the RTL of 9c03c47 with the buffer_refill and queue_claim runs | signoff bench and mutants of each level with the same draw, 2026-12-25 18:44 (queue with coverage, slice and top) |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 30 and 19, queue 30 and 20, top 30 and 19, on the RTL of 9c03c47 with the buffer_refill and queue_claim runs | signoff bench and mutants of each level with the same draw, 2026-12-25 19:40 (queue with coverage, slice and top) |
 | setup at SS, 850 MHz, slice | no negative slack | estimate: +38.6 ps (+36.8 ps at 2026-12-24 00:17) | signoff, adu_slice whole run 2026-12-24 14:34, commit b6110ec |
 | setup at SS, 850 MHz, queue partition | no negative slack | estimate: -50.7 ps on 223 endpoints (TNS -3.00 ns), its global routes with the scaled capacitance having read +10.2 ps; -81.9 ps on 603 endpoints at 12:18 before the scale | signoff, adu_queue whole run 2026-12-23 18:15, commit 373712f |
 | setup at SS, 850 MHz, top | no negative slack | estimate: met at the top alone in both modes at every corner; flat -159.4 ps, inside the queue partition (its own run: -164.5 ps) | signoff, adu_top whole run 2026-12-22 22:18; flat timing 2026-12-22 22:51 on signoff's netlists and extractions |
@@ -49,7 +49,7 @@ Open, in order of weight:
 - Memory: the queue partition's router takes about 33 GB on 11 threads. On 2026-12-23 the slice's router ran beside it at a lower priority with a swap file as a guard, held stopped from 09:32 to 11:31 while the two did not fit; that is outside the flow.
 - The own check `scan_shift` walks from a partition's scan input back to the top's port through buffers and hold delay cells; no bad case exercises that walk.
 - Review item 5.5 stays open (low): an accelerator command can wait behind older configuration commands of its slice, up to 12 cycles behind one and 8 more for each further one. Items 5.6 and 5.7 are covered by the bench runs `slot_phase` and `config_order`, which pass at every level and fail on RTL copies with the partition slot one cycle early and with the input buffer's old condition (`doc/design_review.rst`).
-- Surviving mutants, each within the bars: in the slice the ready history's reset in the slice input buffer, and at the top `committed == DEPTH` stuck at 1 in a slice input buffer's ready, both equivalent by the specification's reset and ready rules. The queue partition's survivor in slice 1's input buffer (entry 9 left out of the test for the oldest stored command at entry 4) is caught by the bench run `buffer_refill`, and the queue partition's mutant check of 2026-12-24 14:48 catches 30 of 30 and 20 of 20 (chapter Design review, section Bench runs for surviving mutants). The bench run `queue_claim` checks that an input buffer offers a younger stored command when its oldest one's queue is claimed; on an RTL copy with the OR of the buffer's `queue_wanted` made an AND it fails all 16 episodes, where every other run passes (chapter Design review, section Bench run for queue claims).
+- Surviving mutants, each within the bars: in the slice the ready history's reset in the slice input buffer, and at the top `committed == DEPTH` stuck at 1 in a slice input buffer's ready, both equivalent by the specification's reset and ready rules. The queue partition's survivor in slice 1's input buffer (entry 9 left out of the test for the oldest stored command at entry 4) is caught by the bench run `buffer_refill`, and the queue partition's mutant check of 2026-12-24 14:48 catches 30 of 30 and 20 of 20 (chapter Design review, section Bench runs for surviving mutants). The bench run `queue_claim` checks that an input buffer offers a younger stored command when its oldest one's queue is claimed, in 16 episodes where a pin command makes the claim and 16 where a stored command alone makes it; on RTL copies with the OR of the buffer's `queue_wanted` made an AND, or cut to its pin term, it fails the episodes of the claim that the change removes, where every other run passes (chapter Design review, section Bench run for queue claims).
 
 Closed: the slice, signed off by its whole run of 2026-12-24 14:34 (SIGNOFF PASS), the specification set in `doc/`, with the measured size, the Murphi models (`make model`), the RTL of every level (frozen, with the changes listed above), review item 5.2, the self-checking testbench (every run passes), coverage and mutants within their bars at every level, global routes without overflow at every level, the floorplans of the queue partition and the top, a stream at every level, complete whole sign-off runs of every level (2026-12-22), flat timing across the levels on the finished layouts, and the slice's routing, DRC, LVS and static drop with its new grid.
 
